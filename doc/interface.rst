@@ -1,0 +1,454 @@
+Coromandel-DPD interface
+========================
+
+This document gives everything that is seen at the ports of ``dpd`` and through its registers, fully enough to
+build a testbench from. The arithmetic that produces the output samples is in the specification, section
+*Arithmetic*. Figures in clock edges count rising edges of the named clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - (clock)
+     - west
+     - Sample clock, 1.125 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - west
+     - Core reset, active low, synchronous
+   * - ``cfr_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - Input sample valid
+   * - ``cfr_i``, ``cfr_q``
+     - in
+     - 16 each
+     - clk_core
+     - west
+     - Input sample, two's complement
+   * - ``dac_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - Output sample valid
+   * - ``dac_i``, ``dac_q``
+     - out
+     - 16 each
+     - clk_core
+     - east
+     - Output sample, two's complement, zero when not valid or blanked
+   * - ``dac_blank``
+     - in
+     - 1
+     - clk_core
+     - east
+     - PA-protection blank, active high
+   * - ``tap_valid``
+     - out
+     - 1
+     - clk_core
+     - north
+     - Capture tap valid
+   * - ``tap_in_i``, ``tap_in_q``
+     - out
+     - 16 each
+     - clk_core
+     - north
+     - Input sample of the tapped pair
+   * - ``tap_out_i``, ``tap_out_q``
+     - out
+     - 16 each
+     - clk_core
+     - north
+     - Output sample sent for that input
+   * - ``clk_fab``
+     - in
+     - 1
+     - (clock)
+     - north
+     - Fabric clock, 400 MHz, asynchronous to clk_core
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - clk_fab
+     - north
+     - Fabric reset, active low, synchronous
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - clk_fab
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - clk_fab
+     - north
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8 each
+     -
+     - north
+     - Scan chains. ``scan_out`` is tied low in the RTL and driven by the chains after scan insertion
+
+Sample path
+-----------
+
+A sample is captured when ``cfr_valid`` is high at a rising edge of ``clk_core`` and the core is out of reset
+(see *Resets*). The block accepts one sample per cycle without back-pressure, and gaps in ``cfr_valid`` are
+allowed anywhere.
+
+The latency is 15 clk_core cycles. A sample captured at edge *k* appears on ``dac_valid``, ``dac_i`` and
+``dac_q`` from edge *k* + 15 to edge *k* + 16. A cycle without a valid input gives a cycle with ``dac_valid`` low
+and ``dac_i`` = ``dac_q`` = 0 fifteen cycles later, so gaps are kept exactly.
+
+Each valid sample gets a sample index, a 32-bit count of valid samples accepted since the end of the last core
+reset. The first accepted sample has index 0 and the count wraps at 2\ :sup:`32`.
+
+Blank
+~~~~~
+
+``dac_blank`` is sampled at every clk_core edge. If it is high at edge *e*, the ``dac_i`` and ``dac_q`` values
+launched at edge *e* + 1 are zero, so the output is zero two edges after blank is asserted, counting the
+sampling edge (the limit is 3). The output returns one cycle after blank is sampled low in the same way.
+``dac_valid`` keeps running during blank, and blank changes no internal state.
+
+Capture tap
+~~~~~~~~~~~
+
+The tap shows each output sample together with the input sample that produced it, one cycle after the DAC
+port. The pair launched on ``dac_*`` at edge *e* appears on ``tap_*`` at edge *e* + 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Value at edge *e* + 1
+   * - ``tap_valid``
+     - ``dac_valid`` at edge *e*, and low if that sample was blanked
+   * - ``tap_in_i``, ``tap_in_q``
+     - the input sample, or zero when ``tap_valid`` is low because the sample is not valid
+   * - ``tap_out_i``, ``tap_out_q``
+     - ``dac_i``, ``dac_q`` as sent at edge *e* (zero when blanked)
+
+A blanked sample still shows its input on ``tap_in_*`` and zero on ``tap_out_*``, with ``tap_valid`` low, so
+that the capture path does not train on a pair that the PA never saw.
+
+Resets
+------
+
+Each reset acts on its own clock domain alone. Both are synchronous and active low, and the clock must run
+while the reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First edge that accepts a transfer
+   * - ``rst_core_n``
+     - 16 clk_core cycles
+     - *R* + 2, where *R* is the first edge that samples ``rst_core_n`` high
+   * - ``rst_fab_n``
+     - 4 clk_fab cycles
+     - *F* + 2, where *F* is the first edge that samples ``rst_fab_n`` high
+
+The reset passes through a port register and one level of replica registers, which is why the first transfer
+is accepted two edges after release. ``cfr_valid`` sampled at *R* or *R* + 1 is ignored, and the first valid
+sample at edge *R* + 2 or later has index 0. The 16-cycle minimum lets the clk_fab side see every core reset
+through its synchronizer (about 3 clk_fab cycles).
+
+A core reset:
+
+* clears every valid bit in the pipeline, so ``dac_valid`` and ``tap_valid`` are low and ``dac_*`` and
+  ``tap_*`` are zero from edge *R0* + 2 until the first accepted sample leaves, where *R0* is the first edge that
+  samples ``rst_core_n`` low;
+* clears the tap delay line, so the first sample after reset sees zero for both earlier samples and their power;
+* cancels a pending swap, makes no bank active, and clears the set-loaded state, so that samples pass through
+  unchanged (zero correction) until the first swap after the reset takes effect;
+* resets the activation shadow registers to the identity (slope code 4, offset 0, breakpoints 0).
+
+Weight registers and SRAM contents are not reset.
+
+A clk_fab reset:
+
+* ends any AHB transfer in progress without a response. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY
+  while the reset is applied and until edge *F* + 2, and transfers started before *F* + 2 are ignored;
+* sets the ``CORE_RESET`` status bit to 1, so that swap commands are refused until software clears it (see
+  *Swap*). A core reset that falls inside a clk_fab reset is therefore never missed;
+* clears the low-half holding register's valid state only in the sense that its content becomes undefined;
+  software must write the low half again before the next high half.
+
+A clk_fab reset does not change any swap, bank, activation or SRAM state, which all live in the clk_core domain.
+A request that the core has already seen is completed with the address and data that it was given, because
+those holding registers have no reset. The request is then either done completely or not at all. Software that
+was interrupted reads ``SWAP_STATUS`` to learn the outcome.
+
+AHB-Lite slave
+--------------
+
+The slave follows AMBA AHB-Lite with a 32-bit data bus. It has no HBURST, HPROT or HMASTLOCK inputs and
+serves a burst as single transfers. Only word transfers are supported.
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a clk_fab edge.
+Accesses to local registers complete with no wait state. Accesses that need the core cross to clk_core through
+a four-phase handshake and add wait states (``ahb_hreadyout`` low) until the core answers, typically 5 to 7
+clk_fab cycles. An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low,
+then ``ahb_hresp`` high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read
+that completes with OKAY.
+
+Errors
+~~~~~~
+
+A transfer gets ERROR and has no effect when any of these holds:
+
+* ``ahb_hsize`` is not 3'b010 (word) or ``ahb_haddr[1:0]`` is not 0;
+* the address is not in the register map, or is an SRAM window address with an SRAM number of 10 to 15;
+* it writes a read-only register;
+* it needs the core while the core is in reset, as the synchronized ``CORE_IN_RESET`` shows. A transfer already
+  waiting for the core when the core reset is seen also ends with ERROR;
+* it is refused by the rules of the register that it addresses (below).
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``INFO``
+     - RO
+     - clk_fab
+     - constant
+     - [7:0] latency in clk_core cycles (15), [11:8] neurons per hidden layer (H), [23:16] minimum swap lead (16)
+   * - 0x0004
+     - ``STATUS``
+     - R, W1C
+     - clk_fab
+     - 0x1
+     - [0] ``CORE_RESET``, sticky, set by every core reset and by the clk_fab reset, cleared by writing 1;
+       [1] ``CORE_IN_RESET``, read-only, the synchronized core reset state
+   * - 0x0008
+     - ``SWAP_TARGET``
+     - RW
+     - clk_fab
+     - 0
+     - [31:0] target sample index of the next swap command
+   * - 0x000C
+     - ``SWAP_CMD``
+     - W (reads 0)
+     - clk_core
+     - none
+     - [5:0] set, [8] bank. A write issues a swap command with the current ``SWAP_TARGET``
+   * - 0x0010
+     - ``SWAP_STATUS``
+     - RO
+     - clk_core
+     - 0
+     - [0] pending, [1] active valid, [2] active bank, [3] pending bank, [13:8] pending set,
+       [17:16] result of the last swap command (0 accepted, 1 lead out of range, 2 swap already pending)
+   * - 0x0014
+     - ``SAMPLE_INDEX``
+     - RO
+     - clk_core
+     - 0
+     - [31:0] index that the next valid sample will get, read when the core serves the access
+   * - 0x0020 to 0x002C
+     - ``ACT1_BREAK``, ``ACT1_SLOPE``, ``ACT1_OFFSET_LO``, ``ACT1_OFFSET_HI``
+     - RW
+     - clk_core
+     - identity
+     - Layer-1 activation shadow registers, fields as below
+   * - 0x0030 to 0x003C
+     - ``ACT2_BREAK``, ``ACT2_SLOPE``, ``ACT2_OFFSET_LO``, ``ACT2_OFFSET_HI``
+     - RW
+     - clk_core
+     - identity
+     - Layer-2 activation shadow registers
+   * - 0x4000 to 0x67FC
+     - SRAM window
+     - RW
+     - clk_core
+     - none
+     - 64-bit SRAM words as two 32-bit halves, see below
+
+Reserved fields read 0 and ignore writes. Activation shadow fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Fields
+     - Reset
+   * - ``ACTn_BREAK``
+     - [9:0] b0, [19:10] b1, [29:20] b2, each signed
+     - 0
+   * - ``ACTn_SLOPE``
+     - [2:0] k0, [6:4] k1, [10:8] k2, [14:12] k3, slope codes of segments 0 to 3
+     - 0x4444
+   * - ``ACTn_OFFSET_LO``
+     - [9:0] o0, [25:16] o1, signed
+     - 0
+   * - ``ACTn_OFFSET_HI``
+     - [9:0] o2, [25:16] o3, signed
+     - 0
+
+Writes to the activation shadow registers get ERROR while a swap is pending, because the loader has already
+captured them for that swap.
+
+SRAM window
+~~~~~~~~~~~
+
+An address in the window selects a half of one 64-bit word of one SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Meaning
+   * - [15:14]
+     - 2'b01
+   * - [13:10]
+     - SRAM number, 0 to 9 (10 to 15 get ERROR)
+   * - [9]
+     - bank
+   * - [8:3]
+     - set
+   * - [2]
+     - half: 0 for bits [31:0], 1 for bits [63:32]
+
+The SRAM word address is {bank, set}. A write of the low half is held in a clk_fab register and touches no
+SRAM, and always gets OKAY. A write of the high half commits the word {high half, held low half} to the SRAM
+and gets OKAY, unless the bank is refused, in which case nothing is written and it gets ERROR. The held low half
+is the one most recently written, to any address, so software writes the low half and then the high half of
+each word. A read of either half reads the SRAM word and returns that half. Reads are never refused.
+
+Bank rules
+~~~~~~~~~~
+
+After a core reset no bank is active. A swap makes its bank the active bank when it completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - High-half write to the active bank
+     - ERROR, nothing written
+   * - High-half write to the bank of the pending swap
+     - ERROR, nothing written
+   * - High-half write to any other bank
+     - OKAY, word written
+   * - Read of any word
+     - OKAY
+
+Swap
+----
+
+A write to ``SWAP_CMD`` issues a command to load set {bank, set} so that it takes effect at sample index
+``SWAP_TARGET``. It gets ERROR at once, without reaching the core, while ``CORE_RESET`` is 1. Otherwise the core
+decides on arrival, using the index *N* that the next valid sample will get in the cycle in which it evaluates
+the command, and the lead *d* = (``SWAP_TARGET`` - *N*) mod 2\ :sup:`32`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - ``SWAP_STATUS`` [17:16]
+   * - A swap is pending
+     - ERROR, rejected
+     - 2
+   * - *d* < 16 (a short lead, or the target is the current index)
+     - ERROR, rejected
+     - 1
+   * - *d* >= 2\ :sup:`31` (the target has passed, including across the 32-bit wrap)
+     - ERROR, rejected
+     - 1
+   * - Otherwise
+     - OKAY, accepted
+     - 0
+
+A rejected command changes nothing else: it reads no SRAM and captures no activation parameter. An accepted
+command makes the swap pending, reads the addressed word from all ten SRAMs in one cycle into the staging
+registers, and captures both layers' activation shadow registers. The acknowledge is returned after that read,
+so no later AHB access can meet the loader at the SRAMs. The core also makes any access wait while the loader
+reads, so the two never collide.
+
+The swap takes effect exactly at the target sample: the sample with index ``SWAP_TARGET`` and every later sample
+are computed entirely with the new set (weights, biases and activation parameters of every layer), and every
+earlier sample entirely with the previous one. The swap stays pending until the target sample has loaded the
+output layer, about 12 cycles after it arrives, and the bank then becomes the active bank. A retry loop that
+sends the next command until it gets OKAY can therefore swap back to back, one swap per target.
+
+After a core reset the correction of every sample is zero until the first swap takes effect, so the block
+passes samples unchanged. From the target sample on, the full correction applies.
+
+A swap whose target sample never arrives stays pending until a core reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Loader read against an AHB SRAM access
+     - Cannot meet: the access that follows a swap command crosses after the read, and the core makes it wait
+       while the loader reads
+   * - AHB write to the active bank, or to the pending swap's bank
+     - ERROR, nothing written
+   * - Second swap while one is pending
+     - ERROR with result 2; the first swap completes intact
+   * - Swap command during a core reset
+     - ERROR (core in reset); ``CORE_RESET`` is then set, so commands keep getting ERROR until it is cleared
+   * - Core reset with a swap pending
+     - The swap is cancelled and no bank is active; ``CORE_RESET`` is set
+   * - Activation shadow write while a swap is pending
+     - ERROR, nothing written
+   * - clk_fab reset in any cycle of a crossing
+     - The core completes the request entirely or not at all; no response is given on the bus; the next request
+       starts only after the core has dropped its acknowledge
+   * - clk_fab reset with a swap pending
+     - The swap is kept and completes at its target; ``SWAP_STATUS`` still shows it, and ``CORE_RESET`` is 1
+   * - Core reset during a crossing
+     - The waiting transfer ends with ERROR; a write may or may not have been done
+   * - Two AHB transfers
+     - Served one at a time, in order
+
+Scan
+----
+
+In functional mode ``scan_en`` is held low. In shift mode it is high and both clocks run at 100 MHz. Chains 0 to
+6 hold the clk_core flip-flops and chain 7 the clk_fab ones, each from ``scan_in[n]`` to ``scan_out[n]``. The
+chains are inserted in the layout, so the RTL ties ``scan_out`` low and leaves ``scan_in`` unread.

@@ -1,0 +1,288 @@
+Coromandel-DPD specification
+============================
+
+Coromandel-DPD is the neural-network predistortion actuator of one transmit chain. It takes one complex sample
+per clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds
+the correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat
+hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with about 50,000 standard cells and ten
+``fakeram7_128x64`` SRAMs that hold the weight sets. What is seen at the ports and registers is given in the
+interface document; this document covers the arithmetic, the structure and the implementation plan.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``>>>`` is an arithmetic shift right (rounding towards
+minus infinity), and sat\ *n*\ (v) clips v to the range of an *n*-bit signed number.
+
+Network inputs
+~~~~~~~~~~~~~~
+
+The input stage keeps the current valid sample x[n] and the two valid samples before it. After a core reset the
+earlier samples are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+   * - u0, u1
+     - r(I[n]), r(Q[n])
+   * - u2, u3
+     - r(I[n-1]), r(Q[n-1])
+   * - u4, u5
+     - r(I[n-2]), r(Q[n-2])
+   * - u6
+     - p(x[n])
+   * - u7
+     - p(x[n-1])
+
+where r(v) = sat10((v + 32) >>> 6) rounds a 16-bit value half-up to 10 bits, and
+p(x) = min(511, (I\ :sup:`2` + Q\ :sup:`2` + 2\ :sup:`21`) >> 22) rounds the exact unsigned power (at most
+2\ :sup:`31`) half-up to 10 bits and saturates it. Every input lies in -512 to 511, and u6 and u7 are never
+negative.
+
+Dense layers
+~~~~~~~~~~~~
+
+Every neuron computes
+
+  acc = b + sum over k of w\ :sub:`k` u\ :sub:`k`
+
+with 8-bit weights w, a 16-bit bias b and a 24-bit accumulator, which cannot overflow (its magnitude is at most
+557,056). The result is y = sat10((acc + 2\ :sup:`S-1`) >>> S), rounded half-up, with the shift S of the layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Inputs
+     - Neurons
+     - S
+     - Activation
+   * - Layer 1
+     - u0 to u7
+     - H
+     - 8
+     - yes
+   * - Layer 2
+     - the H activations of layer 1
+     - H
+     - 7
+     - yes
+   * - Output layer
+     - the H activations of layer 2
+     - 2 (I, Q)
+     - 7
+     - no
+
+H is 4. With H = 3 the layer-2 and output-layer inputs are three, and the word layout below is unchanged.
+
+Activation
+~~~~~~~~~~
+
+Each hidden layer has one set of activation parameters, shared by its neurons: three signed 10-bit breakpoints
+b0, b1, b2, and for each of the four segments a 3-bit slope code k and a signed 10-bit offset o. For a neuron
+result y:
+
+* the segment is s = [y >= b0] + [y >= b1] + [y >= b2], so any order of breakpoints gives a defined result;
+* the slope term t is 0 for k = 0, y >>> (4 - k) for k = 1 to 3 (slopes 1/8, 1/4, 1/2), and y << (k - 4) for
+  k = 4 to 7 (slopes 1, 2, 4, 8);
+* the activation is a = sat10(t + o\ :sub:`s`).
+
+The reset value of the shadow registers (all breakpoints 0, every slope code 4, every offset 0) is the
+identity.
+
+Correction
+~~~~~~~~~~
+
+The output layer gives the corrections c\ :sub:`I` and c\ :sub:`Q`. The output sample is
+
+  I\ :sub:`out` = sat16(I[n] + (c\ :sub:`I` << 6)),  Q\ :sub:`out` = sat16(Q[n] + (c\ :sub:`Q` << 6))
+
+when the sample carries the set-loaded bit, and I[n], Q[n] unchanged when it does not. A sample that is not valid
+gives zero.
+
+Weight set layout
+~~~~~~~~~~~~~~~~~
+
+A weight set is 640 bits: word {bank, set} of all ten SRAMs. The SRAMs are grouped by layer, so that one read of
+a group loads one layer. Within a group the words are joined with the lowest-numbered SRAM as the least
+significant 64 bits. Weights are 8 bits and biases 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SRAMs
+     - Field
+     - Bits of the group
+   * - L1 (320 bits)
+     - 0 to 4
+     - w1[n][k], neuron n = 0..3, input k = 0..7
+     - [8(8n + k) + 7 : 8(8n + k)]
+   * -
+     -
+     - b1[n]
+     - [256 + 16n + 15 : 256 + 16n]
+   * - L2 (192 bits)
+     - 5 to 7
+     - w2[n][k], neuron n = 0..3, input k = 0..3
+     - [8(4n + k) + 7 : 8(4n + k)]
+   * -
+     -
+     - b2[n]
+     - [128 + 16n + 15 : 128 + 16n]
+   * - L3 (128 bits)
+     - 8, 9
+     - w3[m][k], output m = 0 (I), 1 (Q), input k = 0..3
+     - [8(4m + k) + 7 : 8(4m + k)]
+   * -
+     -
+     - b3[m]
+     - [64 + 16m + 15 : 64 + 16m]
+   * -
+     -
+     - unused
+     - [127 : 96]
+
+With H = 3 the fields of neuron 3 and of input 3 are unused.
+
+Pipeline
+--------
+
+The sample path advances every cycle and never stalls. Each sample carries a valid bit, a swap mark and a
+set-loaded bit. Stage *s* registers are written at edge *k* + *s* for a sample captured at edge *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - input
+     - port registers at the west edge
+   * - 1
+     - input
+     - tap delay line, tap rounding, squarer partial products to carry-save, swap mark
+   * - 2
+     - input
+     - power add and rounding, inputs registered in one copy for each layer-1 neuron
+   * - 3, 4
+     - layer 1
+     - Booth partial products and compressor tree to carry-save
+   * - 5
+     - layer 1
+     - carry-propagate add, shift, round, saturate
+   * - 6
+     - layer 1
+     - activation, registered in one copy for each layer-2 neuron
+   * - 7 to 10
+     - layer 2
+     - as stages 3 to 6
+   * - 11 to 13
+     - output layer
+     - as stages 3 to 5
+   * - 14
+     - residual
+     - shift, add to the delayed sample, saturate
+   * - 15
+     - output
+     - blank mask, port registers at the east edge
+   * - 16
+     - tap
+     - tap registers at the north edge
+
+The latency is 15 cycles, within the limit of 22. The seven spare cycles are kept until RTL freeze and may be
+spent on broadcast stages if the placed timing needs them. The power of x[n-1] is the power of x[n] one valid
+sample later, so one squarer pair serves both.
+
+Each stage has about 670 ps for logic and wire at the slow corner, after a loaded scan flip-flop's clock to
+output (about 100 ps), setup, 27 ps of uncertainty, skew and 5% derate. A layer-2 tree of 16 Booth rows with
+bias, negation and sign rows needs seven carry-save levels, about 620 ps of full adders with Booth selection and
+wire on top, so every layer's tree gets two stages.
+
+Swap and weight registers
+-------------------------
+
+The loader reads a set into 640 staging registers when the core accepts a swap command, and captures the
+activation shadow registers of both layers at the same time. The input stage sets the swap mark on the sample
+whose index equals the pending target, and the mark travels with the sample. Each parameter register (weight,
+bias, activation parameter) loads from staging at the edge where the marked sample enters the stage that first
+reads it, so that the marked sample and every later one see only the new set. Parameter registers sit behind
+clock gates, and the mark registers of each layer are replicated so that each drives at most 24 clock-gate
+enables. The swap completes when the output layer has loaded.
+
+Weight, bias and activation registers have no reset, because their clocks are gated off during reset. The
+set-loaded bit of each sample, cleared by the core reset and set from the marked sample on, forces the
+correction to zero until the first set after reset takes effect. That keeps the output independent of the
+registers' power-up values.
+
+The swap state (pending flag, target, bank, set, active bank) and the activation shadow registers live in the
+clk_core domain, and the core alone decides whether a swap, an SRAM write or a shadow-register write is allowed.
+The clk_fab side keeps only local registers, so a clk_fab reset cannot lose or corrupt any of that state.
+
+Clock-domain crossing
+---------------------
+
+All core accesses from the AHB slave use one four-phase request and acknowledge handshake with two-flop
+synchronizers. The clk_fab side holds the address, write data and command in registers without reset while the
+request is high. The core acts on a request only after it has seen the request low since its own reset ended,
+and raises the acknowledge with the response held stable in core registers until the request falls. The clk_fab
+side starts a new request only after it has seen the acknowledge low, so either reset leaves no request pending
+and raises no spurious one. The core reset state crosses to clk_fab through its own synchronizer.
+
+Reset distribution
+------------------
+
+Each reset is captured in a port register and copied into replica registers, each of which drives at most 24
+synchronous reset loads. Data registers of the datapath have no reset. The valid, mark and set-loaded bits, the
+control state and the handshake are reset.
+
+Clocking and test
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (hold, setup)
+     - Source
+   * - clk_core
+     - 889 ps (1.125 GHz)
+     - 8 ps, 27 ps
+     - sample-clock tree, west pin
+   * - clk_fab
+     - 2.5 ns (400 MHz)
+     - 8 ps, 75 ps
+     - fabric, north pin, asynchronous to clk_core
+
+Both modes use the same netlist. In ``func`` the clocks run at the rates above with ``scan_en`` held low by case
+analysis. In ``shift`` ``scan_en`` is high and both clocks run at 10 ns. Every flip-flop is a scan flip-flop with
+a synchronous reset only. Clock gates are ``ICGx1`` cells behind the wrapper ``dpd_clock_gate``, with their test
+enable on ``scan_en``. Each SRAM clock is gated on its own, because the SRAMs are idle except at a swap or an AHB
+access.
+
+No clk_core register drives more than 24 loads, counted through buffers and inverters. The broadcast operands,
+the input valid, the swap mark, the loader strobes, the reset and the blank mask are therefore replicated as
+registers of their own and kept through synthesis.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long axis east-west, sized for 54% utilization from the synthesized
+cell area and the SRAMs' LEF footprint (16.72 by 21.6 um each). Samples flow from west to east: the input stage
+at the west edge, then layer 1 over about half the logic width, layer 2, the output layer, the residual adder and
+the output registers at the east edge. The AHB slave and the crossing sit at the north edge west of centre, and
+the tap registers at the north edge near the east end.
+
+The SRAMs lie in a band along the south edge in five stacks of two, under the layers they load: SRAMs 0 to 3 in
+the west, 4 and 5 next, 6 and 7, then 8 and 9 in the east. Stacks are mirrored in pairs so that two stacks face
+one shared channel of about 20 um, which leads north to the logic and holds the SRAM input registers and hold
+buffers. The fifth stack has a channel of its own. Rows in a channel are long enough for well taps. No SRAM
+touches a pin edge, and a soft blockage keeps unrelated logic out of the channel mouths.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7
+straps and an M8 and M9 mesh whose M9 straps are the power pins. IR analysis counts 3 mW for each SRAM on top of
+its gated clock power.
