@@ -255,7 +255,8 @@ Register map
      - R, W1C
      - clk_fab
      - 0x1
-     - [0] ``CORE_RESET``, sticky, set by every core reset and by the clk_fab reset, cleared by writing 1;
+     - [0] ``CORE_RESET``, sticky, set by every core reset and by the clk_fab reset, cleared by writing 1 while
+       ``CORE_IN_RESET`` is 0 (setting wins over clearing);
        [1] ``CORE_IN_RESET``, read-only, the synchronized core reset state
    * - 0x0008
      - ``SWAP_TARGET``
@@ -268,13 +269,14 @@ Register map
      - W (reads 0)
      - clk_core
      - none
-     - [5:0] set, [8] bank. A write issues a swap command with the current ``SWAP_TARGET``
+     - [5:0] set, [8] bank. A write issues a swap command with the current ``SWAP_TARGET``. A read returns 0
+       without the core
    * - 0x0010
      - ``SWAP_STATUS``
      - RO
      - clk_core
      - 0
-     - [0] pending, [1] active valid, [2] active bank, [3] pending bank, [13:8] pending set,
+     - [0] pending, [1] active valid, [2] active bank, [3] bank and [13:8] set of the last accepted command,
        [17:16] result of the last swap command (0 accepted, 1 lead out of range, 2 swap already pending)
    * - 0x0014
      - ``SAMPLE_INDEX``
@@ -347,7 +349,7 @@ An address in the window selects a half of one 64-bit word of one SRAM:
      - half: 0 for bits [31:0], 1 for bits [63:32]
 
 The SRAM word address is {bank, set}. A write of the low half is held in a clk_fab register and touches no
-SRAM, and always gets OKAY. A write of the high half commits the word {high half, held low half} to the SRAM
+SRAM, and gets OKAY unless one of the error rules above applies. It does not need the core. A write of the high half commits the word {high half, held low half} to the SRAM
 and gets OKAY, unless the bank is refused, in which case nothing is written and it gets ERROR. The held low half
 is the one most recently written, to any address, so software writes the low half and then the high half of
 each word. A read of either half reads the SRAM word and returns that half. Reads are never refused.
@@ -376,7 +378,7 @@ Swap
 
 A write to ``SWAP_CMD`` issues a command to load set {bank, set} so that it takes effect at sample index
 ``SWAP_TARGET``. It gets ERROR at once, without reaching the core, while ``CORE_RESET`` is 1. Otherwise the core
-decides on arrival, using the index *N* that the next valid sample will get in the cycle in which it evaluates
+decides on arrival, applying the rules below in order, using the index *N* that the next valid sample will get in the cycle in which it evaluates
 the command, and the lead *d* = (``SWAP_TARGET`` - *N*) mod 2\ :sup:`32`:
 
 .. list-table::
@@ -407,8 +409,8 @@ reads, so the two never collide.
 The swap takes effect exactly at the target sample: the sample with index ``SWAP_TARGET`` and every later sample
 are computed entirely with the new set (weights, biases and activation parameters of every layer), and every
 earlier sample entirely with the previous one. The swap stays pending until the target sample has loaded the
-output layer, about 12 cycles after it arrives, and the bank then becomes the active bank. A retry loop that
-sends the next command until it gets OKAY can therefore swap back to back, one swap per target.
+output layer, at most 16 clk_core cycles after the target sample is captured, and the bank then becomes the active
+bank. A retry loop that sends the next command until it gets OKAY can therefore swap back to back, one swap per target.
 
 After a core reset the correction of every sample is zero until the first swap takes effect, so the block
 passes samples unchanged. From the target sample on, the full correction applies.

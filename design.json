@@ -1,0 +1,31 @@
+{
+  "top": "dpd",
+  "files": [
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_sync.sv",
+    "rtl/dpd_weight_ram.sv",
+    "rtl/dpd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "dpd_tb",
+    "files": ["tb/dpd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": 15},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,130 @@
+Design review findings
+======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
+the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
+first review of the plan, and R14 to R16 from a second reading of the plan against the requirements. The status
+column says what has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - A core reset arrives while a swap is pending. The core clears its mark and staging, but the clk_fab side
+       keeps the swap pending and refuses every later swap and every write to that bank.
+     - The swap state lives in the clk_core domain and a core reset cancels it. The slave sets the sticky
+       ``CORE_RESET`` bit when it sees a core reset, and swap commands get ERROR until software clears it.
+     - Testbench reset run: core reset before the command, between acceptance and target, and with the mark in
+       each stage, then a new swap that must land on its target.
+   * - R2
+     - serious
+     - A clk_fab reset one cycle after an SRAM write request clears the held address and data, and the core writes
+       zeros into word 0 of bank 0.
+     - The crossing's address, data and command registers have no reset. The core acts only on a request that it
+       has seen low since its own reset ended.
+     - Testbench reset run: a clk_fab reset in each clk_fab cycle of an SRAM write, with the word read back and
+       compared.
+   * - R3
+     - serious
+     - The correction is released by the first swap reaching the output layer, so samples T-3 to T-1 leave with
+       unknown weights from power-up.
+     - Each sample carries a set-loaded bit, cleared by the core reset and set from the marked sample on, that
+       forces the correction to zero.
+     - Gate-level runs of the testbench from random and all-ones starts, with the first swap after reset, and a
+       four-state run from power-up. Planned for the first full pass.
+   * - R4
+     - minor
+     - A retried swap overwrites staging before the output layer has loaded, or a bias loads one edge early, so
+       one sample mixes two sets.
+     - A swap stays pending until the output layer has loaded, and each parameter register loads at the edge where
+       the marked sample enters the stage that first reads it.
+     - Testbench swap run: back-to-back swaps by a retry loop, and a bias-only swap.
+   * - R5
+     - minor
+     - Blank passes through a port register, a replica and the output register, which meets the 3-cycle limit with
+       no margin.
+     - Several blank port registers each mask at most 24 output register inputs directly, so the output is zero
+       two edges after blank is sampled.
+     - Testbench blank run, which counts edges from blank at the pin to the first zero output.
+   * - R6
+     - serious
+     - A second swap reaches the core while one is pending, and the loader reads its set into staging before it is
+       rejected.
+     - The core decides acceptance on arrival, and a rejected command reads no SRAM and captures no parameter.
+     - Testbench rejected-swap run: a second command while pending, with a good and with a short lead, checking
+       every output from T-3 on.
+   * - R7
+     - serious
+     - Narrow channels beside each SRAM stack leave row segments under 14 um that get no well tap.
+     - Stacks are mirrored in pairs around one shared channel of about 20 um, with taps in every remaining row or
+       the row cut.
+     - The placed-design check in CI fails on an untapped row segment beside a macro, and the early sign-off run
+       judges taps on the placed DEF.
+   * - R8
+     - minor
+     - The input valid drives the tap line, the power history and the index counter, and the loader strobe drives
+       71 clock gates, both over 24 loads.
+     - The input valid and the loader strobes are replicated like the other broadcast signals, and port registers
+       count too.
+     - The register-fanout script on the synthesized netlist, and on the routed netlist in the first full pass.
+   * - R9
+     - serious
+     - A layer-2 tree of 22 rows needs seven full-adder levels (about 620 ps) plus Booth selection and wire, over
+       the 670 ps left after a loaded scan flip-flop.
+     - Every layer's tree gets two stages, and the stage budget is 670 ps.
+     - The worst path of each stage at the slow corner after placement, then sign-off setup in the first full pass.
+   * - R10
+     - minor
+     - The outline was sized from the SRAMs' Liberty area, which is smaller than their LEF footprint.
+     - The outline is sized from the LEF footprint and the synthesized area.
+     - The placed-design check, which measures utilization on the floorplan.
+   * - R11
+     - minor
+     - An ICGx1 reaches the 60 ps clock slew limit at about nine flip-flops, and an SRAM clock pin on a shared
+       leaf buffer reaches 77 ps.
+     - Buffers behind each clock gate, and each SRAM clock gated on its own with its own leaf driver.
+     - Sign-off clocks check and a clock-slew measurement at every corner, in the first full pass.
+   * - R12
+     - minor
+     - The east output budget was stated as under 300 ps, but the port window and derate leave about 240 ps.
+     - The budget is 240 ps from the port register's clock pin.
+     - Sign-off output path slack in func at the slow corner, in the first full pass.
+   * - R13
+     - minor
+     - With free-running SRAM clocks the Liberty power already holds about 3 mW per SRAM, and the 3 mW IR budget
+       would count it twice.
+     - SRAM clocks are gated, so the workload's SRAM power is access power only and the 3 mW budget stands alone.
+     - Sign-off power report, macro figures, in the first full pass.
+   * - R14
+     - serious
+     - Bank 1 is active and a swap to bank 0 is pending. A clk_fab reset alone clears the slave's copy of the
+       pending flag and locks, so the trainer can write the bank being loaded, and a second swap overwrites the
+       staging and the target of the first.
+     - The pending state, the active bank and the activation shadow registers live only in the clk_core domain,
+       and the core alone accepts swaps and bank writes. The slave keeps no copy to lose.
+     - Testbench reset run, case of a clk_fab reset with a swap pending: a second swap and writes to both banks
+       must be refused, and the first swap must take effect intact.
+   * - R15
+     - serious
+     - A core reset that falls entirely inside a clk_fab reset is never seen by the slave, so a target computed
+       before the reset is accepted against the restarted index.
+     - The sticky ``CORE_RESET`` bit resets to 1 on a clk_fab reset, so software must clear it before any swap
+       command is accepted.
+     - Testbench reset run: core reset inside a clk_fab reset, then a swap command that must get ERROR until the
+       bit is cleared.
+   * - R16
+     - serious
+     - The reset distribution drops the first samples after release, so the core's index 0 is a later sample than
+       the one a user counts from the port, and every swap lands late by that user's count.
+     - The first accepted sample is defined at the port: it is the first valid sample captured at edge R + 2, where
+       R is the first edge that samples the reset high, and it has index 0. The input valid and the index counter
+       are released by the same reset replica.
+     - Testbench reset run: valid samples at R, R + 1 and R + 2, and a swap targeted at a small index.
