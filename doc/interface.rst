@@ -195,8 +195,9 @@ Weight registers and SRAM contents are not reset.
 
 A clk_fab reset:
 
-* ends any AHB transfer in progress without a response. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY
-  while the reset is applied and until edge *F* + 2, and transfers started before *F* + 2 are ignored;
+* ends any AHB transfer in progress without a response. From edge *F0* + 2, where *F0* is the first edge that
+  samples ``rst_fab_n`` low, until edge *F* + 2, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is
+  taken. A transfer taken at *F0* or *F0* + 1 may still reach the core and be done, without a response on the bus;
 * sets the ``CORE_RESET`` status bit to 1, so that swap commands are refused until software clears it (see
   *Swap*). A core reset that falls inside a clk_fab reset is therefore never missed;
 * clears the low-half holding register's valid state only in the sense that its content becomes undefined;
@@ -276,7 +277,7 @@ Register map
      - RO
      - clk_core
      - 0
-     - [0] pending, [1] active valid, [2] active bank, [3] bank and [13:8] set of the last accepted command,
+     - [0] pending, [1] active valid, [2] active bank, [3] bank and [13:8] set of the last accepted command (kept after it completes),
        [17:16] result of the last swap command (0 accepted, 1 lead out of range, 2 swap already pending)
    * - 0x0014
      - ``SAMPLE_INDEX``
