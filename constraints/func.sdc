@@ -1,0 +1,7 @@
+# Functional mode
+
+set clk_core_period 889
+set clk_fab_period 2500
+set scan_enable 0
+
+source [file join [file dirname [info script]] dpd.sdc]

@@ -1,0 +1,50 @@
+# Detailed placement stage
+
+source flow/settings.tcl
+source flow/read_design.tcl
+read_db $build_dir/place_global.odb
+source flow/read_constraints.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports, and the scan enable, which case analysis keeps from buffer_ports
+buffer_ports -buffer_cell $buffer_cell
+insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports scan_en]] \
+  -buffer_name scan_enable_root -net_name scan_enable_tree
+
+# Repair slew, load and fanout, which also builds the scan enable tree
+repair_design
+detailed_placement
+check_placement
+source flow/check_supplies.tcl
+source flow/check_constraints.tcl
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+
+# Time the placed design at SS with ideal clocks
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+set summary [open $reports/place_slack.txt w]
+foreach clock {clk_core clk_fab} {
+  set worst 0
+  set total 0
+  set count 0
+  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [$path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  set line "$clock WNS [sta::format_time $worst 1] ps, TNS [sta::format_time $total 1] ps, $count failing endpoints"
+  puts $summary $line
+  puts "timing: $line"
+}
+close $summary
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -fields {fanout capacitance} > $reports/place_paths.txt
+report_checks -path_delay max -to [get_ports {dac_* tap_*}] -group_path_count 5 > $reports/place_outputs.txt
+report_checks -path_delay max -from [get_ports {cfr_* dac_blank rst_core_n}] -group_path_count 5 > $reports/place_inputs.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt

@@ -1,0 +1,36 @@
+# Flow settings for dpd
+
+# Design and inputs
+set top dpd
+set build_dir build/flow
+set platform_dir $::env(PLATFORM_DIR)
+set netlist $build_dir/synth/dpd.v
+set sdc_file constraints/func.sdc
+set vt_flavours {L R SL}
+set macro_cell fakeram7_128x64
+
+# Cells barred from every repair: the platform's weak cells, flops without a scan twin, latches and clock gates
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# Floorplan
+set site asap7sc7p5t
+set macro_halo 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set logic_strap_pitch 10.8
+set sram_strap_pitch 5.4
+set mesh_pitch 21.6
+set supply_pin_layer M9
+
+# Scan
+set core_chains 7
+set scan_flop_pattern {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$}
+
+# Placement
+set place_density 0.68
+set buffer_cell BUFx4_ASAP7_75t_L
