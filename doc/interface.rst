@@ -126,7 +126,9 @@ The latency is 15 clk_core cycles. A sample captured at edge *k* appears on ``da
 and ``dac_i`` = ``dac_q`` = 0 fifteen cycles later, so gaps are kept exactly.
 
 Each valid sample gets a sample index, a 32-bit count of valid samples accepted since the end of the last core
-reset. The first accepted sample has index 0 and the count wraps at 2\ :sup:`32`.
+reset. The first accepted sample has index 0 and the count wraps at 2\ :sup:`32`. The counter advances at the edge after a sample is
+captured, so while a sample sits in the port register the index that the next valid sample will get (``N`` in
+*Swap*, and ``SAMPLE_INDEX``) is that sample's own index.
 
 Blank
 ~~~~~

@@ -173,7 +173,7 @@ set-loaded bit. Stage *s* registers are written at edge *k* + *s* for a sample c
      - Booth partial products and compressor tree to carry-save
    * - 5
      - layer 1
-     - carry-propagate add, shift, round, saturate
+     - carry-propagate add, shift, saturate (the rounding constant enters the tree in stage 4)
    * - 6
      - layer 1
      - activation, registered in one copy for each layer-2 neuron
@@ -211,7 +211,32 @@ whose index equals the pending target, and the mark travels with the sample. Eac
 bias, activation parameter) loads from staging at the edge where the marked sample enters the stage that first
 reads it, so that the marked sample and every later one see only the new set. Parameter registers sit behind
 clock gates, and the mark registers of each layer are replicated so that each drives at most 24 clock-gate
-enables. The swap completes when the output layer has loaded.
+enables. The swap completes when the output layer has loaded. For a target sample captured at edge *k* the
+parameter registers load at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Weights
+     - Bias
+     - Activation
+   * - Layer 1
+     - *k* + 2
+     - *k* + 3
+     - *k* + 5
+   * - Layer 2
+     - *k* + 6
+     - *k* + 7
+     - *k* + 9
+   * - Output layer
+     - *k* + 10
+     - *k* + 11
+     -
+
+Weights are stored recoded as radix-4 Booth digits (12 bits for each 8-bit weight), so that no weight bit drives
+more than 12 loads and the recoding stays out of the multiply stage. The rounding constants and the +1 of each
+negative Booth digit are folded into the tree, so the last stage of each layer only adds, shifts and saturates.
 
 Weight, bias and activation registers have no reset, because their clocks are gated off during reset. The
 set-loaded bit of each sample, cleared by the core reset and set from the marked sample on, forces the
@@ -236,8 +261,12 @@ Reset distribution
 ------------------
 
 Each reset is captured in a port register and copied into replica registers, each of which drives at most 24
-synchronous reset loads. Data registers of the datapath have no reset. The valid, mark and set-loaded bits, the
-control state and the handshake are reset.
+synchronous reset loads. Data registers of the datapath have no reset, except the DAC and tap port registers,
+which must show zero from edge *R0* + 2. The valid, mark and set-loaded bits, the control state and the handshake
+are reset. The tap delay line and the power history are not reset: flags that count the valid samples since the
+reset force the inputs of a missing earlier sample to zero, which is seen at the ports exactly as a cleared line.
+The synchronizers of the crossing have no reset either, so they show the true level at the first edge after
+either reset.
 
 Clocking and test
 -----------------
