@@ -101,5 +101,28 @@ ci-flow: $(BUILD)/place_global.def
 	$(MAKE) early
 	$(MAKE) check-placed
 
+# Model self-test and the generated vectors against a fresh run
+model-check:
+	python3 model/dpd_model.py --self-test
+	python3 model/gen_cases.py --check
+
+# Testbench and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/function
+
+# Register fanout on the synthesized and the stitched netlists
+fanout: $(BUILD)/place_global.def
+	python3 scripts/check_fanout.py $(BUILD)/synth/dpd.v
+	python3 scripts/check_fanout.py $(BUILD)/place_global.v
+
+# Show that the fanout check fails on a register over the limit
+fanout-fault:
+	mkdir -p build; rc=0; python3 scripts/check_fanout.py tests/cases/fanout_over.v > build/fanout_fault.log || rc=$$?; \
+		test $$rc -eq 1
+	@echo "fanout-fault: the check failed on the bad netlist, as it must"
+
+# The test command of the README
+test: model-check fanout-fault function ci-flow fanout check-placed-fault
+
 clean:
 	rm -rf $(BUILD)

@@ -55,15 +55,30 @@
   "bench": {
     "top": "dpd_tb",
     "files": [
+      "tb/dpd_ref_pkg.sv",
+      "tb/dpd_tb_if.sv",
+      "tb/dpd_bench_pkg.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swaps +seed=11",
+      "+test=rejects +seed=12",
+      "+test=blank +seed=13",
+      "+test=resets +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=crossing +seed=15",
+      "+test=directed +seed=16",
+      "+test=ahb +seed=17",
+      "+test=saturation +seed=18",
+      "+test=resets +seed=19 +verilator+rand+reset+1",
+      "+test=swaps +seed=20 +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=crossing +seed=21"
     ]
   },
   "spec": "doc/specification.rst",
