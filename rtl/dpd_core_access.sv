@@ -58,6 +58,7 @@ module dpd_core_access #(
   access_state_t             state;
 
   logic [12:0]               request_address;
+  logic [4:0]                read_address_copy;
   logic                      request_write;
   logic [63:0]               request_data;
 
@@ -158,9 +159,13 @@ module dpd_core_access #(
     end
   end
 
+  // Capture the request
+  // The read select decodes the SRAM number and half into twenty sources. It takes them from a
+  // separate copy, because together with the SRAM enable decode they would exceed the fanout limit.
   always_ff @(posedge clk_core) begin
     if (start) begin
       request_address <= crossing_address;
+      read_address_copy <= {crossing_address[11:8], crossing_address[0]};
       request_write <= crossing_write;
       request_data <= crossing_data;
     end
@@ -230,7 +235,7 @@ module dpd_core_access #(
     end else if (register_read) begin
       source_select[SOURCE_STATUS] = 1'b1;
     end else if (sram_read) begin
-      source_select[SOURCE_SRAM + int'({sram_number, request_address[0]})] = 1'b1;
+      source_select[SOURCE_SRAM + int'(read_address_copy)] = 1'b1;
     end
   end
 

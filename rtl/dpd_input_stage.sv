@@ -19,7 +19,8 @@ module dpd_input_stage #(
   output logic [NEURONS*80-1:0]   operands
 );
 
-  logic [8:0]  valid_copy;
+  logic [14:0] valid_copy;
+  logic [1:0]  power_valid_copy;
   logic [31:0] sample_copy [3];
   logic [19:0] next_tap;
   logic [19:0] taps [3];
@@ -48,13 +49,13 @@ module dpd_input_stage #(
   endfunction
 
   // Port registers, with copies of valid and sample for their separate loads.
-  // A valid copy that enables a register steers both arms of its multiplexers, so each one
-  // enables ten tap bits only.
+  // A mapped enable multiplexer takes its enable on three pins, so each valid copy enables
+  // five tap bits only.
   always_ff @(posedge clk) begin
     if (reset[0]) begin
       valid_copy <= '0;
     end else begin
-      valid_copy <= {9{cfr_valid}};
+      valid_copy <= {15{cfr_valid}};
     end
   end
 
@@ -70,23 +71,16 @@ module dpd_input_stage #(
   assign next_tap = {round_tap(sample_copy[0][31:21]), round_tap(sample_copy[0][15:5])};
 
   always_ff @(posedge clk) begin
-    if (valid_copy[0]) begin
-      taps[0][9:0] <= next_tap[9:0];
-    end
-    if (valid_copy[1]) begin
-      taps[0][19:10] <= next_tap[19:10];
-    end
-    if (valid_copy[2]) begin
-      taps[1][9:0] <= taps[0][9:0];
-    end
-    if (valid_copy[3]) begin
-      taps[1][19:10] <= taps[0][19:10];
-    end
-    if (valid_copy[4]) begin
-      taps[2][9:0] <= taps[1][9:0];
-    end
-    if (valid_copy[5]) begin
-      taps[2][19:10] <= taps[1][19:10];
+    for (int piece = 0; piece < 4; piece++) begin
+      if (valid_copy[piece]) begin
+        taps[0][5*piece +: 5] <= next_tap[5*piece +: 5];
+      end
+      if (valid_copy[4+piece]) begin
+        taps[1][5*piece +: 5] <= taps[0][5*piece +: 5];
+      end
+      if (valid_copy[8+piece]) begin
+        taps[2][5*piece +: 5] <= taps[1][5*piece +: 5];
+      end
     end
   end
 
@@ -97,7 +91,7 @@ module dpd_input_stage #(
       first_seen <= 1'b0;
       previous_copy <= '0;
       earlier_copy <= '0;
-    end else if (valid_copy[8]) begin
+    end else if (valid_copy[14]) begin
       first_seen <= 1'b1;
       previous_copy <= {3{first_seen}};
       earlier_copy <= {2{previous_copy[2]}};
@@ -108,7 +102,7 @@ module dpd_input_stage #(
   always_ff @(posedge clk) begin
     if (reset[1]) begin
       index_low <= '0;
-    end else if (valid_copy[6]) begin
+    end else if (valid_copy[12]) begin
       index_low <= index_low + 16'd1;
     end
   end
@@ -116,7 +110,7 @@ module dpd_input_stage #(
   always_ff @(posedge clk) begin
     if (reset[2]) begin
       index_high <= '0;
-    end else if (valid_copy[7] && (&index_low)) begin
+    end else if (valid_copy[13] && (&index_low)) begin
       index_high <= index_high + 16'd1;
     end
   end
@@ -125,19 +119,21 @@ module dpd_input_stage #(
 
   // Swap mark, at most once for each armed swap
   assign target_hit = sample_index == swap_target;
-  assign mark_now = valid_copy[8] & swap_armed & ~marked & target_hit;
+  assign mark_now = valid_copy[14] & swap_armed & ~marked & target_hit;
 
   always_ff @(posedge clk) begin
     if (reset[0]) begin
       marked <= 1'b0;
       loaded_state <= 1'b0;
       valid <= 1'b0;
+      power_valid_copy <= '0;
       mark <= 1'b0;
       loaded <= 1'b0;
     end else begin
       marked <= (marked | mark_now) & ~swap_done;
       loaded_state <= loaded_state | mark_now;
-      valid <= valid_copy[8];
+      valid <= valid_copy[14];
+      power_valid_copy <= {2{valid_copy[14]}};
       mark <= mark_now;
       loaded <= loaded_state | mark_now;
     end
@@ -152,8 +148,11 @@ module dpd_input_stage #(
 
   // Keep the power of the last valid sample for the next one
   always_ff @(posedge clk) begin
-    if (valid) begin
-      power_previous <= power_now;
+    if (power_valid_copy[0]) begin
+      power_previous[4:0] <= power_now[4:0];
+    end
+    if (power_valid_copy[1]) begin
+      power_previous[8:5] <= power_now[8:5];
     end
   end
 
