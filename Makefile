@@ -101,6 +101,19 @@ ci-flow: $(BUILD)/place_global.def
 	$(MAKE) early
 	$(MAKE) check-placed
 
+# SLVT share of the placed design, and a run with a limit that it must fail
+vt-share: $(BUILD)/place_global.def
+	python3 scripts/check_vt_share.py --def $(BUILD)/place_global.def
+	mkdir -p build; rc=0; python3 scripts/check_vt_share.py --def $(BUILD)/place_global.def --limit 1 > build/vt_share_fault.log || rc=$$?; \
+		test $$rc -eq 1
+	@echo "vt-share: the check failed at a 1% limit, as it must"
+
+# Layout picture of the placed design, committed as doc/images/dpd_placed.png
+picture: $(BUILD)/place.def
+	mkdir -p build/picture
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/images/dpd_placed.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture/picture.log 2>&1
+
 # Model self-test and the generated vectors against a fresh run
 model-check:
 	python3 model/dpd_model.py --self-test
@@ -122,7 +135,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check fanout-fault function ci-flow fanout check-placed-fault
+test: model-check fanout-fault function ci-flow fanout check-placed-fault vt-share
 
 clean:
 	rm -rf $(BUILD)
