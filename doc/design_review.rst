@@ -4,18 +4,19 @@ Design review findings
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
-first review of the plan, and R14 to R16 from a second reading of the plan against the requirements. The status
-column says what has been run on the design as it stands.
+first review of the plan, and R14 to R16 from a second reading of the plan against the requirements. The last
+column says what has been run on the design as it stands and what is left for the first full pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 30 28 28
+   :widths: 5 8 27 25 22 13
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Test or run
+     - Status
    * - R1
      - serious
      - A core reset arrives while a swap is pending. The core clears its mark and staging, but the clk_fab side
@@ -24,6 +25,7 @@ column says what has been run on the design as it stands.
        ``CORE_RESET`` bit when it sees a core reset, and swap commands get ERROR until software clears it.
      - Testbench reset run: core reset before the command, between acceptance and target, and with the mark in
        each stage, then a new swap that must land on its target.
+     - passes (``test=rejects``, ``test=directed``, ``test=resets``)
    * - R2
      - serious
      - A clk_fab reset one cycle after an SRAM write request clears the held address and data, and the core writes
@@ -32,6 +34,7 @@ column says what has been run on the design as it stands.
        has seen low since its own reset ended.
      - Testbench reset run: a clk_fab reset in each clk_fab cycle of an SRAM write, with the word read back and
        compared.
+     - passes (``test=crossing``)
    * - R3
      - serious
      - The correction is released by the first swap reaching the output layer, so samples T-3 to T-1 leave with
@@ -40,6 +43,7 @@ column says what has been run on the design as it stands.
        forces the correction to zero.
      - Gate-level runs of the testbench from random and all-ones starts, with the first swap after reset, and a
        four-state run from power-up. Planned for the first full pass.
+     - the RTL runs from random starts pass; gate-level and four-state runs are open
    * - R4
      - minor
      - A retried swap overwrites staging before the output layer has loaded, or a bias loads one edge early, so
@@ -47,6 +51,7 @@ column says what has been run on the design as it stands.
      - A swap stays pending until the output layer has loaded, and each parameter register loads at the edge where
        the marked sample enters the stage that first reads it.
      - Testbench swap run: back-to-back swaps by a retry loop, and a bias-only swap.
+     - passes (``test=swaps``)
    * - R5
      - minor
      - Blank passes through a port register, a replica and the output register, which meets the 3-cycle limit with
@@ -54,6 +59,7 @@ column says what has been run on the design as it stands.
      - Several blank port registers each mask at most 24 output register inputs directly, so the output is zero
        two edges after blank is sampled.
      - Testbench blank run, which counts edges from blank at the pin to the first zero output.
+     - passes, 2 cycles (``test=blank``)
    * - R6
      - serious
      - A second swap reaches the core while one is pending, and the loader reads its set into staging before it is
@@ -61,6 +67,7 @@ column says what has been run on the design as it stands.
      - The core decides acceptance on arrival, and a rejected command reads no SRAM and captures no parameter.
      - Testbench rejected-swap run: a second command while pending, with a good and with a short lead, checking
        every output from T-3 on.
+     - passes (``test=rejects``)
    * - R7
      - serious
      - Narrow channels beside each SRAM stack leave row segments under 14 um that get no well tap.
@@ -68,6 +75,7 @@ column says what has been run on the design as it stands.
        the row cut.
      - The placed-design check in CI fails on an untapped row segment beside a macro, and the early sign-off run
        judges taps on the placed DEF.
+     - passes on the placed DEF (r04)
    * - R8
      - minor
      - The input valid drives the tap line, the power history and the index counter, and the loader strobe drives
@@ -75,34 +83,40 @@ column says what has been run on the design as it stands.
      - The input valid and the loader strobes are replicated like the other broadcast signals, and port registers
        count too.
      - The register-fanout script on the synthesized netlist, and on the routed netlist in the first full pass.
+     - passes on the synthesized and stitched netlists (r03); routed netlist open
    * - R9
      - serious
      - A layer-2 tree of 22 rows needs seven full-adder levels (about 620 ps) plus Booth selection and wire, over
        the 670 ps left after a loaded scan flip-flop.
      - Every layer's tree gets two stages, and the stage budget is 670 ps.
      - The worst path of each stage at the slow corner after placement, then sign-off setup in the first full pass.
+     - tree stages keep 105 ps or more at placement (r02); sign-off setup open
    * - R10
      - minor
      - The outline was sized from the SRAMs' Liberty area, which is smaller than their LEF footprint.
      - The outline is sized from the LEF footprint and the synthesized area.
      - The placed-design check, which measures utilization on the floorplan.
+     - passes, 53.9% (r04)
    * - R11
      - minor
      - An ICGx1 reaches the 60 ps clock slew limit at about nine flip-flops, and an SRAM clock pin on a shared
        leaf buffer reaches 77 ps.
      - Buffers behind each clock gate, and each SRAM clock gated on its own with its own leaf driver.
      - Sign-off clocks check and a clock-slew measurement at every corner, in the first full pass.
+     - open
    * - R12
      - minor
      - The east output budget was stated as under 300 ps, but the port window and derate leave about 240 ps.
      - The budget is 240 ps from the port register's clock pin.
      - Sign-off output path slack in func at the slow corner, in the first full pass.
+     - output port at -6.5 ps placed with ideal clocks (r04); sign-off open
    * - R13
      - minor
      - With free-running SRAM clocks the Liberty power already holds about 3 mW per SRAM, and the 3 mW IR budget
        would count it twice.
      - SRAM clocks are gated, so the workload's SRAM power is access power only and the 3 mW budget stands alone.
      - Sign-off power report, macro figures, in the first full pass.
+     - open
    * - R14
      - serious
      - Bank 1 is active and a swap to bank 0 is pending. A clk_fab reset alone clears the slave's copy of the
@@ -112,6 +126,7 @@ column says what has been run on the design as it stands.
        and the core alone accepts swaps and bank writes. The slave keeps no copy to lose.
      - Testbench reset run, case of a clk_fab reset with a swap pending: a second swap and writes to both banks
        must be refused, and the first swap must take effect intact.
+     - passes (``test=directed``)
    * - R15
      - serious
      - A core reset that falls entirely inside a clk_fab reset is never seen by the slave, so a target computed
@@ -120,6 +135,7 @@ column says what has been run on the design as it stands.
        command is accepted.
      - Testbench reset run: core reset inside a clk_fab reset, then a swap command that must get ERROR until the
        bit is cleared.
+     - passes (``test=directed``)
    * - R16
      - serious
      - The reset distribution drops the first samples after release, so the core's index 0 is a later sample than
@@ -128,3 +144,4 @@ column says what has been run on the design as it stands.
        R is the first edge that samples the reset high, and it has index 0. The input valid and the index counter
        are released by the same reset replica.
      - Testbench reset run: valid samples at R, R + 1 and R + 2, and a swap targeted at a small index.
+     - passes (``test=directed``)
