@@ -13,3 +13,18 @@ SIMULATE = poppy sim
 
 # Equivalence of a flow netlist against the RTL
 PROVE_EQUIVALENCE = python3 tools/eqcheck_job.py --threads $(THREADS) --budget 900
+
+# Layout stages source tools/hooks/STAGE.tcl for commands that only this router has
+export FLOW_HOOKS := tools/hooks
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+# Tree builder options beyond OpenROAD's: bound the skew so that none is spent on timing, and aim every
+# clock pin, gates and tree buffers too, under the 60 ps slew limit at the slow corner
+export CLOCK_TREE_OPTIONS := -max_skew 25 -max_slew 45 -load_ratio 0.45
+
+# Simulation of one testbench top from a file list, four-state, at most four threads
+SIMULATION_THREADS := 4
+SIMULATE_BENCH = $(SIMULATE) -f {files} --top {top} --seed 1 --threads $(SIMULATION_THREADS)
+
+# Netlists run on zero-delay cell models, so specify blocks are off
+SIMULATE_GATES = $(SIMULATE_BENCH) -nospecify
