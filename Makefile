@@ -13,6 +13,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 SIGNOFF_CONFIG ?= signoff/dpd.toml
+PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -30,7 +31,7 @@ define record_inputs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-placed check-placed-fault clean FORCE
+.PHONY: all synth floorplan place cts repair route_global route final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
 all: place
 
 # Synthesis
@@ -70,6 +71,71 @@ $(BUILD)/place.inputs: $(BUILD)/place_global.def flow/place_detail.tcl $(FLOW_CO
 $(BUILD)/place.def: $(BUILD)/place.inputs
 	$(PLACE_AND_ROUTE) flow/place_detail.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@grep -E "^(power|constraints|timing):" $(BUILD)/place.log
+
+# Clock trees for clk_core and clk_fab, with the slow and fast corners loaded
+LAYOUT_COMMON := $(FLOW_COMMON) flow/read_corners.tcl flow/report_slack.tcl $(FLOW_HOOK_FILES)
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.inputs: $(BUILD)/place.def flow/cts.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs,$(CLOCK_TREE_OPTIONS))
+$(BUILD)/cts.def: $(BUILD)/cts.inputs
+	$(PLACE_AND_ROUTE) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@grep -E "^(clock|power|timing):" $(BUILD)/cts.log
+
+# Timing repair at SS and FF, setup first, then hold
+repair: $(BUILD)/repair.def
+$(BUILD)/repair.inputs: $(BUILD)/cts.def flow/repair.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs)
+$(BUILD)/repair.def: $(BUILD)/repair.inputs
+	$(PLACE_AND_ROUTE) flow/repair.tcl > $(BUILD)/repair.log 2>&1 || { tail -20 $(BUILD)/repair.log; exit 1; }
+	@grep -E "^(clock|power|constraints|timing):" $(BUILD)/repair.log
+
+# Global routing, with repair on the routed estimates
+route_global: $(BUILD)/route_global.def
+$(BUILD)/route_global.inputs: $(BUILD)/repair.def flow/route_global.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs)
+$(BUILD)/route_global.def: $(BUILD)/route_global.inputs
+	$(PLACE_AND_ROUTE) flow/route_global.tcl > $(BUILD)/route_global.log 2>&1 || { tail -20 $(BUILD)/route_global.log; exit 1; }
+	@grep -E "^(power|timing|route):" $(BUILD)/route_global.log
+
+# Detailed routing
+route: $(BUILD)/route.def
+$(BUILD)/route.inputs: $(BUILD)/route_global.def flow/route_detail.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs)
+$(BUILD)/route.def: $(BUILD)/route.inputs
+	$(PLACE_AND_ROUTE) flow/route_detail.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep -E "^(power|timing|route):" $(BUILD)/route.log
+
+# Fill, the final database, DEF and netlist, and the extracted timing at both corners
+final: $(BUILD)/final/dpd.def
+$(BUILD)/final.inputs: $(BUILD)/route.def flow/finish.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs)
+$(BUILD)/final/dpd.def: $(BUILD)/final.inputs
+	mkdir -p $(BUILD)/final
+	$(PLACE_AND_ROUTE) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+	@grep -E "^(clock|power|timing|route|final):" $(BUILD)/final.log
+
+# GDS of the final layout, with the platform's cell layouts merged in
+gds: $(BUILD)/final/dpd.gds
+$(BUILD)/final/dpd.gds: $(BUILD)/final/dpd.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
+
+# Show that the clock slew check fails under a limit below the worst pin
+clock-slew-fault: $(BUILD)/final/dpd.def
+	mkdir -p $(BUILD)/fault
+	rc=0; CLOCK_SLEW_LIMIT=40 $(PLACE_AND_ROUTE) flow/check_clock_slew.tcl > $(BUILD)/fault/clock_slew.log 2>&1 || rc=$$?; \
+		test $$rc -ne 0
+	grep -q "clock pins over 40 ps at the slow corner" $(BUILD)/fault/clock_slew.log
+	@echo "clock-slew-fault: the check failed at a 40 ps limit, as it must"
+
+# Slack and electrical checks of the final layout, between layouts
+quick-signoff: $(BUILD)/final/dpd.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick
+
+# The whole sign-off from a clean build
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/dpd
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: $(BUILD)/place_global.def
@@ -139,3 +205,81 @@ test: model-check fanout-fault function ci-flow fanout check-placed-fault vt-sha
 
 clean:
 	rm -rf $(BUILD)
+
+# Latency, scan shift and four-state reset checks on the RTL and the flow's netlists
+# These targets read the netlists as they stand and never start a flow stage, because the layout can be
+# rebuilt by another make at the same time. Run them after make final.
+CHECKS := build/checks
+FROZEN_LATENCY := 15
+SYNTH_NETLIST := $(BUILD)/synth/dpd.v
+FINAL_NETLIST := $(BUILD)/final/dpd.v
+SIM_MODELS := $(CHECKS)/cells.v sim/fakeram7_128x64.sv
+LATENCY_OPTIONS := --models $(SIM_MODELS) --bench tests/latency/dpd_latency_tb.sv \
+	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
+SCAN_OPTIONS := --record $(BUILD)/place_global.log --models $(SIM_MODELS) --bench tests/scan/dpd_scan_tb.sv \
+	--gate-simulator '$(SIMULATE_GATES)'
+XPROP_OPTIONS := --models $(SIM_MODELS) --bench tests/xprop/dpd_xprop_tb.sv \
+	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
+
+.PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault xprop xprop-fault
+checks: latency scan xprop
+checks-fault: latency-fault scan-fault xprop-fault
+
+# Write zero-delay models of the RTL's clock gate and of every cell in both netlists
+cell-models:
+	mkdir -p $(CHECKS)
+	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
+		--netlist $(SYNTH_NETLIST) $(FINAL_NETLIST) --cells ICGx1_ASAP7_75t_L --out $(CHECKS)/cells.v \
+		> $(CHECKS)/cells.log || { cat $(CHECKS)/cells.log; exit 1; }
+	@tail -1 $(CHECKS)/cells.log
+
+# Measure the latency on the RTL, the synthesized and the routed netlist
+latency: cell-models
+	python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_OPTIONS) \
+		--netlist synth=$(SYNTH_NETLIST) --netlist final=$(FINAL_NETLIST) --work $(CHECKS)/latency
+
+# Show the latency check failing on a routed netlist with one more DAC register stage, and on a frozen value of 16
+latency-fault: cell-models
+	mkdir -p $(CHECKS)/latency_fault
+	sed 's/^module dpd (/module dpd_routed (/' $(FINAL_NETLIST) > $(CHECKS)/latency_fault/dpd_routed.v
+	rc=0; python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_OPTIONS) \
+		--netlist extra_stage=$(CHECKS)/latency_fault/dpd_routed.v,tests/cases/dac_extra_stage.sv \
+		--work $(CHECKS)/latency_fault/extra_stage > $(CHECKS)/latency_fault/extra_stage.log || rc=$$?; \
+		cat $(CHECKS)/latency_fault/extra_stage.log; test $$rc -eq 1
+	grep -q "extra_stage measured 16" $(CHECKS)/latency_fault/extra_stage.log
+	rc=0; python3 scripts/check_latency.py --frozen 16 $(LATENCY_OPTIONS) --work $(CHECKS)/latency_fault/frozen_16 \
+		> $(CHECKS)/latency_fault/frozen_16.log || rc=$$?; cat $(CHECKS)/latency_fault/frozen_16.log; test $$rc -eq 1
+	@echo "latency-fault: the check failed on both bad inputs, as it must"
+
+# Trace every scan chain of the routed netlist and shift a pattern through all of them
+scan: cell-models
+	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(SCAN_OPTIONS) --work $(CHECKS)/scan
+
+# Show the scan check failing on routed netlists with two SI connections swapped and with one cut
+scan-fault: cell-models
+	mkdir -p $(CHECKS)/scan_fault
+	for mode in swap cut; do \
+		python3 tests/scan/break_chain.py $(FINAL_NETLIST) $(CHECKS)/scan_fault/$$mode.v --mode $$mode; \
+		rc=0; python3 scripts/check_scan.py --netlist $(CHECKS)/scan_fault/$$mode.v $(SCAN_OPTIONS) \
+			--work $(CHECKS)/scan_fault/$$mode > $(CHECKS)/scan_fault/$$mode.log || rc=$$?; \
+		grep -E "FAIL" $(CHECKS)/scan_fault/$$mode.log; test $$rc -eq 1; \
+	done
+	grep -q "the chain leaves on scan_out" $(CHECKS)/scan_fault/swap.log
+	grep -q "the chain reaches 0 scan inputs or outputs" $(CHECKS)/scan_fault/cut.log
+	@echo "scan-fault: the check failed on both broken netlists, as it must"
+
+# Simulate the RTL and the routed netlist from power-up with every register unknown
+xprop: cell-models
+	python3 scripts/check_xprop.py $(XPROP_OPTIONS) --netlist final=$(FINAL_NETLIST) --work $(CHECKS)/xprop
+
+# Show the four-state check failing on an RTL copy whose dac_valid register has lost its reset
+xprop-fault: cell-models
+	rm -rf $(CHECKS)/xprop_fault
+	mkdir -p $(CHECKS)/xprop_fault/rtl
+	cp $(RTL) $(CHECKS)/xprop_fault/rtl/
+	sed -i '0,/dac_valid <= 1.b0;/{/dac_valid <= 1.b0;/d}' $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	! cmp -s rtl/dpd_output_stage.sv $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	rc=0; python3 scripts/check_xprop.py $(XPROP_OPTIONS) --rtl-dir $(CHECKS)/xprop_fault/rtl \
+		--work $(CHECKS)/xprop_fault > $(CHECKS)/xprop_fault/check.log || rc=$$?; \
+		cat $(CHECKS)/xprop_fault/check.log; test $$rc -eq 1
+	@echo "xprop-fault: the check failed on the RTL copy, as it must"

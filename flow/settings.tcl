@@ -18,7 +18,7 @@ set macro_halo 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # Power grid
 set rail_width 0.018
@@ -34,3 +34,26 @@ set scan_flop_pattern {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$}
 # Placement
 set place_density 0.68
 set buffer_cell BUFx4_ASAP7_75t_L
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set sram_clock_driver BUFx12f_ASAP7_75t_L
+set clock_slew_limit 60
+
+# Timing repair
+set setup_margin 5
+set hold_margin 10
+
+# Fill
+set fill_cells [concat {*}[lmap flavour $vt_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+
+# Tool hooks, sourced where a stage names them
+proc source_hooks {stage} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+  }
+}

@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Zero-delay cell models from Liberty"""
+
+import argparse
+import gzip
+import re
+import sys
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def read_liberty(path, cells):
+    depth = 0
+    cell = None
+    group = None
+    for line in open_text(path):
+        text = line.strip()
+        if depth == 1:
+            match = re.match(r"cell\s*\(\s*\"?([\w]+)\"?\s*\)", text)
+            if match:
+                cell = {"name": match.group(1), "pins": {}, "ff": None, "icg": False}
+        elif depth == 2 and cell is not None:
+            match = re.match(r"(pin|ff|latch|statetable)\s*\(([^)]*)\)", text)
+            if match:
+                group = {"kind": match.group(1), "name": match.group(2).strip().strip('"')}
+                if group["kind"] == "pin":
+                    cell["pins"][group["name"]] = group
+                elif group["kind"] == "ff":
+                    cell["ff"] = group
+                elif group["kind"] == "latch":
+                    cell["latch"] = group
+            elif text.startswith("clock_gating_integrated_cell"):
+                cell["icg"] = "latch_posedge" in text
+        elif depth == 3 and group is not None:
+            match = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", text)
+            if match:
+                group[match.group(1)] = match.group(2).strip()
+        depth += line.count("{") - line.count("}")
+        if depth <= 2:
+            group = None
+        if depth <= 1 and cell is not None and "}" in line:
+            cells[cell["name"]] = cell
+            cell = None
+
+
+def to_verilog(expression):
+    text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"(\w+)'", r"(~\1)", text)
+    return text
+
+
+def write_model(cell, out):
+    pins = [name for name, pin in cell["pins"].items() if pin.get("direction") in ("input", "output")]
+    out.write(f"module {cell['name']} ({', '.join(pins)});\n")
+    for name in pins:
+        out.write(f"  {cell['pins'][name]['direction']} {name};\n")
+
+    ff = cell["ff"]
+    if ff:
+        state, inverse = [part.strip() for part in ff["name"].split(",")]
+        if "clear" in ff or "preset" in ff:
+            raise ValueError(f"{cell['name']}: asynchronous clear or preset is not modelled")
+        out.write(f"  reg {state};\n  wire {inverse} = ~{state};\n")
+        out.write(f"  always @(posedge {ff['clocked_on']}) {state} <= {to_verilog(ff['next_state'])};\n")
+    elif "latch" in cell:
+        raise ValueError(f"{cell['name']}: latches other than clock gates are not modelled")
+
+    if cell["icg"]:
+        enable = [n for n, p in cell["pins"].items() if p.get("clock_gate_enable_pin") == "true"]
+        test = [n for n, p in cell["pins"].items() if p.get("clock_gate_test_pin") == "true"]
+        clock = [n for n, p in cell["pins"].items() if p.get("clock_gate_clock_pin") == "true"]
+        gated = [n for n, p in cell["pins"].items() if p.get("clock_gate_out_pin") == "true"]
+        out.write("  reg IQ;\n")
+        out.write(f"  always @* if (!{clock[0]}) IQ = {' | '.join(enable + test)};\n")
+        out.write(f"  assign {gated[0]} = {clock[0]} & IQ;\n")
+    else:
+        for name in pins:
+            pin = cell["pins"][name]
+            if pin["direction"] == "output":
+                if "function" not in pin:
+                    raise ValueError(f"{cell['name']}: output {name} has no function")
+                out.write(f"  assign {name} = {to_verilog(pin['function'])};\n")
+    out.write("endmodule\n\n")
+
+
+def netlist_cells(path):
+    used = {}
+    pattern = re.compile(r"^\s*(\w+_ASAP7_\w+)\s+\\?\S+\s*\((.?)")
+    for line in open(path):
+        match = pattern.match(line)
+        if match:
+            used.setdefault(match.group(1), False)
+            if match.group(2) == ".":
+                used[match.group(1)] = True
+            elif match.group(2) == ")":
+                pass
+            else:
+                used[match.group(1)] = True
+    return used
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--netlist", nargs="*", default=[])
+    parser.add_argument("--cells", nargs="*", default=[])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Read every library
+    cells = {}
+    for path in args.lib:
+        read_liberty(path, cells)
+        print(f"cell_models: read {path}")
+
+    # Collect the cells that the netlists and the RTL use
+    wanted = {name: True for name in args.cells}
+    for path in args.netlist:
+        for name, connected in netlist_cells(path).items():
+            wanted[name] = wanted.get(name, False) or connected
+
+    # Write a model of each, and an empty one for unconnected physical cells
+    failures = 0
+    with open(args.out, "w") as out:
+        out.write("// Generated by scripts/cell_models.py from the kit's Liberty; do not edit\n\n")
+        for name in sorted(wanted):
+            if name in cells:
+                try:
+                    write_model(cells[name], out)
+                except (ValueError, IndexError, KeyError) as error:
+                    print(f"cell_models: FAIL {error}")
+                    failures += 1
+            elif not wanted[name]:
+                out.write(f"module {name} ();\nendmodule\n\n")
+            else:
+                print(f"cell_models: FAIL {name} is connected but has no Liberty cell")
+                failures += 1
+    print(f"cell_models: {len(wanted)} cells, {failures} failures, wrote {args.out}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
