@@ -63,3 +63,30 @@ output_ns = [0.0, 0.400]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
+
+# Handshake between the AHB slave and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.crossing_request", "u_control.u_core_access.crossing_acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_core_access.core_in_reset"]
+reason = "core reset state, a level that the minimum reset length holds for 16 clk_core cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.crossing_address", "u_control.u_ahb_slave.crossing_write", "u_control.u_ahb_slave.crossing_data"]
+reason = "held stable in clk_fab registers while the request is high; the core takes them on an enable from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core_access.crossing_error", "u_control.u_core_access.crossing_read_data"]
+reason = "held stable in clk_core registers while the acknowledge is high; the slave takes them on the synchronized acknowledge"
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes every transfer with HTRANS[1] high and serves a sequential transfer as a single one, so HTRANS[0] carries no information"
