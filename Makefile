@@ -185,9 +185,9 @@ model-check:
 	python3 model/dpd_model.py --self-test
 	python3 model/gen_cases.py --check
 
-# Testbench and mutants on the RTL
+# Testbench, mutants and coverage on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/function
 
 # Register fanout on the synthesized and the stitched netlists
 fanout: $(BUILD)/place_global.def
