@@ -1,6 +1,8 @@
 # Clock slew, skew and port registers by corner
 
-set reports [expr {[info exists reports] ? $reports : "$build_dir/reports"}]
+if {![info exists reports]} {
+  set reports $build_dir/reports
+}
 file mkdir $reports
 set clock_report [open $reports/clocks.txt w]
 
@@ -38,9 +40,7 @@ foreach corner {slow fast} {
     set slew [expr {max($rise_max, $fall_max)}]
     if {$slew > $clock_slew_limit} {
       incr over
-    }
-    if {$slew > $clock_slew_limit && $corner eq "slow"} {
-      puts $clock_report "over [get_full_name $pin] [format %.1f $slew] ps"
+      puts $clock_report "$corner over [get_full_name $pin] [format %.1f $slew] ps"
     }
     if {$slew > $worst} {
       set worst $slew
@@ -55,17 +55,19 @@ foreach corner {slow fast} {
   }
 }
 
+# Find the registers on port paths, leaving out the scan ports
+set port_registers {}
+set inputs [get_ports -filter "direction == input" {cfr_* dac_blank ahb_* rst_*}]
+set outputs [get_ports -filter "direction == output" {dac_* tap_* ahb_*}]
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
+}
+foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
+}
+
 # Compare the port registers with the mean arrival of their clock
 foreach clock {clk_core clk_fab} {
-  set port_registers {}
-  set inputs [get_ports -filter "direction == input" {cfr_* dac_blank ahb_* rst_*}]
-  set outputs [get_ports -filter "direction == output" {dac_* tap_* ahb_*}]
-  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
-    lappend port_registers [get_full_name $cell]
-  }
-  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
-    lappend port_registers [get_full_name $cell]
-  }
   dict for {corner pins} [::clock_arrival::sinks $clock] {
     set mean [::clock_arrival::mean $pins]
     set spread 0
