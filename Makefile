@@ -31,6 +31,7 @@ define record_inputs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+.PHONY: own-checks
 .PHONY: all synth floorplan place cts repair route_global route final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
 all: place
 
@@ -132,10 +133,18 @@ quick-signoff: $(BUILD)/final/dpd.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick
 
 # The whole sign-off from a clean build
+# Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/dpd
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/dpd || rc=$$?; \
+		$(MAKE) own-checks || rc=1; \
+		exit $$rc
+
+# Own checks on the final layout: latency, scan, four-state reset, register fanout, SLVT share, each with its bad input
+own-checks: checks checks-fault
+	python3 scripts/check_fanout.py $(BUILD)/final/dpd.v
+	python3 scripts/check_vt_share.py --def $(BUILD)/final/dpd.def
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: $(BUILD)/place_global.def

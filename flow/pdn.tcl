@@ -25,8 +25,14 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid: denser M5 straps onto the M4 supply pins, because the band draws more current than the logic
 define_pdn_grid -name sram_grid -macro -cells $macro_cell -halo $macro_halo -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.12 -pitch $sram_strap_pitch -offset 0.6
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.288 -pitch $sram_strap_pitch -offset 0.6
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M7 M8}
+add_pdn_connect -grid sram_grid -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

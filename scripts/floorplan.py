@@ -13,6 +13,7 @@ CORE_MARGIN = 1.08
 MACRO_HALO = 2.16
 MOUTH_DEPTH = 10.8
 MACRO_CELL = "fakeram7_128x64"
+STACK_GAP = 0.096
 
 # Pin groups by edge, as prefix patterns over the netlist's ports
 EDGE_RULES = [
@@ -139,7 +140,7 @@ def main():
         x += macro_width + SITE_WIDTH
         if stack in (0, 2, 4):
             x += channel
-    band_top = y0 + 2 * macro_height
+    band_top = y0 + 2 * macro_height + STACK_GAP
     channels = [
         (stack_x[0][0] + macro_width, stack_x[1][0]),
         (stack_x[2][0] + macro_width, stack_x[3][0]),
@@ -160,7 +161,7 @@ def main():
     for instance in sorted(macros, key=sram_number):
         number = sram_number(instance)
         x, orientation = stack_x[number // 2]
-        y = y0 + (number % 2) * macro_height
+        y = y0 + (number % 2) * (macro_height + STACK_GAP)
         lines.append(f"place_macro -macro_name {tcl_name(instance)} -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orientation}\n")
     lines.append("\n# Soft blockages over the channel mouths\n")
