@@ -183,11 +183,13 @@ vt-share: $(BUILD)/place_global.def
 		test $$rc -eq 1
 	@echo "vt-share: the check failed at a 1% limit, as it must"
 
-# Layout picture of the placed design, committed as doc/images/dpd_placed.png
-picture: $(BUILD)/place.def
+# Layout pictures of the placed and the routed design, committed as doc/images/dpd_placed.png and dpd_routed.png
+picture: $(BUILD)/place.def $(BUILD)/final/dpd.def
 	mkdir -p build/picture
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/images/dpd_placed.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture/picture.log 2>&1
+		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture/placed.log 2>&1
+	PICTURE_DEF=$(BUILD)/final/dpd.def PICTURE_PNG=doc/images/dpd_routed.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture/routed.log 2>&1
 
 # Model self-test and the generated vectors against a fresh run
 model-check:

@@ -4,8 +4,9 @@ Coromandel-DPD specification
 Coromandel-DPD is the neural-network predistortion actuator of one transmit chain. It takes one complex sample
 per clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds
 the correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat
-hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with about 50,000 standard cells and ten
-``fakeram7_128x64`` SRAMs that hold the weight sets. What is seen at the ports and registers is given in the
+hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with ten ``fakeram7_128x64`` SRAMs that hold the
+weight sets. The plan sized it at about 50,000 standard cells; the synthesized design has 22,696 at H = 4 (run
+record r03), because the layers store their weights as Booth digits and leave constant carry-save bits out. What is seen at the ports and registers is given in the
 interface document; this document covers the arithmetic, the structure and the implementation plan.
 
 Arithmetic
@@ -315,3 +316,69 @@ touches a pin edge, and a soft blockage keeps unrelated logic out of the channel
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7
 straps and an M8 and M9 mesh whose M9 straps are the power pins. IR analysis counts 3 mW for each SRAM on top of
 its gated clock power.
+
+The outline is computed by the floorplan script from the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Standard-cell area
+     - 3,705 um2
+     - synthesized area less the SRAMs' Liberty area
+   * - SRAM area
+     - 3,611.5 um2
+     - ten LEF footprints of 16.72 by 21.6 um
+   * - Core
+     - 142.56 by 95.04 um (13,549 um2)
+     - (cells + SRAMs) / 0.54, at a ratio of 3:2, rounded to the row and site grid
+   * - Die
+     - 144.72 by 97.20 um
+     - core plus 1.08 um on each side
+   * - SRAM halo
+     - 2.16 um
+     - keep-out around each SRAM, which also keeps it off the pin edges
+   * - SRAM stacks
+     - 21.6 + 0.096 + 21.6 um high
+     - the 0.096 um gap keeps the upper SRAM's M4 pins clear of the lower one's obstruction
+   * - Channels
+     - 18.8, 18.8 and 19.0 um
+     - what the core width leaves after five stacks, long enough for tapped rows
+   * - Grid pitches
+     - M5 straps 10.8 um over the logic and 5.4 um over the SRAMs, M6 to M8 straps over the SRAMs, M8 and M9
+       mesh 21.6 um
+     - the SRAM band draws about 8 W/mm2 at the 3 mW budget of each SRAM
+
+At the floorplan the utilization is 54.0%, and 59.3% in the final layout with scan, taps, clock tree and
+repair buffers (sign-off run of r10). The routed layout is shown below (``make picture``).
+
+.. image:: images/dpd_routed.png
+   :width: 600
+   :alt: Routed dpd
+
+RTL freeze
+----------
+
+The RTL is frozen at the figures below. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, and its run record says which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+     - Measured in
+   * - Latency
+     - 15 clk_core cycles, from the edge that captures ``cfr_*`` to the edge that launches ``dac_*``
+     - testbench, and ``make latency`` on the RTL, the synthesized and the routed netlists
+   * - Die
+     - 144.72 by 97.20 um
+     - floorplan script and sign-off placement check
+   * - Core
+     - 142.56 by 95.04 um, from 54% starting utilization
+     - floorplan script and sign-off placement check
+   * - H
+     - 4
+     - first synthesis, run record r01

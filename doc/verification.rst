@@ -45,7 +45,7 @@ including gaps, blank and the cycles around each reset.
 Results
 -------
 
-The figures below come from the whole sign-off run of record r07 and from ``make test``.
+The figures below come from the whole sign-off run and the own checks of run record r10.
 
 .. list-table::
    :header-rows: 1
@@ -104,4 +104,4 @@ Known limits
 * The latency check measures the pass-through path after reset. The timing of the correction path rests on the
   bit-exact swap runs of the testbench.
 * The scan check covers shift only, with no capture cycle.
-* Only H = 4 is run in the testbench. H = 3 elaborates and matches the model in a directed run only.
+* Only H = 4 is run in the testbench. H = 3 was only elaborated, linted and synthesized (run record r01).

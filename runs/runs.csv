@@ -3,3 +3,9 @@ r01,uncommitted,synthesis,func,SS,clk_core,,,,,,,22873,,,"first synthesis at H =
 r02,uncommitted,detailed placement,func,SS,clk_core,-15.8,-81.2,31,,,,22873,,57.7,"first placement; 4 registers over 24 loads"
 r03,4e661f6,synthesis,func,SS,clk_core,,,,,,,22696,3693,,"fanout replicas; 0 of 5154 clk_core outputs over 23 loads; H = 3 gives 18008"
 r04,4e661f6,detailed placement,func,SS,clk_core,-13.6,-87.2,13,,,,23822,4189,57.6,"placed on the 142.56 x 95.04 um core; clk_fab met"
+r05,uncommitted,clock tree,func,SS,clk_core,-57.0,-2139.6,122,-20.8,,,,,,"second tree: worst clock pin 48.9 ps at SS, 0 of 6016 over 60 ps; port registers within 3.8 ps of the mean; hold at FF"
+r06,uncommitted,detailed route,func,SS,clk_core,18.0,0,0,10.0,0,5,25058,4344,59.1,"repaired at SS and FF, extracted; 5 M4 markers at the SRAM stack seams; hold at FF"
+r07,uncommitted,sign-off,func,SS,clk_core,30.8,0,0,8.7,0,0,25190,4357,59.2,"whole sign-off OPEN: 24 checks pass; 5 router markers at the SRAM stack seams; IR drop 5.69% at the SRAM band; hold at FF"
+r08,uncommitted,sign-off,func,SS,clk_core,29.5,0,0,9.3,0,0,25085,4361,59.2,"trial copy with a 0.096 um gap in each SRAM stack and M6 to M8 straps over the SRAMs: 0 router markers, IR drop 1.68%; hold at FF"
+r09,uncommitted,sign-off,func,SS,clk_core,28.2,0,0,7.3,0,0,25122,4347,59.1,"make signoff from a clean build: 26 checks pass; routing and IR drop open as in r08; hold at FF"
+r10,d3aea63,sign-off,func,SS,clk_core,28.9,0,0,5.2,0,0,25269,4368,59.3,"make signoff from clean with the stack gap and SRAM straps: SIGNOFF PASS, IR drop 1.84%, 0 router markers; hold at FF"
