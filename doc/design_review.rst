@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
 first review of the plan, and R14 to R16 from a second reading of the plan against the requirements. The last
-column says what has been run on the design as it stands and what is left for the first full pass.
+column says what has been run on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ column says what has been run on the design as it stands and what is left for th
      - Each sample carries a set-loaded bit, cleared by the core reset and set from the marked sample on, that
        forces the correction to zero.
      - Gate-level runs of the testbench from random and all-ones starts, with the first swap after reset, and a
-       four-state run from power-up. Planned for the first full pass.
-     - the RTL runs from random starts pass; gate-level and four-state runs are open
+       four-state run from power-up.
+     - passes: gate-level runs from three random starts and all ones, and the four-state reset run (r10)
    * - R4
      - minor
      - A retried swap overwrites staging before the output layer has loaded, or a bias loads one edge early, so
@@ -83,14 +83,14 @@ column says what has been run on the design as it stands and what is left for th
      - The input valid and the loader strobes are replicated like the other broadcast signals, and port registers
        count too.
      - The register-fanout script on the synthesized netlist, and on the routed netlist in the first full pass.
-     - passes on the synthesized and stitched netlists (r03); routed netlist open
+     - passes on the synthesized, stitched and routed netlists, at most 24 loads (r03, r10)
    * - R9
      - serious
      - A layer-2 tree of 22 rows needs seven full-adder levels (about 620 ps) plus Booth selection and wire, over
        the 670 ps left after a loaded scan flip-flop.
      - Every layer's tree gets two stages, and the stage budget is 670 ps.
      - The worst path of each stage at the slow corner after placement, then sign-off setup in the first full pass.
-     - tree stages keep 105 ps or more at placement (r02); sign-off setup open
+     - passes: sign-off setup +28.9 ps at SS (r10)
    * - R10
      - minor
      - The outline was sized from the SRAMs' Liberty area, which is smaller than their LEF footprint.
@@ -103,20 +103,20 @@ column says what has been run on the design as it stands and what is left for th
        leaf buffer reaches 77 ps.
      - Buffers behind each clock gate, and each SRAM clock gated on its own with its own leaf driver.
      - Sign-off clocks check and a clock-slew measurement at every corner, in the first full pass.
-     - open
+     - passes: clock slew 23.3 ps at TT in sign-off, 52.1 ps worst at SS in the flow's check (r05, r10)
    * - R12
      - minor
      - The east output budget was stated as under 300 ps, but the port window and derate leave about 240 ps.
      - The budget is 240 ps from the port register's clock pin.
      - Sign-off output path slack in func at the slow corner, in the first full pass.
-     - output port at -6.5 ps placed with ideal clocks (r04); sign-off open
+     - passes: sign-off setup, output paths included, +28.9 ps at SS (r10)
    * - R13
      - minor
      - With free-running SRAM clocks the Liberty power already holds about 3 mW per SRAM, and the 3 mW IR budget
        would count it twice.
      - SRAM clocks are gated, so the workload's SRAM power is access power only and the 3 mW budget stands alone.
      - Sign-off power report, macro figures, in the first full pass.
-     - open
+     - passes: the SRAMs draw 31.3 mW of the 44.0 mW workload power, the 30 mW budget and 1.3 mW of gated Liberty power (r10)
    * - R14
      - serious
      - Bank 1 is active and a swap to bank 0 is pending. A clk_fab reset alone clears the slave's copy of the
