@@ -15,7 +15,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_CONFIG ?= signoff/dpd.toml
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The views' constraints are read only by make views, so they stay out of the stages' input records
+CONSTRAINTS := $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEF := $(LEF_DIR)/fakeram7_128x64.lef
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ AO INVBUF OA SIMPLE,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
@@ -31,7 +32,7 @@ define record_inputs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: own-checks
+.PHONY: own-checks views views-check views-check-fault
 .PHONY: all synth floorplan place cts repair route_global route final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
 all: place
 
@@ -120,6 +121,50 @@ gds: $(BUILD)/final/dpd.gds
 $(BUILD)/final/dpd.gds: $(BUILD)/final/dpd.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
 
+# Hand-off views of the final layout: abstract, timing models at SS and FF, netlist, parasitics and constraints
+VIEWS := $(BUILD)/views
+VIEW_INPUTS := $(BUILD)/final/dpd.def flow/views.tcl flow/settings.tcl flow/read_constraints.tcl \
+	constraints/views.sdc constraints/dpd.sdc
+views: $(VIEWS)/dpd.lef $(VIEWS)/dpd_ss.lib $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd.v $(VIEWS)/dpd.spef $(VIEWS)/dpd_func.sdc
+
+# Write each corner's model in a session of its own, the slow one with the abstract and the constraints
+$(VIEWS)/dpd_ss.lib $(VIEWS)/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	@grep "^views:" $(VIEWS)/slow.log
+$(VIEWS)/dpd_ff.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	@grep "^views:" $(VIEWS)/fast.log
+$(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(BUILD)/final/dpd.def
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$* $@
+
+# Ports, pin layers, power pins and obstructions of the abstract, and both models in OpenSTA
+VIEW_CHECK_OPTIONS := --netlist $(BUILD)/final/dpd.v --def $(BUILD)/final/dpd.def --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef
+views-check: views
+	python3 scripts/check_views.py --lef $(VIEWS)/dpd.lef --slow $(VIEWS)/dpd_ss.lib --fast $(VIEWS)/dpd_ff.lib \
+		$(VIEW_CHECK_OPTIONS)
+
+# Show the view check failing on a copy with a pin cut from the abstract and an SS model that is the FF one with a port renamed
+VIEWS_FAULT := $(BUILD)/views_fault
+views-check-fault: views
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	sed '/^  PIN dac_valid$$/,/^  END dac_valid$$/d' $(VIEWS)/dpd.lef > $(VIEWS_FAULT)/dpd.lef
+	sed -e 's/^library (dpd_ff)/library (dpd_ss)/' -e 's/pin("cfr_valid")/pin("cfr_ready")/' $(VIEWS)/dpd_ff.lib \
+		> $(VIEWS_FAULT)/dpd_ss.lib
+	cp $(VIEWS)/dpd_ff.lib $(VIEWS_FAULT)/dpd_ff.lib
+	! cmp -s $(VIEWS)/dpd.lef $(VIEWS_FAULT)/dpd.lef
+	! cmp -s $(VIEWS)/dpd_ff.lib $(VIEWS_FAULT)/dpd_ss.lib
+	rc=0; python3 scripts/check_views.py --lef $(VIEWS_FAULT)/dpd.lef --slow $(VIEWS_FAULT)/dpd_ss.lib \
+		--fast $(VIEWS_FAULT)/dpd_ff.lib $(VIEW_CHECK_OPTIONS) > $(VIEWS_FAULT)/check.log || rc=$$?; \
+		grep FAIL $(VIEWS_FAULT)/check.log; test $$rc -eq 1
+	grep -q "ports missing from the LEF (1): dac_valid" $(VIEWS_FAULT)/check.log
+	grep -q "ports missing from dpd_ss (1): cfr_valid" $(VIEWS_FAULT)/check.log
+	grep -q "outputs whose SS clock-to-output is not larger than FF" $(VIEWS_FAULT)/check.log
+	@echo "views-check-fault: the check failed on the broken copy, as it must"
+
 # Show that the clock slew check fails under a limit below the worst pin
 clock-slew-fault: $(BUILD)/final/dpd.def
 	mkdir -p $(BUILD)/fault
@@ -141,8 +186,8 @@ signoff:
 		$(MAKE) own-checks || rc=1; \
 		exit $$rc
 
-# Own checks on the final layout: latency, scan, four-state reset, register fanout, SLVT share, each with its bad input
-own-checks: checks checks-fault
+# Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each with its bad input
+own-checks: checks checks-fault views-check views-check-fault
 	python3 scripts/check_fanout.py $(BUILD)/final/dpd.v
 	python3 scripts/check_vt_share.py --def $(BUILD)/final/dpd.def
 

@@ -1,0 +1,12 @@
+# Functional mode for the timing views
+
+set clk_core_period 889
+set clk_fab_period 2500
+set scan_enable 0
+
+# Run dpd.sdc without its set_driving_cell lines. A timing model can count a port's driving cell into every
+# arc, and the top would then add its own driver on top of that.
+set views_source [open [file join [file dirname [info script]] dpd.sdc]]
+set views_text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $views_source] ""]
+close $views_source
+eval $views_text

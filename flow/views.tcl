@@ -1,0 +1,62 @@
+# Hand-off views
+
+source flow/settings.tcl
+
+# Choose the corner
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+if {![dict exists {slow SS fast FF} $corner]} {
+  error "views: VIEW_CORNER must be slow or fast, not $corner"
+}
+set tag [dict get {slow SS fast FF} $corner]
+set suffix [string tolower $tag]
+puts "views: $corner corner ($tag)"
+
+# Read the kit at this corner alone
+# A session with both corners loaded gives the fast model the slow clock-to-output, so each corner has its own.
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_cell.lef
+foreach flavour $vt_flavours {
+  foreach group {SEQ AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*] 0]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/$macro_cell.lib
+
+# Read the final layout and its parasitics
+set final_dir $build_dir/final
+read_db $final_dir/dpd.odb
+read_spef $final_dir/dpd.spef
+
+# Read the view constraints behind the built tree
+set ::clock_tree_built 1
+set sdc_file constraints/views.sdc
+source flow/read_constraints.tcl
+
+# Report the slack that the model is taken from
+set views_dir $build_dir/views
+file mkdir $views_dir
+puts "views: $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
+
+# Write the timing model
+write_timing_model -library_name dpd_$suffix -cell_name dpd $views_dir/dpd_$suffix.lib
+puts "views: wrote $views_dir/dpd_$suffix.lib"
+
+# Write the abstract and the constraints once, from the slow session
+if {$corner eq "slow"} {
+  write_abstract_lef $views_dir/dpd.lef
+  puts "views: wrote $views_dir/dpd.lef"
+
+  # Name the units after current_design, because write_sdc leaves them out
+  set sdc_path $views_dir/dpd_func.sdc
+  write_sdc -digits 3 $sdc_path
+  set channel [open $sdc_path]
+  set text [read $channel]
+  close $channel
+  set channel [open $sdc_path w]
+  puts -nonewline $channel [regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF"]
+  close $channel
+  puts "views: wrote $sdc_path"
+}
