@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Size ceiling, twice the planned 50,000 cells
-cells = 100000
+# Size ceiling, twice the planned size of about 25,000 cells at four hidden neurons
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -83,7 +83,19 @@ top_supply_layer = "M9"
 figure = "bench_samples_per_cycle"
 min = 1.0
 
-# Input-to-output latency in clk_core cycles
+# Input-to-output latency in clk_core cycles, frozen at 15 at RTL freeze (at most 22)
 [[goal]]
 figure = "bench_latency_cycles"
-max = 22
+min = 15
+max = 15
+
+# Blank assertion to zero output, in clk_core cycles
+[[goal]]
+figure = "bench_blank_cycles"
+max = 3
+
+# Outline fixed at RTL freeze: die 144.72 by 97.20 um, a 3:2 rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14066.0
+max = 14067.5
