@@ -22,6 +22,11 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 # clock pin, gates and tree buffers too, under the 60 ps slew limit at the slow corner
 export CLOCK_TREE_OPTIONS := -max_skew 25 -max_slew 45 -load_ratio 0.45
 
+# Repair options beyond OpenROAD's for the timing ECO on the routed layout: move no placed cell, and pad only the
+# ends that miss the hold margin, because the router's hold repair otherwise also pads ends that meet it
+export ECO_SETUP_OPTIONS := -skip_cell_moves
+export ECO_HOLD_OPTIONS := -skip_cell_moves -hold_missed_only
+
 # Simulation of one testbench top from a file list, four-state, at most four threads
 SIMULATION_THREADS := 4
 SIMULATE_BENCH = $(SIMULATE) -f {files} --top {top} --seed 1 --threads $(SIMULATION_THREADS)
