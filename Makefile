@@ -33,7 +33,7 @@ define record_inputs
 endef
 
 .PHONY: own-checks views views-check views-check-fault
-.PHONY: all synth floorplan place cts repair route_global route final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
+.PHONY: all synth floorplan place cts repair route_global route eco final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
 all: place
 
 # Synthesis
@@ -68,7 +68,7 @@ $(BUILD)/place_global.def: $(BUILD)/place_global.inputs
 
 # Detailed placement and the timing report at SS
 place: $(BUILD)/place.def
-$(BUILD)/place.inputs: $(BUILD)/place_global.def flow/place_detail.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/place.inputs: $(BUILD)/place_global.def flow/place_detail.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 $(BUILD)/place.def: $(BUILD)/place.inputs
 	$(PLACE_AND_ROUTE) flow/place_detail.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
@@ -107,14 +107,24 @@ $(BUILD)/route.def: $(BUILD)/route.inputs
 	$(PLACE_AND_ROUTE) flow/route_detail.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep -E "^(power|timing|route):" $(BUILD)/route.log
 
-# Fill, the final database, DEF and netlist, and the extracted timing at both corners
+# Timing ECO on the extracted routed layout, with incremental routing of what it changed
+eco: $(BUILD)/eco.def
+$(BUILD)/eco.inputs: $(BUILD)/route.def flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs,$(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS))
+$(BUILD)/eco.def: $(BUILD)/eco.inputs
+	$(PLACE_AND_ROUTE) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep -E "^(eco|power|timing):" $(BUILD)/eco.log
+
+# Fill, the final database, DEF and netlist, and the extracted timing at both corners in both modes
 final: $(BUILD)/final/dpd.def
-$(BUILD)/final.inputs: $(BUILD)/route.def flow/finish.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/final.inputs: $(BUILD)/eco.def flow/finish.tcl flow/report_clocks.tcl flow/report_shift.tcl $(LAYOUT_COMMON) FORCE
 	$(call record_inputs)
 $(BUILD)/final/dpd.def: $(BUILD)/final.inputs
 	mkdir -p $(BUILD)/final
 	$(PLACE_AND_ROUTE) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
 	@grep -E "^(clock|power|timing|route|final):" $(BUILD)/final.log
+	$(PLACE_AND_ROUTE) flow/report_shift.tcl > $(BUILD)/shift.log 2>&1 || { tail -20 $(BUILD)/shift.log; rm -f $@; exit 1; }
+	@grep -E "^(timing|scan_en):" $(BUILD)/shift.log
 
 # GDS of the final layout, with the platform's cell layouts merged in
 gds: $(BUILD)/final/dpd.gds

@@ -12,8 +12,11 @@ create_clock -name clk_fab -period $clk_fab_period [get_ports clk_fab]
 set_clock_uncertainty -setup 75 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
-# Hold the scan enable at the mode's value (0 in func, 1 in shift), so that each mode times only its own path through the scan flops
-set_case_analysis $scan_enable [get_ports scan_en]
+# Hold the scan enable at 0 in func, so that the functional mode times only the data path through the scan flops.
+# Shift times scan_en as a signal, so that its tree to every scan and test enable is checked.
+if {$timing_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -61,10 +64,11 @@ set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fab_edge -max 1125 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[7]}]
 
-# North edge, scan enable, which reaches both domains
+# North edge, scan enable, which reaches both domains. It is given the clk_core budget against both clocks, so
+# that in shift its arrival at the other clock's registers also meets the crossing bound below.
 set_input_delay {*}$core_edge -max 356 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$fab_edge -max 1125 -add_delay [get_ports scan_en]
+set_input_delay {*}$fab_edge -max 356 -add_delay [get_ports scan_en]
 set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
 
 # Crossings between clk_core and clk_fab

@@ -2,6 +2,6 @@
 
 set clk_core_period 889
 set clk_fab_period 2500
-set scan_enable 0
+set timing_mode func
 
 source [file join [file dirname [info script]] dpd.sdc]

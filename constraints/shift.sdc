@@ -2,6 +2,6 @@
 
 set clk_core_period 10000
 set clk_fab_period 10000
-set scan_enable 1
+set timing_mode shift
 
 source [file join [file dirname [info script]] dpd.sdc]

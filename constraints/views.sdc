@@ -2,7 +2,7 @@
 
 set clk_core_period 889
 set clk_fab_period 2500
-set scan_enable 0
+set timing_mode func
 
 # Run dpd.sdc without its set_driving_cell lines. A timing model can count a port's driving cell into every
 # arc, and the top would then add its own driver on top of that.

@@ -4,7 +4,8 @@ Design review findings
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
-first review of the plan, and R14 to R16 from a second reading of the plan against the requirements. The last
+first review of the plan, R14 to R16 from a second reading of the plan against the requirements, and R17 from
+the review of the first full pass. The last
 column says what has been run on the design as it stands.
 
 .. list-table::
@@ -145,3 +146,16 @@ column says what has been run on the design as it stands.
        are released by the same reset replica.
      - Testbench reset run: valid samples at R, R + 1 and R + 2, and a swap targeted at a small index.
      - passes (``test=directed``)
+   * - R17
+     - minor
+     - ``scan_en`` is held by case analysis in both modes, so its tree to 5,372 scan-enable pins and the test
+       enables of 134 clock gates is timed in no mode, and a poor tree would reach the tester unseen. The first
+       layout's tree was a chain of seven buffers, 1.65 ns from the ``clk_core`` edge and up to 210 ps of slew
+       at SS.
+     - ``func`` holds ``scan_en`` at 0. ``shift`` times it as an input against both 10 ns clocks with the
+       356 ps budget of ``clk_core``, so that at the other clock's registers it also meets the crossing bound.
+       The flow builds the enable's tree itself: a root at the port, 16 branches and 256 leaves over the
+       enable pins, split by location.
+     - Sign-off in ``shift``: setup, hold, slew and fanout of the enable tree at SS and FF; the flow's shift
+       report gives the worst arrival and slew.
+     - passes (run record r11)

@@ -2,10 +2,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
-read_db $build_dir/route.odb
-set ::clock_tree_built 1
-source flow/read_constraints.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+read_db $build_dir/eco.odb
 
 # Fill every empty site, so that each row is continuous
 filler_placement $fill_cells
@@ -27,6 +24,10 @@ write_spef $final_dir/dpd.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $final_dir/dpd.spef
 }
+
+# Read the constraints after the parasitics, so that the port budgets count from the extracted clock arrivals
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
 source flow/report_clocks.tcl
 if {$slew_over} {
   error "clock: $slew_over clock pins over $clock_slew_limit ps at the slow corner"

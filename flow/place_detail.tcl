@@ -8,12 +8,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Buffer the ports, and the scan enable, which case analysis keeps from buffer_ports
+# Buffer the ports, and build the scan enable tree, which case analysis keeps from buffer_ports and repair_design
 buffer_ports -buffer_cell $buffer_cell
-insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports scan_en]] \
-  -buffer_name scan_enable_root -net_name scan_enable_tree
+source flow/scan_enable_tree.tcl
 
-# Repair slew, load and fanout, which also builds the scan enable tree
+# Repair slew, load and fanout
 repair_design
 detailed_placement
 check_placement
