@@ -47,9 +47,9 @@ foreach inst $macros {
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 
-# Keep logic out of the channel mouths
-foreach mouth $channel_mouths {
-  lassign [lmap value $mouth {ord::microns_to_dbu $value}] x1 y1 x2 y2
+# Keep the datapath out of the channels between the SRAM stacks
+foreach channel $channel_blockages {
+  lassign [lmap value $channel {ord::microns_to_dbu $value}] x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   $blockage setSoft
 }

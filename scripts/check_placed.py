@@ -244,8 +244,10 @@ def main():
           f"{covered} of {len(boxes)} SRAMs in a hard keep-out of {MIN_HALO} um, {near_rows} rows inside one, "
           + (f"{intruders} legal cells inside one" if legal else f"cells not yet legal ({intruders} overlap one before legalization)"))
     band_top = max(box[3] for box in boxes.values())
-    mouths = [block for block in blockages if block[1] <= band_top <= block[3]]
-    check(len(mouths) >= 3, "channel mouths", f"{len(mouths)} soft blockages across the top of the band")
+    band_floor = min(box[1] for box in boxes.values())
+    channels = [block for block in blockages if block[1] <= band_floor and band_top <= block[3]]
+    check(len(channels) >= 3, "channel blockages",
+          f"{len(channels)} soft blockages from the band's floor to above its top")
 
     # Pin sides and layers
     signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}

@@ -11,7 +11,6 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 CORE_MARGIN = 1.08
 MACRO_HALO = 2.16
-MOUTH_DEPTH = 10.8
 MACRO_CELL = "fakeram7_128x64"
 STACK_GAP = 0.096
 
@@ -164,10 +163,12 @@ def main():
         y = y0 + (number % 2) * (macro_height + STACK_GAP)
         lines.append(f"place_macro -macro_name {tcl_name(instance)} -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orientation}\n")
-    lines.append("\n# Soft blockages over the channel mouths\n")
+    # Block each channel for global placement from the band's floor to above its mouth. The staging and SRAM
+    # registers then sit at the mouth and pull no datapath into the band, while repair can still put the SRAM
+    # inputs' hold buffers inside.
+    lines.append("\n# Soft blockages over the channels\n")
     for left, right in channels:
-        lines.append(f"lappend channel_mouths {{{left:.3f} {band_top - MOUTH_DEPTH:.3f} {right:.3f} "
-                     f"{band_top + MACRO_HALO:.3f}}}\n")
+        lines.append(f"lappend channel_blockages {{{left:.3f} {y0:.3f} {right:.3f} {band_top + MACRO_HALO:.3f}}}\n")
     (out / "macros.tcl").write_text("".join(lines))
 
     # Spread the pins of each edge over its span, clocks in the middle of their group
@@ -185,6 +186,15 @@ def main():
         middle = len(others) // 2
         groups[edge] = others[:middle] + clock + others[middle:]
 
+    # Interleave the tap's input and output sample bit by bit, so that the tap registers and the residual adder
+    # that feeds them sit together at the east end
+    def tap_order(name):
+        match = re.match(r"^tap_(in|out)_(i|q)\[(\d+)\]$", name)
+        if not match:
+            return (-1, "", "")
+        return (-int(match.group(3)), match.group(2), match.group(1))
+    groups["north_east"].sort(key=tap_order)
+
     side_low = band_top + MACRO_HALO
     side_high = y0 + core_height
     placements = []
@@ -194,7 +204,7 @@ def main():
         placements.append((name, "M4", die_width, y, "0.192 0.024"))
     for name, x in spread(groups["north_west"], x0 + 0.05 * core_width, x0 + 0.48 * core_width, 0.048):
         placements.append((name, "M5", x, die_height, "0.024 0.192"))
-    for name, x in spread(groups["north_east"], x0 + 0.60 * core_width, x0 + 0.97 * core_width, 0.048):
+    for name, x in spread(groups["north_east"], x0 + 0.78 * core_width, x0 + 0.97 * core_width, 0.048):
         placements.append((name, "M5", x, die_height, "0.024 0.192"))
     lines = [stamp]
     for name, layer, x, y, size in placements:
