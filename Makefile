@@ -267,7 +267,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check fanout-fault function ci-flow fanout check-placed-fault vt-share
+test: model-check fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share
 
 clean:
 	rm -rf $(BUILD)
@@ -333,6 +333,34 @@ scan-fault: cell-models
 	grep -q "the chain leaves on scan_out" $(CHECKS)/scan_fault/swap.log
 	grep -q "the chain reaches 0 scan inputs or outputs" $(CHECKS)/scan_fault/cut.log
 	@echo "scan-fault: the check failed on both broken netlists, as it must"
+
+# Swaps across the 32-bit wrap of the sample index, which the testbench sets through a backdoor deposit
+INDEX_WRAP := $(CHECKS)/index_wrap
+INDEX_WRAP_OPTIONS := --models $(INDEX_WRAP)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_BENCH)'
+.PHONY: index-wrap index-wrap-fault
+
+$(INDEX_WRAP)/cells.v: scripts/cell_models.py
+	mkdir -p $(INDEX_WRAP)
+	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
+		--cells ICGx1_ASAP7_75t_L --out $@ > $(INDEX_WRAP)/cells.log || { cat $(INDEX_WRAP)/cells.log; exit 1; }
+
+index-wrap: $(INDEX_WRAP)/cells.v
+	python3 scripts/check_index_wrap.py $(INDEX_WRAP_OPTIONS) --work $(INDEX_WRAP)/rtl
+
+# Show the forced part failing on an RTL copy whose marked flag is never set, while the wrap part passes on it
+index-wrap-fault: $(INDEX_WRAP)/cells.v
+	rm -rf $(INDEX_WRAP)/fault
+	mkdir -p $(INDEX_WRAP)/fault/rtl
+	cp $(RTL) $(INDEX_WRAP)/fault/rtl/
+	sed -i 's/marked <= (marked | mark_now) & ~swap_done;/marked <= (marked | mark_now) \& 1'"'"'b0;/' \
+		$(INDEX_WRAP)/fault/rtl/dpd_input_stage.sv
+	! cmp -s rtl/dpd_input_stage.sv $(INDEX_WRAP)/fault/rtl/dpd_input_stage.sv
+	rc=0; python3 scripts/check_index_wrap.py $(INDEX_WRAP_OPTIONS) --rtl-dir $(INDEX_WRAP)/fault/rtl \
+		--work $(INDEX_WRAP)/fault > $(INDEX_WRAP)/fault/check.log || rc=$$?; \
+		cat $(INDEX_WRAP)/fault/check.log; test $$rc -eq 1
+	test $$(grep -c "index_wrap: wrap part passed" $(INDEX_WRAP)/fault/check.log) -eq 2
+	test $$(grep -c "index_wrap: forced part FAILED" $(INDEX_WRAP)/fault/check.log) -eq 2
+	@echo "index-wrap-fault: the forced part failed on the mutant copy and the wrap part passed, as they must"
 
 # Simulate the RTL and the routed netlist from power-up with every register unknown
 xprop: cell-models

@@ -2118,6 +2118,11 @@ package dpd_bench_pkg;
       for (int sram = 0; sram < 10; sram++) for (int a = 0; a < 128; a++) sram_known[sram][a] = 1'b0;
     endfunction
 
+    // Tests of benches that extend this class
+    virtual task test_other();
+      fail($sformatf("unknown test %s", test_name));
+    endtask
+
     task run();
       if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
       core_sample_ns = real'(int'(core_period_ns * 1000.0) - int'(core_period_ns * 500.0) - 20) / 1000.0;
@@ -2178,7 +2183,7 @@ package dpd_bench_pkg;
         "directed": test_directed();
         "ahb": test_ahb();
         "saturation": test_saturation();
-        default: fail($sformatf("unknown test %s", test_name));
+        default: test_other();
       endcase
 
       pause_stream();
