@@ -246,6 +246,28 @@ picture: $(BUILD)/place.def $(BUILD)/final/dpd.def
 	PICTURE_DEF=$(BUILD)/final/dpd.def PICTURE_PNG=doc/images/dpd_routed.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture/routed.log 2>&1
 
+.PHONY: picture-units picture-units-fault
+
+# Placement picture coloured by unit, committed as doc/images/dpd_units.png, with the unit table in its log
+picture-units: $(BUILD)/place.def
+	mkdir -p build/picture
+	$(PYTHON_EXE) scripts/picture_units.py --def $(BUILD)/place.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+		--png doc/images/dpd_units.png --width 800 | tee build/picture/units.log
+
+# Show the picture script failing on a placement copy without its components and on a missing DEF
+picture-units-fault: $(BUILD)/place.def
+	mkdir -p $(BUILD)/fault
+	rm -f $(BUILD)/fault/missing.def $(BUILD)/fault/units.png
+	sed '/^COMPONENTS/,/^END COMPONENTS/d' $(BUILD)/place.def > $(BUILD)/fault/no_components.def
+	! grep -q "^COMPONENTS" $(BUILD)/fault/no_components.def
+	for input in $(BUILD)/fault/no_components.def $(BUILD)/fault/missing.def; do \
+		rc=0; $(PYTHON_EXE) scripts/picture_units.py --def $$input --lef $(CELL_LEFS) $(MACRO_LEF) \
+			--png $(BUILD)/fault/units.png > $(BUILD)/fault/units.log || rc=$$?; \
+		cat $(BUILD)/fault/units.log; test $$rc -eq 1; grep -q "^picture_units: FAIL" $(BUILD)/fault/units.log; \
+	done
+	test ! -e $(BUILD)/fault/units.png
+	@echo "picture-units-fault: the script failed on both bad inputs, as it must"
+
 # Model self-test and the generated vectors against a fresh run
 model-check:
 	python3 model/dpd_model.py --self-test
