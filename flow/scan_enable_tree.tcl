@@ -38,6 +38,7 @@ proc buffer_groups {loads size cell name} {
       -buffer_name $name -net_name $name]
     set input [get_pins [get_full_name $buffer]/A]
     lappend inputs [list {*}[pin_location $input] [get_full_name $input]]
+    lappend ::scan_enable_cells $buffer
   }
   return $inputs
 }
@@ -84,8 +85,15 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -fi
 }
 
 # Build leaves over the enable pins, branches over the leaves, and a root at the port
+set scan_enable_cells {}
 set leaf_inputs [buffer_groups $enable_loads $scan_enable_leaf_size $scan_enable_leaf_buffer scan_enable_leaf]
 set branch_inputs [buffer_groups $leaf_inputs $scan_enable_branch_size $scan_enable_branch_buffer scan_enable_branch]
-insert_buffer -buffer_cell $scan_enable_root_buffer -net [get_nets -of_objects [get_ports scan_en]] \
-  -buffer_name scan_enable_root -net_name scan_enable_trunk
+lappend scan_enable_cells [insert_buffer -buffer_cell $scan_enable_root_buffer \
+  -net [get_nets -of_objects [get_ports scan_en]] -buffer_name scan_enable_root -net_name scan_enable_trunk]
+
+# Keep the tree as built. Functional repair sees the enable as a constant and would otherwise move loads between
+# its buffers and resize them, which r12 showed to cost the shift crossing bound 8 ps.
+set scan_enable_nets [lmap cell $scan_enable_cells { get_nets -of_objects [get_pins [get_full_name $cell]/Y] }]
+set_dont_touch $scan_enable_cells
+set_dont_touch $scan_enable_nets
 puts "scan: scan enable tree of [llength $leaf_inputs] leaves and [llength $branch_inputs] branches over [llength $enable_loads] enable pins"

@@ -31,8 +31,8 @@ set supply_pin_layer M9
 set core_chains 7
 set scan_flop_pattern {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$}
 
-# Scan enable tree, with a leaf buffer for about 32 enable pins and a branch for 16 leaves
-set scan_enable_leaf_size 32
+# Scan enable tree, with a leaf buffer for about 24 enable pins and a branch for 16 leaves
+set scan_enable_leaf_size 24
 set scan_enable_branch_size 16
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
