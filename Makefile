@@ -188,11 +188,13 @@ quick-signoff: $(BUILD)/final/dpd.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick
 
 # The whole sign-off from a clean build
-# Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout
+# Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout.
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/dpd || rc=$$?; \
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
 		$(MAKE) own-checks || rc=1; \
 		exit $$rc
 
