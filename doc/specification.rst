@@ -5,8 +5,9 @@ Coromandel-DPD is the neural-network predistortion actuator of one transmit chai
 per clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds
 the correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat
 hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with ten ``fakeram7_128x64`` SRAMs that hold the
-weight sets. The plan sized it at about 50,000 standard cells; the synthesized design has 22,696 at H = 4 (run
-record r03), because the layers store their weights as Booth digits and leave constant carry-save bits out. What is seen at the ports and registers is given in the
+weight sets. It is planned at about 23,000 synthesized standard cells at H = 4 (22,696 in run record r03). The
+first estimate of about 50,000 was corrected to this figure at the first synthesis, because the layers store their
+weights as Booth digits and leave constant carry-save bits out. The specification's size ceiling is 50,000 cells. What is seen at the ports and registers is given in the
 interface document; this document covers the arithmetic, the structure and the implementation plan.
 
 Arithmetic
@@ -311,7 +312,15 @@ The SRAMs lie in a band along the south edge in five stacks of two, under the la
 the west, 4 and 5 next, 6 and 7, then 8 and 9 in the east. Stacks are mirrored in pairs so that two stacks face
 one shared channel of about 20 um, which leads north to the logic and holds the SRAM input registers and hold
 buffers. The fifth stack has a channel of its own. Rows in a channel are long enough for well taps. No SRAM
-touches a pin edge, and a soft blockage keeps unrelated logic out of the channel mouths.
+touches a pin edge. A soft blockage covers each channel from the band's floor to above its mouth, so global
+placement puts the staging and SRAM registers at the mouth, and only repair puts cells inside (the SRAM inputs'
+hold buffers). Without it, the staging registers settle beside the SRAMs' read pins in the lower 9 um of each
+SRAM and draw their weight registers and trees into the band (run record r12).
+
+The pins follow the data flow. The CFR samples and ``clk_core`` enter on the west edge and the DAC samples and
+``dac_blank`` leave on the east edge, both over the height above the SRAM band. The AHB-Lite port, ``clk_fab``
+and the scan ports take 0.05 to 0.48 of the north edge. The tap takes 0.78 to 0.97 of it, input and output
+sample interleaved bit by bit, so that the tap registers sit beside the residual adder and the output registers.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, M7
 straps and an M8 and M9 mesh whose M9 straps are the power pins. IR analysis counts 3 mW for each SRAM on top of
