@@ -1,5 +1,5 @@
 r11 Scan enable timed in shift, its own tree, and a timing ECO on the routed layout
-==================================================================================
+===================================================================================
 
 Three faults of the r10 sign-off were found in its reports.
 

@@ -9,3 +9,6 @@ r07,uncommitted,sign-off,func,SS,clk_core,30.8,0,0,8.7,0,0,25190,4357,59.2,"whol
 r08,uncommitted,sign-off,func,SS,clk_core,29.5,0,0,9.3,0,0,25085,4361,59.2,"trial copy with a 0.096 um gap in each SRAM stack and M6 to M8 straps over the SRAMs: 0 router markers, IR drop 1.68%; hold at FF"
 r09,uncommitted,sign-off,func,SS,clk_core,28.2,0,0,7.3,0,0,25122,4347,59.1,"make signoff from a clean build: 26 checks pass; routing and IR drop open as in r08; hold at FF"
 r10,d3aea63,sign-off,func,SS,clk_core,28.9,0,0,5.2,0,0,25269,4368,59.3,"make signoff from clean with the stack gap and SRAM straps: SIGNOFF PASS, IR drop 1.84%, 0 router markers; hold at FF"
+r11,uncommitted,sign-off,func,SS,clk_core,35.0,0,0,9.9,0,0,25413,,,"scan_en timed in shift with its own tree, routed-layout ECO, constraints read after extraction; constrained failed on false paths at the enable's cross pairs, then passed by --only with the 356 ps budget on both clocks; hold at FF"
+r12,8f4bd7e,sign-off,shift,SS,clk_core,-8.1,-49.4,10,9.9,0,0,,4339,59.1,"channel blockages to the band floor and tap pins at the east end: units placed west to east; functional repair reshaped the enable tree and the shift crossing bound missed; record failed on the new endpoints"
+r13,dc99829,sign-off,func,SS,clk_core,27.9,0,0,9.8,0,0,24997,4350,59.2,"make signoff --record from clean: SIGNOFF PASS with the enable tree kept as built; shift setup +66.4 ps; IR drop 1.68%; hold at FF"

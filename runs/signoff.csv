@@ -2,16 +2,16 @@ name,figure,value
 dpd,bench_blank_cycles,2
 dpd,bench_latency_cycles,15
 dpd,bench_samples_per_cycle,1
-dpd,cell_area_um2,4367.66
+dpd,cell_area_um2,4350.28
 dpd,core_area_um2,13548.9
 dpd,die_area_um2,14066.8
-dpd,excepted_endpoints,496
+dpd,excepted_endpoints,11508
 dpd,exceptions,5
-dpd,hold_slack_ns,0.005218
+dpd,hold_slack_ns,0.009789
 dpd,max_delays_ns,0.889
 dpd,period_ns,0.889
-dpd,power_mw,44.0133
-dpd,setup_slack_ns,0.028856
+dpd,power_mw,43.6787
+dpd,setup_slack_ns,0.027917
 dpd,synth_cells,22784
-dpd,timed_endpoints,23496
-dpd,wire_length_um,191957
+dpd,timed_endpoints,29002
+dpd,wire_length_um,189561
