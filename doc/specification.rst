@@ -360,8 +360,60 @@ The outline is computed by the floorplan script from the synthesized netlist:
        mesh 21.6 um
      - the SRAM band draws about 8 W/mm2 at the 3 mW budget of each SRAM
 
-At the floorplan the utilization is 54.0%, and 59.3% in the final layout with scan, taps, clock tree and
-repair buffers (sign-off run of r10). The routed layout is shown below (``make picture``).
+At the floorplan the utilization is 54.0%, and 59.2% in the final layout with scan, taps, clock tree and
+repair buffers (sign-off run of r13).
+
+The placement follows the planned west-to-east order. ``make picture-units`` draws the placed design coloured
+by unit and prints where each unit lies. Combinational cells of the flat netlist take the unit of the registers
+they drive or read. For r13 the centroids are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x, 10th to 90th percentile (um)
+     - Centroid x, y (um)
+   * - Input stage, delay line and sample tags
+     - 2,791
+     - 4.1 to 110.7
+     - 39.1, 80.7
+   * - Layer 1
+     - 8,557
+     - 13.7 to 79.2
+     - 43.3, 71.7
+   * - Layer 2
+     - 5,626
+     - 92.1 to 118.5
+     - 105.3, 72.0
+   * - Output layer
+     - 2,145
+     - 124.0 to 138.0
+     - 130.6, 66.8
+   * - Residual and output stage
+     - 726
+     - 126.4 to 141.8
+     - 133.7, 87.9
+   * - Weight loader and staging
+     - 1,174
+     - 27.3 to 115.5
+     - 71.3, 57.1
+   * - AHB slave and crossing
+     - 2,550
+     - 52.4 to 79.1
+     - 65.9, 68.6
+
+The input stage spans most of the width because the delay line runs along the north edge to the tap registers
+at the east end. Its port registers and sample copies lie within 16 um of the west edge. The weight loader lies
+along the top of the SRAM band, at the channel mouths. The AHB slave's 218 registers have their centroid at 59.5,
+87.0 um, at the north edge west of centre (the die's centre is at x 72.4 um). The crossing's core side and the
+SRAM registers pull the unit's centroid to the middle of the die.
+
+.. image:: images/dpd_units.png
+   :width: 600
+   :alt: Placed dpd coloured by unit
+
+The routed layout is shown below (``make picture``).
 
 .. image:: images/dpd_routed.png
    :width: 600
