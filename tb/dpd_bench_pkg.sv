@@ -4,6 +4,23 @@ package dpd_bench_pkg;
 
   import dpd_ref_pkg::*;
 
+  // Wait a number of picoseconds in steps of literal length
+  // Every delay in the bench is a literal, because one delay taken from a variable makes the simulator settle
+  // a decode of class-driven pins once at time zero and never again.
+  task automatic wait_ps(input int ps);
+    repeat (ps / 1024) #1.024;
+    if (ps[9]) #0.512;
+    if (ps[8]) #0.256;
+    if (ps[7]) #0.128;
+    if (ps[6]) #0.064;
+    if (ps[5]) #0.032;
+    if (ps[4]) #0.016;
+    if (ps[3]) #0.008;
+    if (ps[2]) #0.004;
+    if (ps[1]) #0.002;
+    if (ps[0]) #0.001;
+  endtask
+
   class dpd_bench;
 
     localparam int ERROR_LIMIT = 25;
@@ -22,7 +39,7 @@ package dpd_bench_pkg;
     virtual dpd_tb_if vif;
     string test_name;
     real core_period_ns;
-    real core_sample_ns;
+    int core_sample_ps;
     logic verbose;
     int seed;
     int error_count;
@@ -227,7 +244,7 @@ package dpd_bench_pkg;
         // Sample 20 ps before the rising edge, because a class process woken at the edge may already see the
         // design's new values
         @(negedge vif.clk_core);
-        #(core_sample_ns);
+        wait_ps(core_sample_ps);
 
         core_edge++;
         seen_dac_valid = vif.dac_valid;
@@ -2125,7 +2142,7 @@ package dpd_bench_pkg;
 
     task run();
       if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
-      core_sample_ns = real'(int'(core_period_ns * 1000.0) - int'(core_period_ns * 500.0) - 20) / 1000.0;
+      core_sample_ps = int'(core_period_ns * 1000.0) - int'(core_period_ns * 500.0) - 20;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       verbose = $test$plusargs("verbose");

@@ -58,9 +58,9 @@ module dpd_tb;
     core_high_ps = int'(core_period_ns * 500.0);
     core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
     forever begin
-      #(real'(core_low_ps) / 1000.0);
+      wait_ps(core_low_ps);
       pins.clk_core = 1'b1;
-      #(real'(core_high_ps) / 1000.0);
+      wait_ps(core_high_ps);
       pins.clk_core = 1'b0;
     end
   end
@@ -70,7 +70,7 @@ module dpd_tb;
     pins.clk_fab = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     fab_phase_ns = 0.317 + 0.0371 * (seed % 23);
-    #(fab_phase_ns);
+    wait_ps(int'(fab_phase_ns * 1000.0));
     forever begin
       pins.clk_fab = 1'b1;
       #1.25;
@@ -84,7 +84,7 @@ module dpd_tb;
     longint limit_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("timeout_ns=%d", limit_ns)) limit_ns = 30000;
-    #(real'(limit_ns));
+    repeat (limit_ns) #1;
     $display("BENCH FAIL: watchdog expired after %0d ns in test %s", limit_ns, test_name);
     $finish;
   end
