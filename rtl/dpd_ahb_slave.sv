@@ -64,28 +64,13 @@ module dpd_ahb_slave #(
 
   bus_state_t    state;
   read_select_t  read_select;
+  write_select_t write_select;
   logic          ready_out;
   logic          error_out;
   logic          core_reset_sticky;
   logic [31:0]   swap_target;
   logic [31:0]   low_half;
   logic [31:0]   core_read_data;
-
-  logic          phase_select;
-  logic          phase_ready;
-  logic          phase_active;
-  logic          phase_write;
-  logic [2:0]    phase_size;
-  logic [15:0]   phase_address;
-  logic          phase_open;
-  logic          phase_core_reset;
-  logic          phase_core_in_reset;
-
-  bus_state_t    current_state;
-  read_select_t  current_read;
-  write_select_t current_write;
-  logic          current_ready;
-  logic          current_error;
 
   logic          transfer;
   logic          word_access;
@@ -121,31 +106,15 @@ module dpd_ahb_slave #(
     .sync_out (core_in_reset_synced)
   );
 
+  // Decode the address phase
+  assign transfer = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11) && ready_out && !reset_control;
+  assign word_access = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
+  assign register_page = (ahb_haddr[15:6] == 10'd0);
+  assign window = (ahb_haddr[15:14] == 2'b01) && (ahb_haddr[13:10] < 4'd10);
+
   // A STATUS write in its data phase clears the sticky bit at this same edge.
   // Forward the clear, or a swap command right behind that write would be refused.
-  assign core_reset_now = core_reset_sticky && !(current_write == WRITE_STATUS && ahb_hwdata[0]);
-
-  // Register the address phase
-  // Take every bus input straight into a flip-flop and decode in the first data-phase cycle, which keeps the
-  // cycles at the pins. The simulator holds a net fed only by testbench-driven ports at its start-up value, and
-  // netlists keep a decode of the raw bus as such nets.
-  always_ff @(posedge clk_fab) begin
-    phase_select <= ahb_hsel;
-    phase_ready <= ahb_hready;
-    phase_active <= ahb_htrans[1];
-    phase_write <= ahb_hwrite;
-    phase_size <= ahb_hsize;
-    phase_address <= ahb_haddr;
-    phase_open <= current_ready && !reset_control;
-    phase_core_reset <= core_reset_now;
-    phase_core_in_reset <= core_in_reset_synced;
-  end
-
-  // Decode the registered address phase
-  assign transfer = phase_select && phase_ready && phase_active && phase_open;
-  assign word_access = (phase_size == 3'b010) && (phase_address[1:0] == 2'b00);
-  assign register_page = (phase_address[15:6] == 10'd0);
-  assign window = (phase_address[15:14] == 2'b01) && (phase_address[13:10] < 4'd10);
+  assign core_reset_now = core_reset_sticky && !(write_select == WRITE_STATUS && ahb_hwdata[0]);
 
   always_comb begin
     access_error = 1'b0;
@@ -155,9 +124,9 @@ module dpd_ahb_slave #(
     if (!word_access) begin
       access_error = 1'b1;
     end else if (register_page) begin
-      case (phase_address[5:2])
+      case (ahb_haddr[5:2])
         4'h0: begin
-          access_error = phase_write;
+          access_error = ahb_hwrite;
           local_read = READ_INFO;
         end
         4'h1: begin
@@ -169,12 +138,12 @@ module dpd_ahb_slave #(
           local_write = WRITE_TARGET;
         end
         4'h3: begin
-          access_error = phase_write && phase_core_reset;
-          core_access = phase_write && !phase_core_reset;
+          access_error = ahb_hwrite && core_reset_now;
+          core_access = ahb_hwrite && !core_reset_now;
         end
         4'h4, 4'h5: begin
-          access_error = phase_write;
-          core_access = !phase_write;
+          access_error = ahb_hwrite;
+          core_access = !ahb_hwrite;
         end
         4'h6, 4'h7: begin
           access_error = 1'b1;
@@ -184,23 +153,23 @@ module dpd_ahb_slave #(
         end
       endcase
     end else if (window) begin
-      core_access = !phase_write || phase_address[2];
+      core_access = !ahb_hwrite || ahb_haddr[2];
       local_write = WRITE_LOW_HALF;
     end else begin
       access_error = 1'b1;
     end
 
     // Refuse core accesses while the core is in reset
-    if (core_access && phase_core_in_reset) begin
+    if (core_access && core_in_reset_synced) begin
       core_access = 1'b0;
       access_error = 1'b1;
     end
 
     // Keep one action per transfer
-    if (!phase_write || access_error || core_access) begin
+    if (!ahb_hwrite || access_error || core_access) begin
       local_write = WRITE_NONE;
     end
-    if (phase_write || access_error || core_access) begin
+    if (ahb_hwrite || access_error || core_access) begin
       local_read = READ_NONE;
     end
 
@@ -213,34 +182,6 @@ module dpd_ahb_slave #(
     end
   end
 
-  // Apply the decision in the first data-phase cycle
-  // After a cycle that could take a transfer the registers hold READY, and the decode supplies the state.
-  always_comb begin
-    if (phase_open) begin
-      current_read = local_read;
-      current_write = local_write;
-      if (access_error) begin
-        current_state = ERROR_FIRST;
-        current_ready = 1'b0;
-        current_error = 1'b1;
-      end else if (core_access) begin
-        current_state = CORE_DATA;
-        current_ready = 1'b0;
-        current_error = 1'b0;
-      end else begin
-        current_state = READY;
-        current_ready = 1'b1;
-        current_error = 1'b0;
-      end
-    end else begin
-      current_state = state;
-      current_read = read_select;
-      current_write = WRITE_NONE;
-      current_ready = ready_out;
-      current_error = error_out;
-    end
-  end
-
   // Run the bus state machine
   always_ff @(posedge clk_fab) begin
     if (reset_control) begin
@@ -248,34 +189,42 @@ module dpd_ahb_slave #(
       ready_out <= 1'b1;
       error_out <= 1'b0;
       read_select <= READ_NONE;
+      write_select <= WRITE_NONE;
       crossing_request <= 1'b0;
     end else begin
-      case (current_state)
+      case (state)
         READY, ERROR_SECOND: begin
-          state <= READY;
-          ready_out <= 1'b1;
-          error_out <= 1'b0;
-          read_select <= READ_NONE;
+          read_select <= local_read;
+          write_select <= local_write;
+          if (access_error) begin
+            state <= ERROR_FIRST;
+            ready_out <= 1'b0;
+            error_out <= 1'b1;
+          end else if (core_access) begin
+            state <= CORE_DATA;
+            ready_out <= 1'b0;
+            error_out <= 1'b0;
+          end else begin
+            state <= READY;
+            ready_out <= 1'b1;
+            error_out <= 1'b0;
+          end
         end
 
         ERROR_FIRST: begin
           state <= ERROR_SECOND;
           ready_out <= 1'b1;
-          error_out <= 1'b1;
         end
 
         CORE_DATA, CORE_START: begin
-          ready_out <= 1'b0;
           if (core_in_reset_synced) begin
             state <= ERROR_FIRST;
             error_out <= 1'b1;
           end else if (!acknowledge_synced) begin
             state <= CORE_WAIT;
-            error_out <= 1'b0;
             crossing_request <= 1'b1;
           end else begin
             state <= CORE_START;
-            error_out <= 1'b0;
           end
         end
 
@@ -309,14 +258,14 @@ module dpd_ahb_slave #(
   // A fabric reset must not change them under a request that the core may already have taken.
   always_ff @(posedge clk_fab) begin
     if (core_access) begin
-      crossing_address <= phase_address[14:2];
-      crossing_write <= phase_write;
+      crossing_address <= ahb_haddr[14:2];
+      crossing_write <= ahb_hwrite;
     end
   end
 
   always_ff @(posedge clk_fab) begin
-    if (current_state == CORE_DATA) begin
-      crossing_data <= {ahb_hwdata, phase_address[14] ? low_half : swap_target};
+    if (state == CORE_DATA) begin
+      crossing_data <= {ahb_hwdata, crossing_address[12] ? low_half : swap_target};
     end
   end
 
@@ -333,7 +282,7 @@ module dpd_ahb_slave #(
       core_reset_sticky <= 1'b1;
     end else if (core_in_reset_synced) begin
       core_reset_sticky <= 1'b1;
-    end else if (current_write == WRITE_STATUS && ahb_hwdata[0]) begin
+    end else if (write_select == WRITE_STATUS && ahb_hwdata[0]) begin
       core_reset_sticky <= 1'b0;
     end
   end
@@ -341,7 +290,7 @@ module dpd_ahb_slave #(
   always_ff @(posedge clk_fab) begin
     if (fab_reset_copy[1]) begin
       swap_target[15:0] <= '0;
-    end else if (current_write == WRITE_TARGET) begin
+    end else if (write_select == WRITE_TARGET) begin
       swap_target[15:0] <= ahb_hwdata[15:0];
     end
   end
@@ -349,20 +298,20 @@ module dpd_ahb_slave #(
   always_ff @(posedge clk_fab) begin
     if (fab_reset_copy[2]) begin
       swap_target[31:16] <= '0;
-    end else if (current_write == WRITE_TARGET) begin
+    end else if (write_select == WRITE_TARGET) begin
       swap_target[31:16] <= ahb_hwdata[31:16];
     end
   end
 
   always_ff @(posedge clk_fab) begin
-    if (current_write == WRITE_LOW_HALF) begin
+    if (write_select == WRITE_LOW_HALF) begin
       low_half <= ahb_hwdata;
     end
   end
 
   // Drive the bus outputs
   always_comb begin
-    case (current_read)
+    case (read_select)
       READ_INFO: ahb_hrdata = INFO;
       READ_STATUS: ahb_hrdata = {30'd0, core_in_reset_synced, core_reset_sticky};
       READ_TARGET: ahb_hrdata = swap_target;
@@ -371,7 +320,7 @@ module dpd_ahb_slave #(
     endcase
   end
 
-  assign ahb_hreadyout = current_ready;
-  assign ahb_hresp = current_error;
+  assign ahb_hreadyout = ready_out;
+  assign ahb_hresp = error_out;
 
 endmodule
