@@ -291,7 +291,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share
+test: model-check model-agreement model-agreement-fault fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share
 
 clean:
 	rm -rf $(BUILD)
@@ -385,6 +385,34 @@ index-wrap-fault: $(INDEX_WRAP)/cells.v
 	test $$(grep -c "index_wrap: wrap part passed" $(INDEX_WRAP)/fault/check.log) -eq 2
 	test $$(grep -c "index_wrap: forced part FAILED" $(INDEX_WRAP)/fault/check.log) -eq 2
 	@echo "index-wrap-fault: the forced part failed on the mutant copy and the wrap part passed, as they must"
+
+# Model against RTL: the committed cases as one event file, run by the model and by a testbench of the RTL
+MODEL_AGREEMENT := build/model_agreement
+MODEL_AGREEMENT_OPTIONS := --models $(MODEL_AGREEMENT)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_BENCH)'
+.PHONY: model-agreement model-agreement-fault
+
+$(MODEL_AGREEMENT)/cells.v: scripts/cell_models.py
+	mkdir -p $(MODEL_AGREEMENT)
+	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
+		--cells ICGx1_ASAP7_75t_L --out $@ > $(MODEL_AGREEMENT)/cells.log || { cat $(MODEL_AGREEMENT)/cells.log; exit 1; }
+
+model-agreement: $(MODEL_AGREEMENT)/cells.v
+	python3 scripts/check_model_agreement.py $(MODEL_AGREEMENT_OPTIONS) --work $(MODEL_AGREEMENT)/run
+
+# Show the comparison failing on a copy of the model's output with dac_i of the second swap's target sample raised by one
+model-agreement-fault: model-agreement
+	rm -rf $(MODEL_AGREEMENT)/fault
+	mkdir -p $(MODEL_AGREEMENT)/fault
+	awk '$$1 == "swap" && $$5 == 700 { launch = $$8 } $$1 == launch && launch != "" { $$3 = $$3 + 1 } { print }' \
+		$(MODEL_AGREEMENT)/run/model.out > $(MODEL_AGREEMENT)/fault/model.out
+	test $$(cmp -l $(MODEL_AGREEMENT)/run/model.out $(MODEL_AGREEMENT)/fault/model.out | wc -l) -ge 1
+	rc=0; python3 scripts/check_model_agreement.py --model-output $(MODEL_AGREEMENT)/fault/model.out \
+		--rtl-output $(MODEL_AGREEMENT)/run/rtl.out --work $(MODEL_AGREEMENT)/fault > $(MODEL_AGREEMENT)/fault/check.log || rc=$$?; \
+		cat $(MODEL_AGREEMENT)/fault/check.log; test $$rc -eq 1
+	launch=$$(awk '$$1 == "swap" && $$5 == 700 { print $$8 }' $(MODEL_AGREEMENT)/run/model.out); \
+		grep -q "FAIL cycle $$launch: model" $(MODEL_AGREEMENT)/fault/check.log
+	grep -q "FAIL 1 of [0-9]* cycles differ" $(MODEL_AGREEMENT)/fault/check.log
+	@echo "model-agreement-fault: the comparison failed on the changed sample, as it must"
 
 # Simulate the RTL and the routed netlist from power-up with every register unknown
 xprop: cell-models

@@ -506,15 +506,20 @@ class Dpd:
         self.sram[sram][word] = [self.low_half, data]
         return OKAY, 0
 
+    def swap_result(self, index):
+        """Result of a swap command that the core evaluates while the next valid sample gets this index."""
+        if self.pending is not None:
+            return ALREADY_PENDING
+        lead = (self.swap_target - index) % INDEX_MODULUS
+        if lead < MIN_LEAD or lead >= 1 << 31:
+            return LEAD_OUT_OF_RANGE
+        return ACCEPTED
+
     def _swap_command(self, data):
         set_number = data & 0x3F
         bank = (data >> 8) & 1
-        lead = (self.swap_target - self.sample_index) % INDEX_MODULUS
-        if self.pending is not None:
-            self.result = ALREADY_PENDING
-            return ERROR
-        if lead < MIN_LEAD or lead >= 1 << 31:
-            self.result = LEAD_OUT_OF_RANGE
+        self.result = self.swap_result(self.sample_index)
+        if self.result != ACCEPTED:
             return ERROR
 
         # Stage the set and both activation shadows
@@ -555,6 +560,249 @@ class Dpd:
     def swap(self, bank, set_number, target):
         self.ahb_write(SWAP_TARGET, target % INDEX_MODULUS)
         return self.ahb_write(SWAP_CMD, bank << 8 | set_number)
+
+
+# Event files
+
+# Cycles that a write may take from its issue to its response, counted from its cycle or from the deadline of
+# the write before it, whichever is later
+WRITE_CYCLES = 32
+
+# A swap completes at most this many cycles after its target sample is captured
+SWAP_COMPLETE_BOUND = 16
+
+# Cycles added on each side of a write's window, for the port register and the index update
+WINDOW_MARGIN = 2
+
+DRAIN = LATENCY + 1
+
+EVENT_FORMAT = f"""\
+Event file
+  One event a line. Blank lines, and text from '#' to the end of a line, are ignored.
+
+  sample I Q       one clk_core cycle with cfr_valid high and the input sample (I, Q),
+                   decimal, -32768 to 32767
+  gap [N]          N clk_core cycles (default 1) with cfr_valid low
+  blank 0|1        dac_blank from the next cycle on (low at the start)
+  write ADDR DATA  one AHB-Lite word write, both values hexadecimal with the prefix 0x,
+                   issued at the next cycle
+
+  Cycle 0 is the first sample or gap. It comes after both resets have ended and after the AHB
+  slave has seen the core out of reset (STATUS.CORE_IN_RESET reads 0). CORE_RESET is then still
+  set, so the file must clear it (write 0x0004 0x1) before its first swap command. Samples get
+  the indices 0, 1, 2 and so on, in file order. The run ends {DRAIN} cycles after the last cycle
+  line, with cfr_valid low and dac_blank as it was last set.
+
+AHB writes against the sample clock
+  The bus is asynchronous to clk_core, so the exact edge at which the core acts on a write
+  cannot be predicted. Writes are served one at a time, in file order. A write listed before
+  cycle n is issued at cycle n or later, after the write before it has completed. Its window
+  runs from cycle n to its deadline, which is {WRITE_CYCLES} cycles after n or after the deadline
+  of the write before it, whichever is later. The model applies every write at the start of
+  its window, and refuses a file (exit 2) whose result could depend on where in the window the
+  core acts:
+    - no window, widened by {WINDOW_MARGIN} cycles on each side, may overlap cycles k to
+      k + {SWAP_COMPLETE_BOUND} of a swap accepted earlier, where k captures the swap's target
+      sample, because the swap completes somewhere in that span;
+    - a swap command must get the same result at every sample index that its widened window
+      can see, so the lead d = (SWAP_TARGET - index) mod 2^32 is either within {MIN_LEAD} to
+      2^31 - 1 throughout (accepted) or outside it throughout (rejected);
+    - an accepted swap must stage SRAM words whose two halves the file wrote;
+    - every deadline must fall within the run.
+  The index stands still during a gap, so a swap command listed inside a gap that covers its
+  widened window sees exactly one index. That is how a file gives an exact lead, such as {MIN_LEAD}.
+  A testbench that drives the file must issue no write before its cycle and must complete
+  every write by its deadline.
+
+Output file
+  write LINE ADDRESS DATA RESPONSE CYCLE DEADLINE
+      every write, with its line in the event file and its response (OKAY or ERROR)
+  swap LINE BANK SET TARGET RESULT CAPTURE DAC TAP
+      every swap command, with its result (accepted, lead, pending, or refused while
+      CORE_RESET is set) and, for an accepted swap, the cycle that captures the target sample,
+      the cycle that launches it on dac_* (CAPTURE + {LATENCY}) and the cycle that shows it on
+      tap_* (CAPTURE + {LATENCY + 1}); '-' where there is none. The target sample and every
+      later one are computed with the new set, every earlier one with the previous set
+  CYCLE DAC_VALID DAC_I DAC_Q TAP_VALID TAP_IN_I TAP_IN_Q TAP_OUT_I TAP_OUT_Q
+      the ports after clk_core edge CYCLE, decimal. A sample captured at cycle k is launched on
+      dac_* at k + {LATENCY}, and appears on tap_* at k + {LATENCY + 1} with the dac_* values that
+      were sent for it. A sample blanked on dac_* shows its input on tap_in_*, zero on tap_out_*
+      and tap_valid low.
+"""
+
+Cycle = collections.namedtuple("Cycle", "line valid i q blank")
+Write = collections.namedtuple("Write", "line cycle address data")
+
+
+class EventError(Exception):
+    pass
+
+
+def _number(text, line, low, high, base=10):
+    try:
+        if base == 16:
+            if not text.startswith("0x"):
+                raise ValueError
+            value = int(text[2:], 16)
+        else:
+            value = int(text, 10)
+    except ValueError:
+        raise EventError(f"line {line}: '{text}' is not a {'hexadecimal' if base == 16 else 'decimal'} number")
+    if not low <= value <= high:
+        raise EventError(f"line {line}: {text} is outside {low} to {high}")
+    return value
+
+
+def read_events(lines):
+    """Cycles and writes of an event file, in order."""
+    cycles = []
+    writes = []
+    blank = False
+    for line, text in enumerate(lines, 1):
+        words = text.split("#", 1)[0].split()
+        if not words:
+            continue
+        keyword, arguments = words[0], words[1:]
+        if keyword == "sample" and len(arguments) == 2:
+            i, q = (_number(word, line, -32768, 32767) for word in arguments)
+            cycles.append(Cycle(line, True, i, q, blank))
+        elif keyword == "gap" and len(arguments) <= 1:
+            count = _number(arguments[0], line, 1, 1 << 24) if arguments else 1
+            cycles += [Cycle(line, False, 0, 0, blank)] * count
+        elif keyword == "blank" and len(arguments) == 1 and arguments[0] in ("0", "1"):
+            blank = arguments[0] == "1"
+        elif keyword == "write" and len(arguments) == 2:
+            address = _number(arguments[0], line, 0, 0xFFFF, 16)
+            data = _number(arguments[1], line, 0, MASK32, 16)
+            writes.append(Write(line, len(cycles), address, data))
+        else:
+            raise EventError(f"line {line}: cannot read '{text.strip()}'")
+    return cycles, writes
+
+
+def run_events(cycles, writes, hidden=H):
+    """Ports at every cycle, write responses and swap results of one event file."""
+    total = len(cycles) + DRAIN
+    last = cycles[-1] if cycles else Cycle(0, False, 0, 0, False)
+    cycles = cycles + [Cycle(last.line, False, 0, 0, last.blank)] * DRAIN
+
+    # Index of the next valid sample at every cycle, and the cycle that captures each index
+    next_index = [0]
+    capture = []
+    for number, cycle in enumerate(cycles):
+        if cycle.valid:
+            capture.append(number)
+        next_index.append(len(capture))
+
+    # Windows of the writes
+    deadlines = []
+    for write in writes:
+        start = max(write.cycle, deadlines[-1]) if deadlines else write.cycle
+        deadlines.append(start + WRITE_CYCLES)
+    if deadlines and deadlines[-1] >= total:
+        raise EventError(f"line {writes[-1].line}: the last write's deadline {deadlines[-1]} is beyond the run, "
+                         f"which ends at cycle {total - 1}; add gaps")
+
+    block = Dpd(hidden)
+    block.reset()
+    responses = []
+    swaps = []
+    completing = []
+    ports = []
+    pending_writes = collections.deque(zip(writes, deadlines))
+    for number, cycle in enumerate(cycles):
+        while pending_writes and pending_writes[0][0].cycle == number:
+            write, deadline = pending_writes.popleft()
+            first = max(0, write.cycle - WINDOW_MARGIN)
+            end = min(total, deadline + WINDOW_MARGIN)
+
+            # Keep every window clear of a completing swap
+            for swap_line, start in completing:
+                if first <= start + SWAP_COMPLETE_BOUND and start <= end:
+                    raise EventError(f"line {write.line}: the write may reach the core at cycles {first} to {end}, "
+                                     f"while the swap of line {swap_line} completes at cycles {start} to "
+                                     f"{start + SWAP_COMPLETE_BOUND}")
+
+            # Require one result of a swap command over its window
+            swap_command = write.address == SWAP_CMD and not block.core_reset_flag
+            if swap_command:
+                results = {block.swap_result(index) for index in range(next_index[first], next_index[end] + 1)}
+                if len(results) > 1:
+                    raise EventError(f"line {write.line}: the swap command may reach the core at cycles {first} to "
+                                     f"{end}, where its lead to target {block.swap_target} is accepted for some "
+                                     f"sample indices and rejected for others")
+
+            response = block.ahb_write(write.address, write.data)
+            responses.append((write, response, deadline))
+            if write.address == SWAP_CMD:
+                result = ("refused" if not swap_command else
+                          ("accepted", "lead", "pending")[block.result])
+                target_cycle = None
+                if result == "accepted":
+                    if block.pending.weights is UNKNOWN:
+                        raise EventError(f"line {write.line}: the swap stages bank {block.pending.bank} set "
+                                         f"{block.pending.set_number}, whose words the file has not all written")
+                    if block.pending.target < len(capture):
+                        target_cycle = capture[block.pending.target]
+                        completing.append((write.line, target_cycle))
+                swaps.append((write, result, block.swap_target, target_cycle))
+
+        if block.sample_index != next_index[number]:
+            raise AssertionError(f"cycle {number}: index {block.sample_index}, expected {next_index[number]}")
+        ports.append(block.clock(cycle.valid, cycle.i, cycle.q, cycle.blank))
+    return ports, responses, swaps
+
+
+def write_output(path, source, ports, responses, swaps):
+    swap_lines = {write.line: (result, target, capture) for write, result, target, capture in swaps}
+    by_cycle = collections.defaultdict(list)
+    for write, response, deadline in responses:
+        by_cycle[write.cycle].append((write, response, deadline))
+
+    def field(value):
+        return "-" if value is None else str(value)
+
+    with open(path, "w") as out:
+        out.write(f"# Coromandel-DPD model run of {source}\n")
+        out.write("# write LINE ADDRESS DATA RESPONSE CYCLE DEADLINE\n")
+        out.write("# swap LINE BANK SET TARGET RESULT CAPTURE DAC TAP\n")
+        out.write("# CYCLE DAC_VALID DAC_I DAC_Q TAP_VALID TAP_IN_I TAP_IN_Q TAP_OUT_I TAP_OUT_Q\n")
+        for number, port in enumerate(ports):
+            for write, response, deadline in by_cycle[number]:
+                out.write(f"write {write.line} 0x{write.address:04x} 0x{write.data:08x} "
+                          f"{'OKAY' if response == OKAY else 'ERROR'} {write.cycle} {deadline}\n")
+                if write.line in swap_lines:
+                    result, target, capture = swap_lines[write.line]
+                    launch = None if capture is None else capture + LATENCY
+                    tap = None if capture is None else capture + LATENCY + 1
+                    out.write(f"swap {write.line} {(write.data >> 8) & 1} {write.data & 0x3F} {target} {result} "
+                              f"{field(capture)} {field(launch)} {field(tap)}\n")
+            values = (port.dac_valid, port.dac_i, port.dac_q, port.tap_valid,
+                      port.tap_in_i, port.tap_in_q, port.tap_out_i, port.tap_out_q)
+            out.write(f"{number} " + " ".join(str(int(value)) for value in values) + "\n")
+
+
+def run_command(source, output, hidden=H):
+    try:
+        with open(source) as handle:
+            cycles, writes = read_events(handle)
+        ports, responses, swaps = run_events(cycles, writes, hidden)
+    except (OSError, EventError) as error:
+        print(f"dpd_model: {error}")
+        return 2
+    write_output(output, source, ports, responses, swaps)
+
+    errors = sum(response != OKAY for _, response, _ in responses)
+    print(f"dpd_model: {len(ports)} cycles, {sum(cycle.valid for cycle in cycles)} samples, "
+          f"{len(responses)} writes ({errors} ERROR), written to {output}")
+    for write, result, target, capture in swaps:
+        if capture is not None:
+            print(f"dpd_model: swap of line {write.line} to bank {(write.data >> 8) & 1} set {write.data & 0x3F} "
+                  f"takes effect at sample {target}, captured at cycle {capture}, "
+                  f"on dac_* at {capture + LATENCY} and on tap_* at {capture + LATENCY + 1}")
+        else:
+            print(f"dpd_model: swap of line {write.line} to target {target}: {result}")
+    return 0
 
 
 # Self-test
@@ -786,17 +1034,66 @@ def self_test():
     check("lands at index 12", [(o.index, o.dac_i) for o in outputs[LATENCY + 16:LATENCY + 18]],
           [(11, 1000), (12, 1000 + 64)])
 
+    group("event files")
+    preamble = ["write 0x0004 0x1"] + [f"write 0x{sram_address(sram, 0, 3, half):04x} 0x{word >> 32 * half & MASK32:x}"
+                                       for sram, word in enumerate(_example_set().words()) for half in (0, 1)]
+    swap = ["write 0x0008 0x20", "write 0x000c 0x3"]
+    lead_start = 23 * WRITE_CYCLES + WINDOW_MARGIN + 1
+
+    def refusal(lines):
+        try:
+            run_events(*read_events(lines))
+        except EventError as error:
+            return str(error)
+        return None
+
+    lines = preamble + swap + [f"gap {lead_start}"] + ["sample 1000 0"] * 40
+    ports, responses, swaps = run_events(*read_events(lines))
+    capture = lead_start + 32
+    check("swap result", [(result, target, cycle) for _, result, target, cycle in swaps], [("accepted", 32, capture)])
+    check("last deadline", responses[-1][2], 23 * WRITE_CYCLES)
+    check("sample 31 unchanged", (ports[capture - 1 + LATENCY].dac_i, ports[capture - 1 + LATENCY].dac_q), (1000, 0))
+    check("sample 32 corrected", (ports[capture + LATENCY].dac_i, ports[capture + LATENCY].dac_q), (1064, -128))
+    check("tap of sample 32", tuple(ports[capture + LATENCY + 1][3:8]), (True, 1000, 0, 1064, -128))
+    check("run length", len(ports), lead_start + 40 + DRAIN)
+    check("lead uncertain", "accepted for some sample indices" in str(refusal(
+        preamble + swap + [f"gap {lead_start - 20}"] + ["sample 1000 0"] * 40)), True)
+    check("lead short throughout", run_events(*read_events(
+        preamble + ["write 0x0008 0x5", "write 0x000c 0x3", "gap 100"] + ["sample 1000 0"] * 800))[2][0][1], "lead")
+    check("write while the swap completes", "completes at cycles" in str(refusal(
+        preamble + swap + [f"gap {lead_start}"] + ["sample 1000 0"] * 36 + ["write 0x0020 0x1"] + ["sample 1000 0"] * 40)),
+          True)
+    check("write after the swap completes", refusal(
+        preamble + swap + [f"gap {lead_start}"] + ["sample 1000 0"] * 60 + ["write 0x0020 0x1", "gap 40"]), None)
+    check("unwritten set", "has not all written" in str(refusal(
+        ["write 0x0004 0x1", "write 0x0008 0x40", "write 0x000c 0x9", "gap 200"])), True)
+    check("deadline beyond the run", "beyond the run" in str(refusal(["write 0x0004 0x1", "gap 10"])), True)
+    check("decimal address", "hexadecimal" in str(refusal(["write 4 1"])), True)
+    check("sample range", "outside" in str(refusal(["sample 32768 0"])), True)
+
     failed = sum(not ok for _, ok in checks)
     print(f"{len(checks) - failed} passed, {failed} failed")
     return failed == 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Coromandel-DPD bit-exact model")
+    parser = argparse.ArgumentParser(
+        description="Coromandel-DPD bit-exact model",
+        epilog="'python3 model/dpd_model.py run --help' describes the event file and the output.")
     parser.add_argument("--self-test", action="store_true", help="check the model against hand-worked values")
+    commands = parser.add_subparsers(dest="command")
+    run = commands.add_parser("run", formatter_class=argparse.RawDescriptionHelpFormatter,
+                              help="turn an event file into the expected DAC and tap samples",
+                              description="Turn an event file of input samples and AHB writes into the expected "
+                                          "DAC and tap samples, one line per clk_core cycle.\n\n" + EVENT_FORMAT)
+    run.add_argument("events", help="event file")
+    run.add_argument("--out", required=True, help="output file")
+    run.add_argument("--hidden", type=int, choices=(3, 4), default=H, help="neurons per hidden layer")
     args = parser.parse_args()
     if args.self_test:
         return 0 if self_test() else 1
+    if args.command == "run":
+        return run_command(args.events, args.out, args.hidden)
     parser.print_help()
     return 2
 
