@@ -20,7 +20,7 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 
 # Tree builder options beyond OpenROAD's: bound the skew so that none is spent on timing, and aim every
 # clock pin, gates and tree buffers too, under the 60 ps slew limit at the slow corner
-export CLOCK_TREE_OPTIONS := -max_skew 25 -max_slew 45 -load_ratio 0.45
+export CLOCK_TREE_OPTIONS := -max_skew 25 -max_slew 38 -load_ratio 0.45
 
 # Repair options beyond OpenROAD's for the timing ECO on the routed layout: move no placed cell, and pad only the
 # ends that miss the hold margin, because the router's hold repair otherwise also pads ends that meet it
