@@ -37,8 +37,10 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair setup at SS and hold at both corners with the flow's margins, on the extracted parasitics
+# Repair slew, load and fanout, then setup at SS and hold at both corners with the flow's margins, on the
+# extracted parasitics
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$::env(ECO_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 

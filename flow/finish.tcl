@@ -34,5 +34,9 @@ if {$slew_over} {
 }
 source flow/report_slack.tcl
 report_slack_summary final
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical} {
+  error "timing: $electrical slew and capacitance violations in the extracted layout"
+}
 report_design_area
 report_cell_usage > $build_dir/reports/final_cells.txt
