@@ -16,7 +16,7 @@ SIGNOFF_CONFIG ?= signoff/dpd.toml
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The views' constraints are read only by make views, so they stay out of the stages' input records
-CONSTRAINTS := $(filter-out constraints/views.sdc,$(wildcard constraints/*.sdc))
+CONSTRAINTS := $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc))
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEF := $(LEF_DIR)/fakeram7_128x64.lef
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ AO INVBUF OA SIMPLE,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
@@ -131,49 +131,96 @@ gds: $(BUILD)/final/dpd.gds
 $(BUILD)/final/dpd.gds: $(BUILD)/final/dpd.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
 
-# Hand-off views of the final layout: abstract, timing models at SS and FF, netlist, parasitics and constraints
+# Hand-off views of the final layout: abstract, timing models at SS and FF in both modes, netlist, parasitics
+# and the constraints of both modes
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := $(BUILD)/final/dpd.def flow/views.tcl flow/settings.tcl flow/read_constraints.tcl \
-	constraints/views.sdc constraints/dpd.sdc
-views: $(VIEWS)/dpd.lef $(VIEWS)/dpd_ss.lib $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd.v $(VIEWS)/dpd.spef $(VIEWS)/dpd_func.sdc
+	constraints/views.sdc constraints/views_shift.sdc constraints/dpd.sdc
+VIEW_FILES := $(addprefix $(VIEWS)/,dpd.lef dpd_ss.lib dpd_ff.lib dpd_shift_ss.lib dpd_shift_ff.lib dpd.v dpd.spef \
+	dpd_func.sdc dpd_shift.sdc)
+views: $(VIEW_FILES)
 
-# Write each corner's model in a session of its own, the slow one with the abstract and the constraints
-$(VIEWS)/dpd_ss.lib $(VIEWS)/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
+# Write each corner's model in a session of its own, the slow ones with the constraints, and the functional slow
+# one with the abstract
+$(VIEWS)/dpd_ss.lib $(BUILD)/abstract/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	VIEW_MODE=func VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
 	@grep "^views:" $(VIEWS)/slow.log
 $(VIEWS)/dpd_ff.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	VIEW_MODE=func VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 	@grep "^views:" $(VIEWS)/fast.log
+$(VIEWS)/dpd_shift_ss.lib $(VIEWS)/dpd_shift.sdc &: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	VIEW_MODE=shift VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_slow.log 2>&1 || { tail -20 $(VIEWS)/shift_slow.log; exit 1; }
+	@grep "^views:" $(VIEWS)/shift_slow.log
+$(VIEWS)/dpd_shift_ff.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)
+	VIEW_MODE=shift VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_fast.log 2>&1 || { tail -20 $(VIEWS)/shift_fast.log; exit 1; }
+	@grep "^views:" $(VIEWS)/shift_fast.log
+# Open the abstract's obstructions round its signal pins, where the router's abstract covers the wire on the pin
+$(VIEWS)/dpd.lef: $(BUILD)/abstract/dpd.lef $(BUILD)/final/dpd.def scripts/clear_pin_obstructions.py
+	python3 scripts/clear_pin_obstructions.py --lef $< --def $(BUILD)/final/dpd.def \
+		--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) --out $@
 $(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(BUILD)/final/dpd.def
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final/$* $@
 
-# Ports, pin layers, power pins and obstructions of the abstract, and both models in OpenSTA
-VIEW_CHECK_OPTIONS := --netlist $(BUILD)/final/dpd.v --def $(BUILD)/final/dpd.def --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef
-views-check: views
-	python3 scripts/check_views.py --lef $(VIEWS)/dpd.lef --slow $(VIEWS)/dpd_ss.lib --fast $(VIEWS)/dpd_ff.lib \
-		$(VIEW_CHECK_OPTIONS)
+# Each view against the others: the abstract against the DEF and the GDS, the models of both modes against the
+# netlist and each other, and the constraints of both modes against the netlist and the sign-off constraints
+VIEW_CHECK_OPTIONS := --netlist $(BUILD)/final/dpd.v --def $(BUILD)/final/dpd.def --gds $(BUILD)/final/dpd.gds \
+	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) \
+	--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --constraints constraints
+VIEW_CHECK_FILES = --lef $(1)/dpd.lef --slow $(1)/dpd_ss.lib --fast $(1)/dpd_ff.lib \
+	--shift-slow $(1)/dpd_shift_ss.lib --shift-fast $(1)/dpd_shift_ff.lib --func-sdc $(1)/dpd_func.sdc \
+	--shift-sdc $(1)/dpd_shift.sdc
+views-check: views $(BUILD)/final/dpd.gds
+	python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS)) $(VIEW_CHECK_OPTIONS)
 
-# Show the view check failing on a copy with a pin cut from the abstract and an SS model that is the FF one with a port renamed
+# Show the view check failing on a broken copy: a pin cut from the abstract and its outline widened, the router's
+# abstract with the pins under its obstructions, an SS model that is the FF one with a port renamed, a shift
+# model without scan_in[3], and shift constraints without the scan enable's delays
 VIEWS_FAULT := $(BUILD)/views_fault
-views-check-fault: views
+views-check-fault: views $(BUILD)/final/dpd.gds
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
-	sed '/^  PIN dac_valid$$/,/^  END dac_valid$$/d' $(VIEWS)/dpd.lef > $(VIEWS_FAULT)/dpd.lef
+	cp $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd_shift_ff.lib $(VIEWS)/dpd_func.sdc $(VIEWS_FAULT)/
+	sed -e '/^  PIN dac_valid$$/,/^  END dac_valid$$/d' -e 's/^  SIZE 144.72 BY /  SIZE 145.2 BY /' \
+		$(VIEWS)/dpd.lef > $(VIEWS_FAULT)/dpd.lef
 	sed -e 's/^library (dpd_ff)/library (dpd_ss)/' -e 's/pin("cfr_valid")/pin("cfr_ready")/' $(VIEWS)/dpd_ff.lib \
 		> $(VIEWS_FAULT)/dpd_ss.lib
-	cp $(VIEWS)/dpd_ff.lib $(VIEWS_FAULT)/dpd_ff.lib
-	! cmp -s $(VIEWS)/dpd.lef $(VIEWS_FAULT)/dpd.lef
-	! cmp -s $(VIEWS)/dpd_ff.lib $(VIEWS_FAULT)/dpd_ss.lib
-	rc=0; python3 scripts/check_views.py --lef $(VIEWS_FAULT)/dpd.lef --slow $(VIEWS_FAULT)/dpd_ss.lib \
-		--fast $(VIEWS_FAULT)/dpd_ff.lib $(VIEW_CHECK_OPTIONS) > $(VIEWS_FAULT)/check.log || rc=$$?; \
-		grep FAIL $(VIEWS_FAULT)/check.log; test $$rc -eq 1
+	sed '/^    pin("scan_in\[3\]") {$$/,/^    }$$/d' $(VIEWS)/dpd_shift_ss.lib > $(VIEWS_FAULT)/dpd_shift_ss.lib
+	grep -v 'get_ports {scan_en}\]$$' $(VIEWS)/dpd_shift.sdc > $(VIEWS_FAULT)/dpd_shift.sdc
+	for view in dpd.lef dpd_ss.lib dpd_shift_ss.lib dpd_shift.sdc; do \
+		if cmp -s $(VIEWS)/$$view $(VIEWS_FAULT)/$$view; then echo "views-check-fault: $$view is unchanged"; exit 1; fi; \
+	done
+	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS_FAULT)) $(VIEW_CHECK_OPTIONS) \
+		> $(VIEWS_FAULT)/check.log || rc=$$?; grep FAIL $(VIEWS_FAULT)/check.log; test $$rc -eq 1
 	grep -q "ports missing from the LEF (1): dac_valid" $(VIEWS_FAULT)/check.log
+	grep -q "LEF size 145.2 x 97.2 um is not the die of the layout" $(VIEWS_FAULT)/check.log
+	grep -q "GDS extent .* is not the LEF outline" $(VIEWS_FAULT)/check.log
 	grep -q "ports missing from dpd_ss (1): cfr_valid" $(VIEWS_FAULT)/check.log
 	grep -q "outputs whose SS clock-to-output is not larger than FF" $(VIEWS_FAULT)/check.log
-	@echo "views-check-fault: the check failed on the broken copy, as it must"
+	grep -q "ports missing from dpd_shift_ss (1): scan_in\[3\]" $(VIEWS_FAULT)/check.log
+	grep -q "1 scan ports without their arcs in dpd_shift_ss: scan_in\[3\]" $(VIEWS_FAULT)/check.log
+	grep -q "ports without both port delays in $(VIEWS_FAULT)/dpd_shift.sdc: scan_en" $(VIEWS_FAULT)/check.log
+	cp $(BUILD)/abstract/dpd.lef $(VIEWS_FAULT)/dpd.lef
+	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS_FAULT)) $(VIEW_CHECK_OPTIONS) \
+		> $(VIEWS_FAULT)/router_abstract.log || rc=$$?; grep FAIL $(VIEWS_FAULT)/router_abstract.log; test $$rc -eq 1
+	grep -q "M5: 173 signal pins with an obstruction within one pitch" $(VIEWS_FAULT)/router_abstract.log
+	@echo "views-check-fault: the check failed on the broken copies, as it must"
+
+# Worst port timing of both modes' models by port group, set against the port delays of the constraints
+.PHONY: port-timing picture-abstract
+port-timing: views
+	python3 scripts/port_timing.py --slow $(VIEWS)/dpd_ss.lib --fast $(VIEWS)/dpd_ff.lib \
+		--shift-slow $(VIEWS)/dpd_shift_ss.lib --shift-fast $(VIEWS)/dpd_shift_ff.lib --func-sdc $(VIEWS)/dpd_func.sdc \
+		--shift-sdc $(VIEWS)/dpd_shift.sdc --netlist $(BUILD)/final/dpd.v --clock-report $(BUILD)/final.log \
+		| tee $(VIEWS)/port_timing.txt
+
+# Picture of the abstract, committed as doc/images/dpd_abstract.png
+picture-abstract: $(VIEWS)/dpd.lef
+	$(PYTHON_EXE) scripts/picture_abstract.py --lef $(VIEWS)/dpd.lef --png doc/images/dpd_abstract.png --width 800
 
 # Show that the clock slew check fails under a limit below the worst pin
 clock-slew-fault: $(BUILD)/final/dpd.def

@@ -8,8 +8,15 @@ if {![dict exists {slow SS fast FF} $corner]} {
   error "views: VIEW_CORNER must be slow or fast, not $corner"
 }
 set tag [dict get {slow SS fast FF} $corner]
-set suffix [string tolower $tag]
-puts "views: $corner corner ($tag)"
+
+# Choose the mode, functional unless VIEW_MODE names shift
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set mode_constraints {func constraints/views.sdc shift constraints/views_shift.sdc}
+if {![dict exists $mode_constraints $mode]} {
+  error "views: VIEW_MODE must be func or shift, not $mode"
+}
+set suffix [expr {$mode eq "func" ? "" : "shift_"}][string tolower $tag]
+puts "views: $mode mode, $corner corner ($tag)"
 
 # Read the kit at this corner alone
 # A session with both corners loaded gives the fast model the slow clock-to-output, so each corner has its own.
@@ -32,25 +39,37 @@ read_spef $final_dir/dpd.spef
 
 # Read the view constraints behind the built tree
 set ::clock_tree_built 1
-set sdc_file constraints/views.sdc
+set sdc_file [dict get $mode_constraints $mode]
 source flow/read_constraints.tcl
 
 # Report the slack that the model is taken from
 set views_dir $build_dir/views
 file mkdir $views_dir
-puts "views: $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
+puts "views: $mode $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 
 # Write the timing model
 write_timing_model -library_name dpd_$suffix -cell_name dpd $views_dir/dpd_$suffix.lib
 puts "views: wrote $views_dir/dpd_$suffix.lib"
 
-# Write the abstract and the constraints once, from the slow session
+# Write the abstract once, from the functional slow session. Its obstructions still cover the pins, and make
+# opens them before it joins the views.
+if {$mode eq "func" && $corner eq "slow"} {
+  file mkdir $build_dir/abstract
+  write_abstract_lef $build_dir/abstract/dpd.lef
+  puts "views: wrote $build_dir/abstract/dpd.lef"
+}
+
+# Write each mode's constraints from its slow session, with the port drivers of sign-off back in place
 if {$corner eq "slow"} {
-  write_abstract_lef $views_dir/dpd.lef
-  puts "views: wrote $views_dir/dpd.lef"
+  if {![llength $::views_port_drivers]} {
+    error "views: no set_driving_cell line found in the constraints"
+  }
+  foreach line $::views_port_drivers {
+    eval $line
+  }
 
   # Name the units after current_design, because write_sdc leaves them out
-  set sdc_path $views_dir/dpd_func.sdc
+  set sdc_path $views_dir/dpd_$mode.sdc
   write_sdc -digits 3 $sdc_path
   set channel [open $sdc_path]
   set text [read $channel]

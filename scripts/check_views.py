@@ -8,9 +8,13 @@ import sys
 import tempfile
 from pathlib import Path
 
+import klayout.db as db
+
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 10)]
 CLOCKS = ("clk_core", "clk_fab")
 PORT_GROUPS = ("cfr_", "dac_", "tap_", "ahb_", "scan_")
+SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
+LEF_DBU = 0.001
 
 failures = []
 
@@ -41,43 +45,147 @@ def netlist_ports(path):
 
 
 def def_pins(path):
-    """Die size in microns and {pin: layers} from the PINS section of a DEF"""
+    """Die box in microns and {pin: [(layer, x1, y1, x2, y2)]} in microns from the PINS section of a DEF"""
     scale = 1000.0
     die = None
     pins = {}
     current = None
+    shapes = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = float(line.split()[3])
             elif line.startswith("DIEAREA"):
-                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-                die = ((numbers[2] - numbers[0]) / scale, (numbers[3] - numbers[1]) / scale)
+                values = [float(value) / scale for value in re.findall(r"-?\d+", line)]
+                die = tuple(values[:4])
             elif line.startswith("END PINS"):
                 break
             elif re.match(r"^\s*-\s+\S+\s+\+\s+NET", line):
                 current = line.split()[1]
-                pins[current] = set()
+                pins[current] = []
+                shapes = []
             elif current and "+ LAYER" in line:
-                pins[current].add(line.split("+ LAYER")[1].split()[0])
+                layer = line.split("+ LAYER")[1].split()[0]
+                shapes.append((layer, [float(value) for value in re.findall(r"-?\d+", line.split(layer, 1)[1])]))
+            elif current and re.search(r"\+ (FIXED|PLACED)", line):
+                place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                if not place or place.group(3) != "N":
+                    raise ValueError(f"unparsed pin placement of {current}: {line.strip()}")
+                x, y = float(place.group(1)), float(place.group(2))
+                pins[current] = [(layer, (x + box[0]) / scale, (y + box[1]) / scale,
+                                  (x + box[2]) / scale, (y + box[3]) / scale) for layer, box in shapes]
     return die, pins
 
 
 def read_lef(path):
-    """Size, {pin: (direction, use, layers)} and obstruction layers of the first macro"""
-    text = Path(path).read_text()
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    """Size, {pin: direction, use, shapes} and {layer: obstruction rectangles} of the macro, in microns"""
+    size = None
     pins = {}
-    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        body = match.group(2)
-        direction = re.search(r"DIRECTION\s+(\w+)", body)
-        use = re.search(r"USE\s+(\w+)", body)
-        layers = set(re.findall(r"LAYER\s+(\S+)\s*;", body))
-        pins[match.group(1)] = (direction.group(1).lower() if direction else "",
-                                use.group(1).lower() if use else "signal", layers)
-    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
-    obstruction_layers = set(re.findall(r"LAYER\s+(\S+)\s*;", obstruction.group(1))) if obstruction else set()
-    return (float(size.group(1)), float(size.group(2))) if size else None, pins, obstruction_layers
+    obstructions = {}
+    pin = layer = None
+    in_obstruction = False
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = {"direction": "", "use": "signal", "shapes": []}
+        elif pin and words[0] == "END" and words[1:] == [pin]:
+            pin = None
+        elif pin and words[0] == "DIRECTION":
+            pins[pin]["direction"] = words[1].lower()
+        elif pin and words[0] == "USE":
+            pins[pin]["use"] = words[1].lower()
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif in_obstruction and words == ["END"]:
+            in_obstruction = False
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and (pin or in_obstruction):
+            box = tuple(float(value) for value in words[1:5])
+            if pin:
+                pins[pin]["shapes"].append((layer, *box))
+            else:
+                obstructions.setdefault(layer, []).append(box)
+        elif words[0] in ("POLYGON", "PATH", "VIA") and (pin or in_obstruction):
+            raise ValueError(f"unparsed LEF geometry: {line.strip()}")
+    return size, pins, obstructions
+
+
+def side(shape, size):
+    """Edge of the outline that a pin shape touches"""
+    _, x1, y1, x2, y2 = shape
+    touches = [edge for edge, on in (("west", x1 <= 1e-6), ("east", x2 >= size[0] - 1e-6),
+                                     ("south", y1 <= 1e-6), ("north", y2 >= size[1] - 1e-6)) if on]
+    return touches[0] if len(touches) == 1 else "corner" if touches else "inside"
+
+
+def group_of(name):
+    return next((prefix + "*" for prefix in PORT_GROUPS if name.startswith(prefix)), name.split("[")[0])
+
+
+def layer_map(path):
+    """{layer name with purpose: (GDS layer, datatype)} from a KLayout technology file"""
+    entries = re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", Path(path).read_text())
+    if not entries:
+        raise ValueError(f"no layer map in {path}")
+    return {name: (int(number), int(datatype)) for name, number, datatype in entries}
+
+
+def region(boxes, dbu):
+    result = db.Region()
+    for x1, y1, x2, y2 in boxes:
+        result.insert(db.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu)))
+    return result
+
+
+def read_def_layout(def_file, lef_files):
+    """The final layout with every cell drawn as its LEF view, and the net name on each top-level shape"""
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lef_files
+    config.macro_resolution_mode = 1
+    config.net_property_name = "net"
+    layout = db.Layout()
+    layout.dbu = LEF_DBU
+    layout.read(def_file, options)
+    return layout
+
+
+def def_layer(layout, layer):
+    """Every shape of a metal layer in the DEF layout, and its top-level wires and pins by net"""
+    top = layout.top_cell()
+    every = db.Region()
+    by_net = {}
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if name.split(".")[0] != layer or name.endswith(".LABEL"):
+            continue
+        every.insert(top.begin_shapes_rec(index))
+        for shape in top.shapes(index).each():
+            net = shape.property("net")
+            if net is not None and shape.polygon is not None:
+                by_net.setdefault(net, db.Region()).insert(shape.polygon)
+    return every, by_net
+
+
+def gds_layer(layout, numbers):
+    index = layout.find_layer(*numbers)
+    return db.Region() if index is None else db.Region(layout.top_cell().begin_shapes_rec(index))
+
+
+def layer_pitches(path):
+    """{routing layer: pitch in microns} from a technology LEF"""
+    pitches = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", Path(path).read_text(), re.M | re.S):
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)", match.group(2), re.M)
+        if re.search(r"TYPE\s+ROUTING", match.group(2)) and pitch:
+            pitches[match.group(1)] = float(pitch.group(1))
+    return pitches
 
 
 def tokens(text):
@@ -133,37 +241,39 @@ def numbers(text):
     return [float(value) for value in text.split(",") if value.strip()]
 
 
-def lookup(table, templates, slew, load):
-    """Bilinear value of a delay table at a clock slew and an output load, extrapolated at the edges"""
+def lookup(table, templates, point):
+    """Bilinear value of a table at {variable: value}, extrapolated at the edges"""
     name, arguments, _, attributes = table
     template = templates.get(arguments[0], {}) if arguments else {}
+    rows = [numbers(row) for row in attributes["values"][0]]
+    if arguments and arguments[0] == "scalar":
+        return rows[0][0]
     indices = {}
     for key in ("index_1", "index_2"):
         if key in attributes:
             indices[key] = numbers(attributes[key][0][0])
         elif key in template:
             indices[key] = numbers(template[key][0][0])
-    rows = [numbers(row) for row in attributes["values"][0]]
-    variables = [template.get("variable_1", ""), template.get("variable_2", "")]
-    point = [load if "capacitance" in variable else slew for variable in variables]
+    at = [point[template[variable]] for variable in ("variable_1", "variable_2") if variable in template]
 
-    def interpolate(axis, values, at):
+    def interpolate(axis, values, value):
         if len(axis) == 1:
             return values[0]
-        upper = next((index for index, value in enumerate(axis) if value >= at), len(axis) - 1)
+        upper = next((index for index, position in enumerate(axis) if position >= value), len(axis) - 1)
         upper = min(max(upper, 1), len(axis) - 1)
         low, high = axis[upper - 1], axis[upper]
-        share = (at - low) / (high - low)
+        share = (value - low) / (high - low)
         return values[upper - 1] + share * (values[upper] - values[upper - 1])
 
     if len(rows) == 1:
-        return interpolate(indices.get("index_1", [0.0]), rows[0], point[0])
-    column = [interpolate(indices["index_2"], row, point[1]) for row in rows]
-    return interpolate(indices["index_1"], column, point[0])
+        return interpolate(indices.get("index_1", [0.0]), rows[0], at[0])
+    column = [interpolate(indices["index_2"], row, at[1]) for row in rows]
+    return interpolate(indices["index_1"], column, at[0])
 
 
-def cell_view(path, slew, load):
-    """Cell name and {pin: (clock flag, clock-to-output late and early, checks)} of a timing model"""
+def cell_view(path, slew, load, input_slew=None):
+    """Library and cell name, and for each pin: clock flag, clock-to-output late and early, and the worst setup
+    and hold requirement against each clock, at a clock slew, an input slew and an external load"""
     library_name, children, _ = read_liberty(path)
     templates = {arguments[0]: attributes for name, arguments, _, attributes in children
                  if name == "lu_table_template"}
@@ -180,22 +290,31 @@ def cell_view(path, slew, load):
             if name != "pin":
                 continue
             delays = []
-            checks = set()
+            output_clocks = set()
+            checks = {}
             # The load axis is the whole net, so the pin's own capacitance joins the external load
-            net_load = load + float(attributes.get("capacitance", 0.0))
+            point = {"related_pin_transition": slew, "input_net_transition": slew,
+                     "constrained_pin_transition": slew if input_slew is None else input_slew,
+                     "total_output_net_capacitance": load + float(attributes.get("capacitance", 0.0))}
             for group, _, tables, timing in inner:
                 if group != "timing":
                     continue
                 kind = timing.get("timing_type", "combinational")
+                related = timing.get("related_pin")
                 if kind in ("setup_rising", "hold_rising", "setup_falling", "hold_falling"):
-                    checks.add(kind.split("_")[0])
-                if kind in ("rising_edge", "falling_edge") and timing.get("related_pin") in CLOCKS:
+                    values = [lookup(table, templates, point) for table in tables
+                              if table[0] in ("rise_constraint", "fall_constraint")]
+                    key = (kind.split("_")[0], related)
+                    checks[key] = max(values + [checks.get(key, float("-inf"))])
+                if kind in ("rising_edge", "falling_edge") and related in CLOCKS:
+                    output_clocks.add(related)
                     for table in tables:
                         if table[0] in ("cell_rise", "cell_fall"):
-                            delays.append(lookup(table, templates, slew, net_load))
-            late = max(delays) if delays else None
-            early = min(delays) if delays else None
-            pins[arguments[0]] = (attributes.get("clock") == "true", late, early, checks)
+                            delays.append(lookup(table, templates, point))
+            pins[arguments[0]] = {"clock": attributes.get("clock") == "true",
+                                  "late": max(delays) if delays else None,
+                                  "early": min(delays) if delays else None,
+                                  "output_clocks": output_clocks, "checks": checks}
 
     visit(cell_children)
     return library_name, cell_arguments[0], pins
@@ -248,17 +367,22 @@ def openroad_reads(path, technology):
     return found.group(1), int(found.group(2)), int(found.group(3)), int(found.group(4))
 
 
-def check_lef(path, ports, die, layout_pins, technology):
+def check_lef(path, ports, die, def_shapes, technology):
     say(f"reading {path}")
     read = openroad_reads(path, technology)
     if read is None:
         fail(f"OpenROAD does not read {path} with {technology}")
     else:
         say(f"OpenROAD reads macro {read[0]}, {read[1]} x {read[2]} database units, {read[3]} pins")
-    size, pins, obstruction_layers = read_lef(path)
+    try:
+        size, pins, obstructions = read_lef(path)
+    except (ValueError, IndexError) as error:
+        fail(f"{path} does not read: {error}")
+        return None, {}, {}
+    width, height = (die[2] - die[0], die[3] - die[1]) if die else (None, None)
     if size is None:
         fail("the LEF has no SIZE")
-    elif die is None or abs(size[0] - die[0]) > 0.001 or abs(size[1] - die[1]) > 0.001:
+    elif die is None or die[:2] != (0.0, 0.0) or abs(size[0] - width) > 0.001 or abs(size[1] - height) > 0.001:
         fail(f"LEF size {size[0]} x {size[1]} um is not the die of the layout, {die}")
     else:
         say(f"LEF size {size[0]:.2f} x {size[1]:.2f} um, equal to the die of the final layout")
@@ -266,38 +390,170 @@ def check_lef(path, ports, die, layout_pins, technology):
     missing = sorted(set(ports) - set(pins))
     if missing:
         fail(f"ports missing from the LEF ({len(missing)}): {' '.join(missing[:8])}")
-    wrong = [name for name in ports if name in pins and pins[name][0] != ports[name]]
+    wrong = [name for name in ports if name in pins and pins[name]["direction"] != ports[name]]
     if wrong:
         fail(f"{len(wrong)} LEF pins with the wrong direction: {' '.join(sorted(wrong)[:8])}")
-    unlayered = [name for name in ports if name in pins and not pins[name][2]]
+    unlayered = [name for name in ports if name in pins and not pins[name]["shapes"]]
     if unlayered:
-        fail(f"{len(unlayered)} LEF pins without a layer: {' '.join(sorted(unlayered)[:8])}")
-    moved = [name for name in ports if name in pins and name in layout_pins and pins[name][2] != layout_pins[name]]
-    if moved:
-        fail(f"{len(moved)} LEF pins on another layer than in the layout: {' '.join(sorted(moved)[:8])}")
-    extra = sorted(set(name for name, pin in pins.items() if pin[1] == "signal") - set(ports))
+        fail(f"{len(unlayered)} LEF pins without a shape: {' '.join(sorted(unlayered)[:8])}")
+    extra = sorted(set(name for name, pin in pins.items() if pin["use"] == "signal") - set(ports))
     if extra:
         fail(f"{len(extra)} LEF signal pins that dpd does not have: {' '.join(extra[:8])}")
     layers = {}
     for name in ports:
-        if name in pins:
-            for layer in pins[name][2]:
-                layers[layer] = layers.get(layer, 0) + 1
+        for layer in {shape[0] for shape in pins.get(name, {}).get("shapes", [])}:
+            layers[layer] = layers.get(layer, 0) + 1
     say(f"LEF signal pins {len(set(ports) & set(pins))} of {len(ports)}, by layer "
         + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
 
+    # Compare every pin shape, and so its layer, side and position, with the DEF
+    moved = [name for name in ports if name in pins and sorted(pins[name]["shapes"]) != sorted(
+        (shape[0], *(round(value, 3) for value in shape[1:])) for shape in def_shapes.get(name, []))]
+    if moved:
+        name = sorted(moved)[0]
+        fail(f"{len(moved)} LEF pins whose shapes differ from the DEF, such as {name}: "
+             f"LEF {pins[name]['shapes']}, DEF {def_shapes.get(name)}")
+    elif size:
+        edges = {}
+        for name in ports:
+            if name in pins:
+                edges.setdefault(side(pins[name]["shapes"][0], size), set()).add(group_of(name))
+        counts = {edge: sum(1 for name in ports if name in pins and side(pins[name]["shapes"][0], size) == edge)
+                  for edge in edges}
+        say(f"LEF pin shapes equal the DEF's in layer and position; pins by edge: "
+            + "; ".join(f"{edge} {counts[edge]} ({' '.join(sorted(edges[edge]))})" for edge in sorted(edges)))
+        unplaced = [name for name in ports if name in pins and side(pins[name]["shapes"][0], size)
+                    not in ("west", "east", "north", "south")]
+        if unplaced:
+            fail(f"{len(unplaced)} LEF pins on no single edge: {' '.join(sorted(unplaced)[:8])}")
+
     for net, use in (("VDD", "power"), ("VSS", "ground")):
         pin = pins.get(net)
-        if not pin or pin[1] != use or pin[2] != {"M9"}:
-            fail(f"no {use} pin {net} on M9 alone in the LEF: {pin}")
+        if not pin or pin["use"] != use or {shape[0] for shape in pin["shapes"]} != {"M9"}:
+            fail(f"no {use} pin {net} on M9 alone in the LEF")
         else:
-            say(f"LEF {net} is a {use} pin on M9")
+            say(f"LEF {net} is a {use} pin on M9, {len(pin['shapes'])} shapes")
 
-    missing_layers = [layer for layer in SIGNAL_LAYERS if layer not in obstruction_layers]
+    missing_layers = [layer for layer in SIGNAL_LAYERS if layer not in obstructions]
     if missing_layers:
         fail(f"LEF obstructions miss {' '.join(missing_layers)}")
     else:
         say(f"LEF obstructions on {' '.join(SIGNAL_LAYERS)}")
+    return size, pins, obstructions
+
+
+def check_gds(path, technology_file, size, pins):
+    """Outline and pin shapes of the GDS against the abstract, and the GDS layout for the obstruction check"""
+    say(f"reading {path}")
+    try:
+        layers = layer_map(technology_file)
+        layout = db.Layout()
+        layout.read(path)
+    except (ValueError, RuntimeError, OSError) as error:
+        fail(f"{path} does not read: {error}")
+        return None, {}
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != "dpd":
+        fail(f"the GDS top cells are {[cell.name for cell in tops]}, not dpd alone")
+        return None, layers
+    top = tops[0]
+    outline = top.dbbox()
+    die = gds_layer(layout, layers["DIEAREA"]).bbox().to_dtype(layout.dbu)
+
+    def differs(box):
+        return abs(box.left) + abs(box.bottom) + abs(box.right - size[0]) + abs(box.top - size[1]) > 0.001
+
+    if size is None or differs(outline):
+        fail(f"GDS extent {outline} um is not the LEF outline {size}")
+    elif differs(die):
+        fail(f"GDS die area {die} um is not the LEF outline {size}")
+    else:
+        say(f"GDS extent and die area {outline.width():.2f} x {outline.height():.2f} um, equal to the LEF size")
+
+    # Find each port's label and the pin shape under it
+    found = {}
+    for name, pin in pins.items():
+        if pin["use"] != "signal":
+            continue
+        for layer in {shape[0] for shape in pin["shapes"]}:
+            if f"{layer}.LABEL" not in layers or f"{layer}.PIN" not in layers:
+                fail(f"no GDS layer for the pins and labels of {layer} in {technology_file}")
+                return layout, layers
+            label_index = layout.find_layer(*layers[f"{layer}.LABEL"])
+            pin_shapes = gds_layer(layout, layers[f"{layer}.PIN"])
+            if label_index is None:
+                continue
+            for shape in top.shapes(label_index).each():
+                if shape.is_text() and shape.text_string == name:
+                    point = db.Box(shape.text_pos, shape.text_pos)
+                    for polygon in pin_shapes.interacting(db.Region(point.enlarged(1, 1))).each():
+                        box = polygon.bbox().to_dtype(layout.dbu)
+                        found.setdefault(name, []).append((layer, round(box.left, 3), round(box.bottom, 3),
+                                                           round(box.right, 3), round(box.top, 3)))
+    differing = [name for name, pin in pins.items() if pin["use"] == "signal"
+                 and sorted(found.get(name, [])) != sorted(pin["shapes"])]
+    if differing:
+        name = sorted(differing)[0]
+        fail(f"{len(differing)} signal pins whose GDS label and pin shape differ from the LEF, such as {name}: "
+             f"GDS {found.get(name)}, LEF {pins[name]['shapes']}")
+    else:
+        say(f"GDS labels and pin shapes of all {len(found)} signal pins equal the LEF's")
+    return layout, layers
+
+
+def check_obstructions(pins, obstructions, size, def_layout, gds_layout, layers, pitches):
+    """Every shape of the DEF and the GDS lies under an obstruction or a pin, and every signal pin is clear"""
+    outline = db.Region(db.Box(0, 0, round(size[0] / LEF_DBU), round(size[1] / LEF_DBU)))
+    for layer in SIGNAL_LAYERS:
+        if layer not in pitches:
+            fail(f"no pitch for {layer} in the technology LEF")
+            continue
+        grow = round(pitches[layer] / LEF_DBU)
+        blocked = region(obstructions.get(layer, []), LEF_DBU)
+        pin_shapes = region([shape[1:] for pin in pins.values() for shape in pin["shapes"] if shape[0] == layer],
+                            LEF_DBU)
+        signal_pins = [(name, region([shape[1:]], LEF_DBU)) for name, pin in pins.items()
+                       if pin["use"] == "signal" for shape in pin["shapes"] if shape[0] == layer]
+
+        # A port's own wire may show in the window of one pitch round its pin, and nothing else may show
+        every, by_net = def_layer(def_layout, layer)
+        windows = db.Region()
+        own = db.Region()
+        crowded = []
+        for name, shape in signal_pins:
+            window = shape.sized(grow)
+            windows += window
+            local = every & window
+            own += local.interacting(by_net.get(name, db.Region()))
+            if not ((blocked & window) - local.not_interacting(by_net.get(name, db.Region()))).is_empty():
+                crowded.append(name)
+        bare = every - blocked - pin_shapes - own
+        if not bare.is_empty():
+            fail(f"{layer}: {bare.area() * LEF_DBU ** 2:.4f} um2 of the DEF's metal lies under no obstruction "
+                 f"or pin, such as at {bare.bbox().to_dtype(LEF_DBU).center()}")
+        if crowded:
+            fail(f"{layer}: {len(crowded)} signal pins with an obstruction within one pitch "
+                 f"({pitches[layer]} um) of their shape, such as {sorted(crowded)[0]}")
+        outside = blocked - outline
+        if not outside.is_empty():
+            fail(f"{layer}: obstructions reach {outside.area() * LEF_DBU ** 2:.4f} um2 outside the outline")
+
+        # The GDS holds the cells' own layouts, so check their metal too
+        gds_bare = None
+        if gds_layout is not None and (layer not in layers or f"{layer}.PIN" not in layers):
+            fail(f"no GDS layer for {layer} in the layer map")
+        elif gds_layout is not None:
+            scale = LEF_DBU / gds_layout.dbu
+            metal = gds_layer(gds_layout, layers[layer]) + gds_layer(gds_layout, layers[f"{layer}.PIN"])
+            cover = (blocked + pin_shapes + windows).transformed(db.ICplxTrans(scale))
+            gds_bare = metal - cover
+            if not gds_bare.is_empty():
+                fail(f"{layer}: {gds_bare.area() * gds_layout.dbu ** 2:.4f} um2 of the GDS's metal lies under no "
+                     f"obstruction or pin, such as at {gds_bare.bbox().to_dtype(gds_layout.dbu).center()}")
+        if bare.is_empty() and not crowded and outside.is_empty() and gds_bare is not None and gds_bare.is_empty():
+            clear = f", {len(signal_pins)} signal pins clear by {pitches[layer]} um" if signal_pins else ""
+            say(f"{layer}: obstruction {blocked.area() * LEF_DBU ** 2:.1f} um2 covers the metal of the DEF and the "
+                f"GDS{clear}")
 
 
 def check_liberty(path, ports, slew, load):
@@ -307,7 +563,7 @@ def check_liberty(path, ports, slew, load):
         read_ports, read_clocks = sta_ports(path, library)
     except (ValueError, RuntimeError, KeyError, IndexError, OSError, subprocess.TimeoutExpired) as error:
         fail(f"{path} does not read: {error}")
-        return {}
+        return None, {}
     say(f"library {library}, cell {cell}, {len(read_ports)} pins and buses in OpenSTA")
     if cell != "dpd":
         fail(f"the cell is {cell}, not dpd")
@@ -319,62 +575,188 @@ def check_liberty(path, ports, slew, load):
     if wrong:
         fail(f"{len(wrong)} pins of {library} with the wrong direction: {' '.join(sorted(wrong)[:8])}")
     for clock in CLOCKS:
-        if clock not in read_clocks or not pins.get(clock, (False,))[0]:
+        if clock not in read_clocks or not pins.get(clock, {}).get("clock"):
             fail(f"{clock} is no clock pin in {library}")
     say(f"{library} clock pins: {' '.join(sorted(read_clocks))}")
 
-    untimed = sorted(name for name in ports if ports[name] == "output" and pins.get(name, (0, None))[1] is None)
+    untimed = sorted(name for name in ports if ports[name] == "output" and pins.get(name, {}).get("late") is None)
     if untimed:
         fail(f"{len(untimed)} outputs without clock-to-output in {library}: {' '.join(untimed[:8])}")
     unchecked = sorted(name for name in ports if ports[name] == "input" and name not in CLOCKS
-                       and not pins.get(name, (0, 0, 0, set()))[3])
+                       and not pins.get(name, {}).get("checks"))
     checked = sum(1 for name in ports if ports[name] == "input" and name not in CLOCKS) - len(unchecked)
     say(f"{library} inputs with setup and hold checks: {checked}, without: {' '.join(unchecked) or 'none'}")
-    return pins
+    return library, pins
 
 
 def compare_corners(ports, slow, fast):
+    slow_name, slow_pins = slow
+    fast_name, fast_pins = fast
     outputs = [name for name in ports if ports[name] == "output"
-               and slow.get(name, (0, None))[1] is not None and fast.get(name, (0, None))[1] is not None]
+               and slow_pins.get(name, {}).get("late") is not None and fast_pins.get(name, {}).get("late") is not None]
     if not outputs:
-        fail("no output has clock-to-output at both corners")
+        fail(f"no output has clock-to-output in both {slow_name} and {fast_name}")
         return
     print(f"{'group':8} {'outputs':>7} {'SS late ps':>14} {'FF late ps':>14} {'SS - FF ps':>14}")
     for prefix in PORT_GROUPS:
         group = [name for name in outputs if name.startswith(prefix)]
         if not group:
             continue
-        slow_late = [slow[name][1] for name in group]
-        fast_late = [fast[name][1] for name in group]
-        gaps = [slow[name][1] - fast[name][1] for name in group]
+        slow_late = [slow_pins[name]["late"] for name in group]
+        fast_late = [fast_pins[name]["late"] for name in group]
+        gaps = [slow_pins[name]["late"] - fast_pins[name]["late"] for name in group]
         print(f"{prefix:8} {len(group):7} {min(slow_late):6.1f}..{max(slow_late):6.1f} "
               f"{min(fast_late):6.1f}..{max(fast_late):6.1f} {min(gaps):6.1f}..{max(gaps):6.1f}")
-    inverted = [name for name in outputs
-                if slow[name][1] <= fast[name][1] or slow[name][2] <= fast[name][2]]
+    inverted = [name for name in outputs if slow_pins[name]["late"] <= fast_pins[name]["late"]
+                or slow_pins[name]["early"] <= fast_pins[name]["early"]]
     if inverted:
         name = sorted(inverted)[0]
-        fail(f"{len(inverted)} outputs whose SS clock-to-output is not larger than FF, such as {name}: "
-             f"SS {slow[name][2]:.1f} to {slow[name][1]:.1f} ps, FF {fast[name][2]:.1f} to {fast[name][1]:.1f} ps")
+        fail(f"{len(inverted)} outputs whose SS clock-to-output is not larger than FF in {slow_name} and "
+             f"{fast_name}, such as {name}: SS {slow_pins[name]['early']:.1f} to {slow_pins[name]['late']:.1f} ps, "
+             f"FF {fast_pins[name]['early']:.1f} to {fast_pins[name]['late']:.1f} ps")
     else:
-        gaps = [slow[name][1] - fast[name][1] for name in outputs]
-        say(f"SS clock-to-output is larger than FF on all {len(outputs)} outputs, "
+        gaps = [slow_pins[name]["late"] - fast_pins[name]["late"] for name in outputs]
+        say(f"SS clock-to-output is larger than FF on all {len(outputs)} outputs of {slow_name} and {fast_name}, "
             f"by {min(gaps):.1f} to {max(gaps):.1f} ps (late)")
+
+
+def check_scan_arcs(ports, model):
+    """Every scan port has its arcs in a shift model: checks on the inputs against their clocks, scan_en
+    against both, and clock-to-output on the outputs"""
+    library, pins = model
+    scan_ports = [name for name in ports if name.split("[")[0] in SCAN_PORTS]
+    if not scan_ports:
+        fail("the netlist has no scan ports")
+        return
+    bare = []
+    for name in scan_ports:
+        pin = pins.get(name, {})
+        if ports[name] == "output":
+            if pin.get("late") is None or not pin.get("output_clocks"):
+                bare.append(name)
+            continue
+        clocks = {clock for kind, clock in pin.get("checks", {}) if kind == "setup"} & \
+            {clock for kind, clock in pin.get("checks", {}) if kind == "hold"}
+        if not clocks or (name == "scan_en" and clocks != set(CLOCKS)):
+            bare.append(name)
+    if bare:
+        fail(f"{len(bare)} scan ports without their arcs in {library}: {' '.join(sorted(bare)[:8])}")
+    else:
+        say(f"{library} has arcs on all {len(scan_ports)} scan ports, scan_en with setup and hold against "
+            f"{' and '.join(CLOCKS)}")
+
+
+def sdc_commands(path):
+    """Commands of a written SDC, with continued lines joined"""
+    text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+KNOWN_SDC = {"current_design", "set_units", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
+             "set_max_delay", "set_false_path", "set_case_analysis", "set_timing_derate", "set_input_delay",
+             "set_output_delay", "set_load", "set_driving_cell"}
+
+
+def check_sdc(path, mode, source, ports):
+    """Clocks, port delays, drivers and loads of a hand-off SDC against the netlist and the mode's constraints"""
+    say(f"reading {path}")
+    before = len(failures)
+    periods = {clock: float(value) for clock, value in
+               re.findall(r"^set (clk_\w+)_period (\d+)", Path(source).read_text(), re.M)}
+    if set(periods) != set(CLOCKS):
+        fail(f"{source} does not set the periods of {' '.join(CLOCKS)}")
+        return
+    clocks = {}
+    delays = {}
+    drivers = set()
+    loads = set()
+    held = set()
+    uncertain = set()
+    derates = 0
+    for command in sdc_commands(path):
+        name = command.split()[0]
+        if name not in KNOWN_SDC:
+            fail(f"unparsed command in {path}: {command[:80]}")
+            continue
+        named = " ".join(re.findall(r"\[get_ports \{([^}]*)\}\]", command)).split()
+        unknown = [port for port in named if port not in ports]
+        if unknown:
+            fail(f"{path} names ports that dpd does not have: {' '.join(unknown[:8])}")
+        if name == "create_clock":
+            found = re.search(r"-name (\S+) -period ([\d.]+) \[get_ports \{(\S+)\}\]", command)
+            if not found or found.group(1) != found.group(3):
+                fail(f"unparsed clock in {path}: {command}")
+            else:
+                clocks[found.group(1)] = float(found.group(2))
+        elif name in ("set_input_delay", "set_output_delay"):
+            found = re.search(r"-clock \[get_clocks \{(\S+)\}\] -(min|max)", command)
+            if not found:
+                fail(f"unparsed port delay in {path}: {command[:80]}")
+                continue
+            for port in named:
+                delays.setdefault(port, set()).add((found.group(1), found.group(2)))
+        elif name == "set_driving_cell":
+            drivers.update(named)
+        elif name == "set_load":
+            loads.update(named)
+        elif name == "set_case_analysis":
+            held.update(named)
+        elif name == "set_clock_uncertainty":
+            uncertain.add(command.split()[-1])
+        elif name == "set_timing_derate":
+            derates += 1
+
+    if clocks != periods:
+        fail(f"{path} has the clocks {clocks}, and the {mode} constraints {periods}")
+    if uncertain != set(CLOCKS) or derates < 2:
+        fail(f"{path} lacks clock uncertainty or the derate: uncertainty on {sorted(uncertain)}, {derates} derates")
+    undriven = sorted(port for port in ports if ports[port] == "input" and port not in drivers)
+    unloaded = sorted(port for port in ports if ports[port] == "output" and port not in loads)
+    if undriven or unloaded:
+        fail(f"{path} has no driving cell on {len(undriven)} inputs and no load on {len(unloaded)} outputs: "
+             f"{' '.join((undriven + unloaded)[:8])}")
+    untimed = sorted(port for port in ports if port not in CLOCKS and port not in held
+                     and {kind for _, kind in delays.get(port, set())} != {"min", "max"})
+    if untimed:
+        fail(f"{len(untimed)} ports without both port delays in {path}: {' '.join(untimed[:8])}")
+    expected_held = {"scan_en"} if mode == "func" else set()
+    if held != expected_held:
+        fail(f"{path} holds {sorted(held) or 'no port'} by case analysis, and the {mode} mode holds "
+             f"{sorted(expected_held) or 'none'}")
+    if mode == "shift" and {clock for clock, _ in delays.get("scan_en", set())} != set(CLOCKS):
+        fail(f"{path} does not time scan_en against both clocks")
+    if len(failures) == before:
+        say(f"{path}: {mode} clocks "
+            + ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(clocks.items()))
+            + f", both port delays on {len(delays)} ports, drivers and loads on every port, case analysis on "
+            + (" ".join(sorted(held)) or "none"))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True, help="technology LEF that the abstract is read with")
-    parser.add_argument("--slow", required=True, help="SS timing model")
-    parser.add_argument("--fast", required=True, help="FF timing model")
+    parser.add_argument("--cell-lef", nargs="+", required=True, help="cell and macro LEF views of the layout")
+    parser.add_argument("--slow", required=True, help="functional SS timing model")
+    parser.add_argument("--fast", required=True, help="functional FF timing model")
+    parser.add_argument("--shift-slow", required=True, help="shift SS timing model")
+    parser.add_argument("--shift-fast", required=True, help="shift FF timing model")
+    parser.add_argument("--func-sdc", required=True, help="functional constraints of the hand-off")
+    parser.add_argument("--shift-sdc", required=True, help="shift constraints of the hand-off")
+    parser.add_argument("--constraints", required=True, help="folder of the sign-off constraints, MODE.sdc")
     parser.add_argument("--netlist", required=True, help="netlist whose top ports the views must have")
-    parser.add_argument("--def", dest="def_file", required=True, help="final layout, for the die and pin layers")
+    parser.add_argument("--def", dest="def_file", required=True, help="final layout")
+    parser.add_argument("--gds", required=True, help="final GDS")
+    parser.add_argument("--layer-map", required=True, help="KLayout technology file with the GDS layer map")
     parser.add_argument("--slew", type=float, default=20.0, help="clock slew in ps for the table look-up")
     parser.add_argument("--load", type=float, default=3.0, help="external output load in fF for the table look-up")
     args = parser.parse_args()
 
     # Read the ports and the layout
-    for path in (args.lef, args.tech_lef, args.slow, args.fast, args.netlist, args.def_file):
+    sources = {mode: Path(args.constraints) / f"{mode}.sdc" for mode in ("func", "shift")}
+    for path in [args.lef, args.tech_lef, args.slow, args.fast, args.shift_slow, args.shift_fast, args.func_sdc,
+                 args.shift_sdc, args.netlist, args.def_file, args.gds, args.layer_map] + args.cell_lef \
+            + list(sources.values()):
         if not Path(path).is_file():
             fail(f"{path} is missing")
     if failures:
@@ -385,17 +767,38 @@ def main():
     if not ports or not prefixes <= set(PORT_GROUPS):
         fail(f"unexpected ports in {args.netlist}: {sorted(prefixes)}")
     say(f"{len(ports)} port bits of dpd in {args.netlist}")
-    die, layout_pins = def_pins(args.def_file)
+    try:
+        die, layout_pins = def_pins(args.def_file)
+    except ValueError as error:
+        fail(f"{args.def_file} does not read: {error}")
+        die, layout_pins = None, {}
 
-    # Judge the abstract and both timing models
-    check_lef(args.lef, ports, die, layout_pins, args.tech_lef)
-    slow = check_liberty(args.slow, ports, args.slew, args.load)
-    fast = check_liberty(args.fast, ports, args.slew, args.load)
+    # Judge the abstract against the DEF and the GDS
+    size, lef_pins, obstructions = check_lef(args.lef, ports, die, layout_pins, args.tech_lef)
+    if size and lef_pins:
+        gds_layout, layers = check_gds(args.gds, args.layer_map, size, lef_pins)
+        say(f"reading {args.def_file} with the cells' LEF views")
+        def_layout = read_def_layout(args.def_file, [args.tech_lef] + args.cell_lef)
+        check_obstructions(lef_pins, obstructions, size, def_layout, gds_layout, layers, layer_pitches(args.tech_lef))
 
-    # Compare the corners
+    # Judge the timing models of both modes
+    models = {}
+    for key, path in (("slow", args.slow), ("fast", args.fast), ("shift_slow", args.shift_slow),
+                      ("shift_fast", args.shift_fast)):
+        library, pins = check_liberty(path, ports, args.slew, args.load)
+        if library:
+            models[key] = (library, pins)
     say(f"clock-to-output at a clock slew of {args.slew:g} ps and an external load of {args.load:g} fF")
-    if slow and fast:
-        compare_corners(ports, slow, fast)
+    for slow, fast in (("slow", "fast"), ("shift_slow", "shift_fast")):
+        if slow in models and fast in models:
+            compare_corners(ports, models[slow], models[fast])
+    for key in ("shift_slow", "shift_fast"):
+        if key in models:
+            check_scan_arcs(ports, models[key])
+
+    # Judge the constraints of both modes
+    check_sdc(args.func_sdc, "func", sources["func"], ports)
+    check_sdc(args.shift_sdc, "shift", sources["shift"], ports)
 
     if failures:
         say(f"FAIL: {len(failures)} faults")
