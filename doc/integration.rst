@@ -1,9 +1,17 @@
 Integration notes
 =================
 
-``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. You build every view from
-a clean checkout with ``make signoff`` (which also signs the block off) followed by ``make views``. The views are
-written to ``build/flow/views/``.
+``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
+per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
+an AHB-Lite slave on clk_fab loads and swaps the weight sets. All figures below come from run record r16 (the
+sign-off run of release 1.0) unless another run is named.
+
+Views
+-----
+
+You build every view from a clean checkout with ``make signoff`` (which rebuilds the layout and signs it off)
+followed by ``make views``. The views are written to ``build/flow/views/``, the GDS to ``build/flow/final/``.
+``make views-check`` compares each view with the others and with the layout.
 
 .. list-table::
    :header-rows: 1
@@ -13,51 +21,272 @@ written to ``build/flow/views/``.
      - Notes
    * - Layout
      - ``build/flow/final/dpd.gds``
-     - merged with the kit's cell layouts; the SRAMs are drawn as their LEF pins, because the kit ships no SRAM layout
+     - merged with the kit's cell layouts; the SRAMs are drawn as their LEF pins, because the kit ships no SRAM
+       layout
    * - Abstract
      - ``dpd.lef``
-     - 243 signal pins on M4 and M5, VDD and VSS on M9, obstructions on M1 to M9
-   * - Timing at SS and FF
+     - 243 signal pins on M4 and M5, VDD and VSS on M9, obstructions on M1 to M9 with one routing pitch kept clear
+       round each signal pin
+   * - Timing, functional mode
      - ``dpd_ss.lib``, ``dpd_ff.lib``
-     - written one corner at a time, without derate and without the port driving cell
+     - written one corner at a time, with ``scan_en`` at 0, without the port driving cell
+   * - Timing, shift mode
+     - ``dpd_shift_ss.lib``, ``dpd_shift_ff.lib``
+     - arcs of ``scan_in``, ``scan_out`` and ``scan_en`` at the 10 ns shift clocks
    * - Netlist and parasitics
      - ``dpd.v``, ``dpd.spef``
      - final routed netlist with scan stitched
    * - Constraints
-     - ``dpd_func.sdc``
-     - the functional mode as the block was signed off, for timing with the netlist only
+     - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - both modes as the block was signed off
    * - Model
      - ``model/dpd_model.py``
-     - bit-exact model of samples, swaps, blank and the AHB-visible state
+     - bit-exact model of samples, swaps, blank and the AHB write responses
 
-Placement and pins
-------------------
+The view check confirms that the abstract's outline, pins and obstructions agree with the DEF and the GDS, that
+both modes' models carry every port of the netlist with SS slower than FF, that the shift models have arcs on
+every scan port, and that both constraint files carry every port's delays. ``make views-check-fault`` shows it
+failing on broken copies.
 
-Place the macro with its long side east-west. The CFR input and ``clk_core`` enter on the west edge, the DAC port
-and ``dac_blank`` leave on the east edge, and the tap, the AHB-Lite slave, ``clk_fab``, ``rst_fab_n`` and the scan
-ports sit on the north edge. The south edge has no pins because the SRAM band lies along it. Signals route on M1
-to M7 only, so you can route over the block on M8 and M9 only where the power straps leave room.
+Outline and pins
+----------------
 
-Clocks and timing
------------------
+.. image:: images/dpd_abstract.png
+   :width: 520
+   :alt: Abstract of dpd with its pins by edge
 
-The port budgets that the block meets are those of the specification: 356 ps input delay on the west edge, 578 ps
-on the east edge, 400 ps output delay on the tap and 1,125 ps on the AHB port, all counted from the mean clock
-arrival at the block's registers. The insertion delay of clk_core inside the block is about 195 ps and its skew
-about 28 ps (sign-off of run record r10). The two clocks are asynchronous, and no port's timing crosses from one
-to the other. Apply your own 5% derate to the timing models, because they carry none. Fast-corner hold inside
-the block has 5.2 ps of margin.
+Place the macro with its long side east-west. The south edge has no pins, because the SRAM band lies along it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M4
+     - ``clk_core``, ``rst_core_n``, ``cfr_valid``, ``cfr_i``, ``cfr_q`` (35)
+     - y 47.2 to 95.4 um, clock in the middle of the group
+   * - East
+     - M4
+     - ``dac_valid``, ``dac_i``, ``dac_q``, ``dac_blank`` (34)
+     - y 47.2 to 95.4 um
+   * - North, west part
+     - M5
+     - ``clk_fab``, ``rst_fab_n``, the AHB-Lite port, ``scan_en``, ``scan_in``, ``scan_out`` (109)
+     - 0.05 to 0.48 of the width
+   * - North, east part
+     - M5
+     - ``tap_valid``, then ``tap_in`` and ``tap_out`` interleaved bit by bit (65)
+     - 0.78 to 0.97 of the width
+
+Signals inside the block route on M2 to M7. M8 and M9 carry the power mesh, so you can route over the block only
+where its straps leave room. The supplies are the M9 straps of the mesh, 22 shapes each for VDD and VSS at a
+21.6 um pitch. Connect them from the top's grid at as many straps as you can.
+
+Clocks
+------
+
+The clocks are asynchronous, and no port's timing crosses from one to the other. Drive each clock pin with a
+slew near 20 ps: the block was signed off with a ``BUFx4_ASAP7_75t_L`` on every port (about 16 ps at the pin),
+and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (51.4 ps worst).
+
+.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r16
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Range, registers and SRAM pins
+     - Register skew
+   * - clk_core
+     - SS
+     - 173.3 ps
+     - 162.6 to 200.1 ps
+     - 21.5 ps
+   * - clk_core
+     - FF
+     - 101.7 ps
+     - 93.0 to 118.5 ps
+     - 14.4 ps
+   * - clk_fab
+     - SS
+     - 74.9 ps
+     - 71.6 to 77.4 ps
+     - 5.9 ps
+   * - clk_fab
+     - FF
+     - 43.9 ps
+     - 40.9 to 46.2 ps
+     - 5.4 ps
+
+Sign-off read 21.1 ps of skew between launch and capture registers and 19.3 ps of clock slew at TT. Balance your
+clock tree to the mean insertion delay of the corner that you time, because the port registers sit within
+10.6 ps of it (sign-off's port skew).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts on its own clock domain alone (interface document,
+*Resets*). Keep the clock running during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First edge that accepts a transfer
+   * - ``rst_core_n``
+     - 16 clk_core cycles
+     - *R* + 2 after the first edge *R* that samples it high
+   * - ``rst_fab_n``
+     - 4 clk_fab cycles
+     - *F* + 2 after the first edge *F* that samples it high
+
+The order is free. After a core reset, or at power-up, software must clear ``STATUS.CORE_RESET`` before the
+first swap command, and the block passes samples unchanged until the first swap takes effect.
+
+Port timing
+-----------
+
+The block meets the specification's port budgets, counted from the mean clock arrival at its registers: 356 ps
+input delay on the west edge, 578 ps on the east edge, 400 ps output delay on the tap and 1,125 ps on the AHB
+port, at 889 ps and 2.5 ns. ``make port-timing`` reads the models and sets them against those budgets. The
+figures count from the clock edge at the block's clock pin, so they include the insertion delay above.
+
+.. list-table:: Worst port timing of the models of r16, in ps
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup at SS
+     - Hold at FF
+     - Clock-to-output, max at SS
+     - Clock-to-output, min at FF
+     - Smallest margin to the budget
+   * - ``cfr_*``
+     - clk_core
+     - 119.9
+     - 61.9
+     -
+     -
+     - 31.8 (hold)
+   * - ``dac_blank``
+     - clk_core
+     - 11.7
+     - 55.1
+     -
+     -
+     - 38.6 (hold)
+   * - ``dac_*``
+     - clk_core
+     -
+     -
+     - 331.4
+     - 152.7
+     - 43.0 (hold)
+   * - ``tap_*``
+     - clk_core
+     -
+     -
+     - 355.0
+     - 153.2
+     - 43.5 (hold)
+   * - ``ahb_*`` inputs
+     - clk_fab
+     - 524.7
+     - 5.9
+     -
+     -
+     - 30.0 (hold)
+   * - ``ahb_*`` outputs
+     - clk_fab
+     -
+     -
+     - 464.1
+     - 108.4
+     - 56.5 (hold)
+
+The clock-to-output arcs carry no derate, so apply your own cell derate to them once. The inputs' setup and hold
+checks already carry the block's 5% derate. ``ahb_htrans[0]`` has no check, because the slave does not read it.
+
+The latency from the edge that captures ``cfr_*`` to the edge that launches ``dac_*`` is 15 clk_core cycles in
+every mode and corner, the same in the RTL and both netlists. The tap shows each input sample and the output sent
+for it one cycle after the DAC port (interface document, *Capture tap*).
 
 Power
 -----
 
-The block draws about 44 mW at the typical corner on the testbench workload, of which 30 mW is the budget of
-3 mW for each SRAM (an estimate, because the SRAM has only a typical view). Static IR drop inside the block is
-1.84% with the supplies held ideal at its M9 pins, so leave at least 1.16% of the 3% budget for the grid above it.
+The block draws 44.4 mW at the typical corner on the testbench workload, of which 31.3 mW is the SRAMs: their
+gated clocks and the budget of 3 mW for each. That figure is an estimate, because the SRAM has only a typical
+timing and power view. Static IR drop inside the block is 1.85% (12.9 mV) with the supplies held ideal at its M9
+pins, so leave at least 1.15% of the 3% budget for the grid above it.
 
 Test
 ----
 
-Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MHz, chains 0 to 6 (736 or 737
-flip-flops each) run on clk_core and chain 7 (218 flip-flops) on clk_fab. Chains 3 and 6 invert from input to
-output, because they hold an odd number of flip-flops that have only inverted outputs.
+Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0 to 2, 4, 5
+     - clk_core
+     - 736 each
+     - not inverting
+   * - 3, 6
+     - clk_core
+     - 737 each
+     - inverting
+   * - 7
+     - clk_fab
+     - 194
+     - not inverting
+
+The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. ``scan_en``
+reaches 5,482 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
+with a 356 ps input delay: at SS it arrives at most 755.5 ps after the clk_core edge at the pin, with at most
+106.2 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
+shift period to settle.
+
+AHB-Lite
+--------
+
+The slave is a 32-bit AHB-Lite slave on clk_fab with no HBURST, HPROT or HMASTLOCK. Word transfers to local
+registers complete with no wait state, accesses that need the core add typically 5 to 7, and errors take the
+usual two cycles. ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers. The interface document gives
+the register map, every response and the outcome of every collision.
+
+Model
+-----
+
+The bit-exact model predicts the ports from an event file:
+
+.. code-block:: sh
+
+   python3 model/dpd_model.py run EVENTS --out OUTPUT
+
+An event file has one event a line: ``sample I Q`` for a clk_core cycle with a valid input sample, ``gap N`` for N
+cycles without one, ``blank 0`` or ``blank 1`` for the level of ``dac_blank``, and ``write 0xADDRESS 0xDATA``
+for an AHB-Lite write. Cycle 0 follows both resets, and the file clears ``CORE_RESET`` before its first swap.
+Because the bus is asynchronous to the sample clock, each write gets a window of cycles in which the core may act
+on it. The model refuses a file whose result would depend on where in that window the core acts, and writes each
+window into the output. The output gives every write's response, the cycles at which each accepted swap's target
+sample is captured, launched on ``dac_*`` (15 cycles later) and shown on ``tap_*`` (16 cycles later), and all
+DAC and tap port values for every clk_core cycle. ``python3 model/dpd_model.py run --help`` gives the full
+rules. ``make model-agreement`` runs the committed cases through the model and the RTL and compares 7,991 cycles
+and 168 write responses, which agree.
+
+What was not checked
+--------------------
+
+* The SRAM has no layout and only a typical view, so SRAM timing, power and IR drop are estimates, and DRC does
+  not see inside it. The sign-off DRC ran on 36 of the die's 150 windows, as the command draws them.
+* The abstract was tried in a trial top only for signal routing. Connecting the supplies at a top was not tried.
+* The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.
+* The scan check shifts through every chain but runs no capture cycle.

@@ -216,12 +216,29 @@ AHB-Lite slave
 The slave follows AMBA AHB-Lite with a 32-bit data bus. It has no HBURST, HPROT or HMASTLOCK inputs and
 serves a burst as single transfers. Only word transfers are supported.
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a clk_fab edge.
-Accesses to local registers complete with no wait state. Accesses that need the core cross to clk_core through
-a four-phase handshake and add wait states (``ahb_hreadyout`` low) until the core answers, typically 5 to 7
-clk_fab cycles. An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low,
-then ``ahb_hresp`` high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read
-that completes with OKAY.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a clk_fab edge. The
+slave decodes the address phase from the pins at that edge, and ``ahb_hreadyout`` and ``ahb_hresp`` come straight
+from registers. Accesses that need the core cross to clk_core through a four-phase handshake and add wait states
+(``ahb_hreadyout`` low) until the core answers. Counted from the address-phase edge A, a transfer with n wait
+states completes at edge A + 1 + n:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - Reads of ``INFO``, ``STATUS`` and ``SWAP_TARGET``, writes of ``STATUS`` and ``SWAP_TARGET``, and SRAM window
+       writes of the low half
+     - 0
+   * - Any access that gets ERROR, before the core is asked
+     - 1 (the two-cycle ERROR response)
+   * - ``SWAP_CMD`` write, ``SWAP_STATUS`` and ``SAMPLE_INDEX`` read, activation registers, SRAM window read,
+       SRAM window write of the high half
+     - typically 5 to 7, set by the phase of the two clocks
+
+An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp``
+high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read that completes with
+OKAY.
 
 Errors
 ~~~~~~

@@ -5,7 +5,7 @@ Coromandel-DPD is the neural-network predistortion actuator of one transmit chai
 per clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds
 the correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat
 hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with ten ``fakeram7_128x64`` SRAMs that hold the
-weight sets. It is planned at about 23,000 synthesized standard cells at H = 4 (22,696 in run record r03). The
+weight sets. It is planned at about 23,000 synthesized standard cells at H = 4 (22,686 in run record r16). The
 first estimate of about 50,000 was corrected to this figure at the first synthesis, because the layers store their
 weights as Booth digits and leave constant carry-save bits out. The specification's size ceiling is 50,000 cells. What is seen at the ports and registers is given in the
 interface document; this document covers the arithmetic, the structure and the implementation plan.
@@ -335,7 +335,7 @@ The outline is computed by the floorplan script from the synthesized netlist:
      - Value
      - Derivation
    * - Standard-cell area
-     - 3,705 um2
+     - 3,693 um2 (r16)
      - synthesized area less the SRAMs' Liberty area
    * - SRAM area
      - 3,611.5 um2
@@ -360,12 +360,12 @@ The outline is computed by the floorplan script from the synthesized netlist:
        mesh 21.6 um
      - the SRAM band draws about 8 W/mm2 at the 3 mW budget of each SRAM
 
-At the floorplan the utilization is 54.0%, and 59.2% in the final layout with scan, taps, clock tree and
-repair buffers (sign-off run of r13).
+At the floorplan the utilization is 53.9%, and 59.1% in the final layout with scan, taps, clock tree and
+repair buffers (sign-off run of r16).
 
 The placement follows the planned west-to-east order. ``make picture-units`` draws the placed design coloured
 by unit and prints where each unit lies. Combinational cells of the flat netlist take the unit of the registers
-they drive or read. For r13 the centroids are:
+they drive or read. For r16 the centroids are:
 
 .. list-table::
    :header-rows: 1
@@ -375,38 +375,38 @@ they drive or read. For r13 the centroids are:
      - x, 10th to 90th percentile (um)
      - Centroid x, y (um)
    * - Input stage, delay line and sample tags
-     - 2,791
-     - 4.1 to 110.7
-     - 39.1, 80.7
+     - 2,787
+     - 4.0 to 111.5
+     - 38.8, 80.0
    * - Layer 1
-     - 8,557
-     - 13.7 to 79.2
-     - 43.3, 71.7
+     - 8,492
+     - 14.1 to 80.5
+     - 42.8, 72.4
    * - Layer 2
-     - 5,626
-     - 92.1 to 118.5
-     - 105.3, 72.0
+     - 5,619
+     - 89.6 to 117.7
+     - 104.1, 70.6
    * - Output layer
-     - 2,145
-     - 124.0 to 138.0
-     - 130.6, 66.8
+     - 2,136
+     - 124.3 to 136.2
+     - 130.1, 68.0
    * - Residual and output stage
-     - 726
-     - 126.4 to 141.8
-     - 133.7, 87.9
+     - 723
+     - 124.5 to 140.8
+     - 133.5, 88.3
    * - Weight loader and staging
-     - 1,174
-     - 27.3 to 115.5
-     - 71.3, 57.1
+     - 1,168
+     - 28.1 to 115.2
+     - 72.7, 59.3
    * - AHB slave and crossing
-     - 2,550
-     - 52.4 to 79.1
-     - 65.9, 68.6
+     - 2,558
+     - 58.9 to 77.8
+     - 66.8, 69.2
 
 The input stage spans most of the width because the delay line runs along the north edge to the tap registers
-at the east end. Its port registers and sample copies lie within 16 um of the west edge. The weight loader lies
-along the top of the SRAM band, at the channel mouths. The AHB slave's 218 registers have their centroid at 59.5,
-87.0 um, at the north edge west of centre (the die's centre is at x 72.4 um). The crossing's core side and the
+at the east end. Its sample port registers lie within 15 um of the west edge. The weight loader lies
+along the top of the SRAM band, at the channel mouths. The AHB slave's 194 registers have their centroid at 64.1,
+82.2 um, in the north part of the die west of centre (the die's centre is at 72.4, 48.6 um). The crossing's core side and the
 SRAM registers pull the unit's centroid to the middle of the die.
 
 .. image:: images/dpd_units.png

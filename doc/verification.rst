@@ -45,7 +45,7 @@ including gaps, blank and the cycles around each reset.
 Results
 -------
 
-The figures below come from the whole sign-off run and the own checks of run record r10.
+The figures below come from the whole sign-off run and the own checks of run record r16.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ The figures below come from the whole sign-off run and the own checks of run rec
    * - Bench on the synthesized and routed netlists (gatesim)
      - pass, from three random starts and from all ones
    * - Coverage
-     - 98.4% of lines, 98.5% of branches
+     - 98.3% of lines (529 of 538), 98.5% of branches (199 of 202)
    * - Mutants
      - 29 of 30 caught over all modules, 18 of 20 in control logic
    * - Latency (``make latency``)
@@ -66,15 +66,29 @@ The figures below come from the whole sign-off run and the own checks of run rec
      - every chain of the routed netlist shifts a pattern from ``scan_in`` to ``scan_out`` in its own length
    * - Four-state reset run (``make xprop``)
      - no control output unknown after the resets at their minimum length, on the RTL and the routed netlist
+   * - Index wrap (``make index-wrap``, in ``make test``)
+     - swaps landed at 0xFFFFFFFF, 0, 0x1234FFFF, 0x12350000 and 0x80000000, and the lead rule across the wrap,
+       two seeds, every DAC and tap sample compared
+   * - Model against the RTL (``make model-agreement``, in ``make test``)
+     - 7,991 cycles of all nine DAC and tap port values, 168 write responses and five swaps at exact targets agree
 
 ``make checks-fault`` shows each of the project's own checks failing on a bad input: a netlist with an extra
 output register, broken scan chains, and an RTL copy with a valid register left without reset.
+``make index-wrap-fault`` and ``make model-agreement-fault`` do the same for the index-wrap test (on an RTL copy
+with the marked-flag mutant applied) and the model comparison (on a model output with one sample changed).
+
+The index-wrap test sets the sample index through a backdoor: it forces and releases
+``u_input_stage.index_low`` and ``index_high`` from its own top module while the input is paused and no swap is
+pending, so each state it sets is one that the ports can reach. The sign-off testbench itself never passes index
+65,535, so only this test covers the carry into the upper half and the wrap.
 
 Surviving mutants
 -----------------
 
-Three mutants of the drawn set survive. None of them changes a value that a port can show in a zero-delay
-simulation, so no functional test can catch them, and each stays listed here.
+Three mutants of the drawn set survive. Their numbers depend on the command line: the whole sign-off run
+draws them as 9, 97 and 109, and ``make function`` as 9, 98 and 110. Each behaves exactly like the
+design in every state that an input sequence reaches, so no test through the ports can catch it, and each stays
+listed here.
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +96,32 @@ simulation, so no functional test can catch them, and each stays listed here.
    * - Mutant
      - Change
      - Why no test sees it
-   * - 8, ``rtl/dpd_clock_gate.sv``
+   * - 9, ``rtl/dpd_clock_gate.sv``
      - clock inverted at one staging clock gate of the loader
-     - the staging registers then load at the falling edge, while the SRAM read data is already stable, so only
-       timing changes
-   * - 98, ``rtl/dpd_input_stage.sv``
-     - the swap-done term that clears the marked flag stuck
-     - the flag only stops a second mark on the same target, which needs the index to come round after
-       2\ :sup:`32` samples
-   * - 108, ``rtl/dpd_core_access.sv``
+     - the staging slice then loads at the falling edge of its load cycle. The SRAM read data changes only at a
+       rising edge, so both edges take the same word, and only timing changes.
+   * - 97 or 98, ``rtl/dpd_input_stage.sv``
+     - the swap-done term of the marked flag stuck, so the flag is never set
+     - the flag is set only in the 11 cycles between a mark and its swap-done. In those cycles the index is 1 to
+       11 samples past the target, and the target cannot change while the swap is pending, so the flag never
+       blocks a mark. The index-wrap test passes on this mutant. Its forced part catches it by an extra
+       swap-done pulse, but only after setting the index back onto a marked target while the swap is pending,
+       a state that no input sequence reaches.
+   * - 109 or 110, ``rtl/dpd_core_access.sv``
      - ``window_access`` stuck in the register-read decode
-     - an SRAM read takes the memory path first, and the read select is decoded again in that cycle, so the
-       readout is unchanged
+     - for a window read the crossing's read data holds a register value for one cycle, then the SRAM word.
+       The slave takes the data only with the acknowledge, which rises with the SRAM word, so the readout is
+       unchanged.
 
 Known limits
 ------------
 
-* The simulator used by the sign-off command freezes nets that decode only testbench-driven ports in a
-  flattened netlist. The AHB slave therefore registers every bus input before it decodes it. New logic that
-  decodes raw inputs ahead of a register must be avoided for the same reason.
+* The simulator that the sign-off command uses settles a combinational net fed only by ports that the testbench
+  classes drive once at time zero, when any delay in the testbench comes from a variable. Every delay in the
+  testbench is therefore built from literal steps (``wait_ps``). The tools notes give the smallest case.
 * The latency check measures the pass-through path after reset. The timing of the correction path rests on the
-  bit-exact swap runs of the testbench.
+  bit-exact swap runs of the testbench and on the model comparison.
+* The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
+  and no reads.
 * The scan check covers shift only, with no capture cycle.
 * Only H = 4 is run in the testbench. H = 3 was only elaborated, linted and synthesized (run record r01).

@@ -12,3 +12,6 @@ r10,d3aea63,sign-off,func,SS,clk_core,28.9,0,0,5.2,0,0,25269,4368,59.3,"make sig
 r11,uncommitted,sign-off,func,SS,clk_core,35.0,0,0,9.9,0,0,25413,,,"scan_en timed in shift with its own tree, routed-layout ECO, constraints read after extraction; constrained failed on false paths at the enable's cross pairs, then passed by --only with the 356 ps budget on both clocks; hold at FF"
 r12,8f4bd7e,sign-off,shift,SS,clk_core,-8.1,-49.4,10,9.9,0,0,,4339,59.1,"channel blockages to the band floor and tap pins at the east end: units placed west to east; functional repair reshaped the enable tree and the shift crossing bound missed; record failed on the new endpoints"
 r13,dc99829,sign-off,func,SS,clk_core,27.9,0,0,9.8,0,0,24997,4350,59.2,"make signoff --record from clean: SIGNOFF PASS with the enable tree kept as built; shift setup +66.4 ps; IR drop 1.68%; hold at FF"
+r14,uncommitted,detailed routing,func,SS,clk_core,,,,,0,0,,,,"AHB slave decoding from the pins: the finishing stage stopped on 8 clock pins from 60.0 to 61.8 ps at SS; tree builder aimed at 38 ps instead of 45"
+r15,81ebfa5,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,,4348,,"electrical failed on one hold buffer at 423 ps slew on SRAM write data; ECO stage now runs repair_design and the finishing stage stops on a slew miss"
+r16,3e8d9b6,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 make signoff --record from clean: SIGNOFF PASS, shift setup +67.3 ps, IR drop 1.85%, 44.4 mW; hold at FF"
