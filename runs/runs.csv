@@ -15,3 +15,4 @@ r13,dc99829,sign-off,func,SS,clk_core,27.9,0,0,9.8,0,0,24997,4350,59.2,"make sig
 r14,uncommitted,detailed routing,func,SS,clk_core,,,,,0,0,,,,"AHB slave decoding from the pins: the finishing stage stopped on 8 clock pins from 60.0 to 61.8 ps at SS; tree builder aimed at 38 ps instead of 45"
 r15,81ebfa5,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,,4348,,"electrical failed on one hold buffer at 423 ps slew on SRAM write data; ECO stage now runs repair_design and the finishing stage stops on a slew miss"
 r16,3e8d9b6,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 make signoff --record from clean: SIGNOFF PASS, shift setup +67.3 ps, IR drop 1.85%, 44.4 mW; hold at FF"
+r17,7eb76c3,release,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 from a clean clone: make signoff and signoff --release both SIGNOFF PASS, figures equal to r16, own checks passing; hold at FF"
