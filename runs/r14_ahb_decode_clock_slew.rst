@@ -3,7 +3,10 @@ r14 AHB slave decoding from the pins: clock slew over the limit
 
 The AHB slave went back to decoding its address phase from the pins (HREADYOUT and HRESP from registers, 98
 fewer cells), once the testbench's delays were made literal to avoid the sign-off simulator's frozen-decode
-fault (tools notes). ``make function`` passed on the new RTL: bench 12 of 12, coverage, mutants 29 of 30 and
+fault (tools notes). This RTL change after the freeze rests on the review of the first full pass, which asked
+whether the registered slave was the better one, and on the timing report of the synthesized netlist: through ten
+levels of decode, HREADYOUT had +570 ps at SS against +1,190 ps from a register, with the same wait states on
+every access. Latency, ports and outline are unchanged. ``make function`` passed on the new RTL: bench 12 of 12, coverage, mutants 29 of 30 and
 18 of 20.
 
 ``make signoff SIGNOFF_OPTIONS=--record`` stopped in the finishing stage, at the flow's own clock slew check:
