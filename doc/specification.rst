@@ -310,12 +310,12 @@ the tap registers at the north edge near the east end.
 
 The SRAMs lie in a band along the south edge in five stacks of two, under the layers they load: SRAMs 0 to 3 in
 the west, 4 and 5 next, 6 and 7, then 8 and 9 in the east. Stacks are mirrored in pairs so that two stacks face
-one shared channel of about 20 um, which leads north to the logic and holds the SRAM input registers and hold
-buffers. The fifth stack has a channel of its own. Rows in a channel are long enough for well taps. No SRAM
-touches a pin edge. A soft blockage covers each channel from the band's floor to above its mouth, so global
-placement puts the staging and SRAM registers at the mouth, and only repair puts cells inside (the SRAM inputs'
-hold buffers). Without it, the staging registers settle beside the SRAMs' read pins in the lower 9 um of each
-SRAM and draw their weight registers and trees into the band (run record r12).
+one shared channel of about 19 um, which carries the SRAM pins' wiring north to the logic. The fifth stack has a
+channel of its own. Rows in a channel are long enough for well taps. No SRAM touches a pin edge. A soft blockage
+covers each channel from the band's floor to above its mouth, so global placement puts the staging and SRAM
+registers at the mouth. Only legalization and repair put a few cells inside, SRAM interface registers and buffers
+near the pins. Without it, the staging registers settle beside the SRAMs' read pins in the lower 9 um of each SRAM
+and draw their weight registers and trees into the band (run record r12).
 
 The pins follow the data flow. The CFR samples and ``clk_core`` enter on the west edge and the DAC samples and
 ``dac_blank`` leave on the east edge, both over the height above the SRAM band. The AHB-Lite port, ``clk_fab``
