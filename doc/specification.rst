@@ -413,6 +413,93 @@ SRAM registers pull the unit's centroid to the middle of the die.
    :width: 600
    :alt: Placed dpd coloured by unit
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base layers hold spare cells, so that a later fix can be made in the metal layers alone.
+They stand in 36 islands on a grid of 9 columns by 4 rows over the logic rows north of the SRAM band, each island
+at the centre of a grid cell of 15.84 by 12.40 um. Global placement fills these rows at an even density, so an
+even grid gives every island about the same share of the logic. No island lies in the SRAM band or its channels.
+
+Each island holds the same 16 cells on two rows, chosen from the cells that the final netlist uses most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Reason
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a fix most often adds a register bit, and 20% of the netlist's cells are scan flip-flops of this kind and
+       threshold
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - a new register group clock-gated like the weight registers
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - the most used cell (16%), for polarity fixes
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a long new net or a hold delay (buffers are 7% of the cells)
+   * - ``FAx1_ASAP7_75t_L``
+     - 1
+     - full adders make the carry-save trees (11% of the cells), so an arithmetic bit can be rebuilt
+   * - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - sums, compares and sign handling (10% of the cells together)
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 1 each
+     - any small function
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - the AO/OA family (OA22, OAI22 and AO32) is 12% of the cells, and an AOI22 with an inverter is a 2:1
+       multiplexer
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - enable terms like the loader's
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every input of the island low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a high level for a change, for example to open the spare clock gate
+
+An island covers 2.38 um2, and the 576 spares 85.6 um2, which is 1.9% of the placed standard-cell area of
+4,477 um2 (fill excluded, release 1.1).
+
+Every input of an island, the clock pins aside, is tied to the island's TIELO cell (net
+``spare_islandNN_low``), so every output sits at a known value. The flip-flops hold QN at 1 from the first clock
+edge and the clock gate's output is 0. The outputs are left open, and no spare drives a pin of the design.
+
+Each spare flip-flop's clock pin is a sink of its domain's tree. A flip-flop taken into use therefore has a
+balanced clock already, and the change touches only its data and output wiring. Both flip-flops of an island are
+on clk_core, except that the second one moves to clk_fab in each island within 15 um of a clk_fab register, so the
+AHB slave has spares of its own domain (12 islands). The spare clock gate's CLK pin is on clk_core in every
+island. Its enable and test enable are tied low, and a change opens it by moving the enable to the island's TIEHI
+or to new logic. In a clk_fab group, its CLK pin moves to the clk_fab leaf of the island's second flip-flop. The
+72 flip-flops and 36 gates on the trees cost 0.10 mW of clock power at TT (88 uW in the flip-flops and 15 uW
+in the gates, from sign-off's power workload) and left the register skew at 19.8 ps at SS.
+
+The spare flip-flops are on no scan chain, and their SE and SI pins are tied low. A flip-flop taken into use is
+scanned by metal too: its SI is cut from the tie and joined to the QN of a chain neighbour of its clock within the
+island's reach, its QN to that neighbour's former successor, and its SE to the nearest scan-enable leaf net. The
+chain then has one more flip-flop and one more inversion, and the scan tests' chain table follows from the
+stitching record. A flip-flop that is not joined to a chain stays untested by scan.
+
+The flow places and fixes the islands in the floorplan stage, before global placement. The gates, the tie cells
+and the tie nets are dont_touch from there, and the flip-flops from the clock tree stage on, because the tree
+builder cannot connect the clock pin of a dont_touch cell. Hard blockages close the SRAM channels during global
+placement, so that every register stays within reach of an island, and the soft ones that remain let repair put
+its buffers beside the SRAM pins.
+
+``make spares`` checks the final layout against the floorplan. Every spare keeps its master and place and is
+fixed, none lies below the top of the SRAM band and its halo, every input sits on its island's tie net, which
+reaches nothing else, every clock pin is on a tree, and every output is open. Every register must lie within
+15 um of an island that holds a flip-flop of its clock and each gate kind. The check prints the count and area by
+cell, the island map and the worst distance for each unit, and ``make spares-fault`` shows it failing on a layout
+with moved islands and on a netlist in which a spare drives a port.
+
 The routed layout is shown below (``make picture``).
 
 .. image:: images/dpd_routed.png
