@@ -53,18 +53,18 @@ $(BUILD)/plan.inputs: $(BUILD)/synth/dpd.v scripts/floorplan.py FORCE
 $(BUILD)/plan/outline.tcl $(BUILD)/plan/macros.tcl $(BUILD)/plan/pins.tcl &: $(BUILD)/plan.inputs
 	python3 scripts/floorplan.py --netlist $(BUILD)/synth/dpd.v --lef $(CELL_LEFS) $(MACRO_LEF) --out $(BUILD)/plan
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/dpd.v $(BUILD)/plan/outline.tcl $(BUILD)/plan/macros.tcl $(BUILD)/plan/pins.tcl \
-		flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+		flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spare_cells.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
-	@grep -E "^(floorplan|power|scan):" $(BUILD)/floorplan.log
+	@grep -E "^(floorplan|power|scan|spare):" $(BUILD)/floorplan.log
 
 # Global placement and scan stitching
-$(BUILD)/place_global.inputs: $(BUILD)/floorplan.odb flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/place_global.inputs: $(BUILD)/floorplan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/spare_clocks.tcl $(FLOW_COMMON) FORCE
 	$(call record_inputs)
 $(BUILD)/place_global.def: $(BUILD)/place_global.inputs
 	$(PLACE_AND_ROUTE) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
-	@grep -E "^(scan|power|constraints):" $(BUILD)/place_global.log
+	@grep -E "^(scan|power|constraints|spare):" $(BUILD)/place_global.log
 
 # Detailed placement and the timing report at SS
 place: $(BUILD)/place.def
@@ -234,13 +234,28 @@ clock-slew-fault: $(BUILD)/final/dpd.def
 quick-signoff: $(BUILD)/final/dpd.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick
 
+# Release 1.0's final layout, rebuilt by its own flow from its commit, as the start of sign-off's frozen check.
+# The commit rather than a stored copy is used, so that the start is the released layout itself and release 1.0
+# stays buildable from its commit.
+RELEASE_1_0 := 7eb76c392119c9e80b67b1e8b0683db97311ca4a
+START_1_0 := build/release_1.0
+.PHONY: start-1.0
+start-1.0: $(START_1_0)/build/flow/final/dpd.odb
+$(START_1_0)/build/flow/final/dpd.odb:
+	git cat-file -e $(RELEASE_1_0)^{commit} || { echo "start-1.0: commit $(RELEASE_1_0) is not in this clone"; exit 1; }
+	rm -rf $(START_1_0)
+	mkdir -p $(START_1_0)
+	git archive $(RELEASE_1_0) | tar -x -C $(START_1_0)
+	$(MAKE) -C $(START_1_0) final > $(START_1_0).log 2>&1 || { tail -20 $(START_1_0).log; exit 1; }
+	@grep -E "^(final|timing: slow clk_core setup)" $(START_1_0).log
+
 # The whole sign-off from a clean build
 # Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout.
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds
+	$(MAKE) gds start-1.0
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
 		$(MAKE) own-checks || rc=1; \
 		exit $$rc
@@ -338,10 +353,10 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share
+test: model-check model-agreement model-agreement-fault fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(START_1_0) $(START_1_0).log
 
 # Latency, scan shift and four-state reset checks on the RTL and the flow's netlists
 # These targets read the netlists as they stand and never start a flow stage, because the layout can be
@@ -358,9 +373,10 @@ SCAN_OPTIONS := --record $(BUILD)/place_global.log --models $(SIM_MODELS) --benc
 XPROP_OPTIONS := --models $(SIM_MODELS) --bench tests/xprop/dpd_xprop_tb.sv \
 	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
 
-.PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault xprop xprop-fault
-checks: latency scan xprop
-checks-fault: latency-fault scan-fault xprop-fault
+.PHONY: spares-placed
+.PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault xprop xprop-fault spares spares-fault
+checks: latency scan xprop spares
+checks-fault: latency-fault scan-fault xprop-fault spares-fault
 
 # Write zero-delay models of the RTL's clock gate and of every cell in both netlists
 cell-models:
@@ -476,3 +492,37 @@ xprop-fault: cell-models
 		--work $(CHECKS)/xprop_fault > $(CHECKS)/xprop_fault/check.log || rc=$$?; \
 		cat $(CHECKS)/xprop_fault/check.log; test $$rc -eq 1
 	@echo "xprop-fault: the check failed on the RTL copy, as it must"
+
+# Spare cell islands: unchanged since the floorplan, tied low, clocked by their trees, with open outputs, and
+# within reach of every register
+SPARE_OPTIONS := --start $(BUILD)/floorplan.def --lef $(CELL_LEFS) $(MACRO_LEF)
+spares:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_spares.py --def $(BUILD)/final/dpd.def --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+		| tee $(CHECKS)/spares.txt
+
+# Show the spare check failing on a layout whose southern islands were moved into the SRAM band, and on a
+# netlist in which a spare inverter drives dac_valid
+SPARES_FAULT := $(CHECKS)/spares_fault
+spares-fault:
+	mkdir -p $(SPARES_FAULT)
+	sed -E 's/^(\s*- spare_island0[0-8]_\S+ \S+ \+ FIXED \( [0-9]+ )[0-9]+ /\11350 /' $(BUILD)/final/dpd.def \
+		> $(SPARES_FAULT)/moved.def
+	sed 's/spare_island05_inv0 (.A(spare_island05_low));/spare_island05_inv0 (.A(spare_island05_low), .Y(dac_valid));/' \
+		$(FINAL_NETLIST) > $(SPARES_FAULT)/driving.v
+	! cmp -s $(BUILD)/final/dpd.def $(SPARES_FAULT)/moved.def
+	! cmp -s $(FINAL_NETLIST) $(SPARES_FAULT)/driving.v
+	rc=0; python3 scripts/check_spares.py --def $(SPARES_FAULT)/moved.def --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+		> $(SPARES_FAULT)/moved.log || rc=$$?; grep FAIL $(SPARES_FAULT)/moved.log; test $$rc -eq 1
+	grep -q "spares resized or moved since the floorplan" $(SPARES_FAULT)/moved.log
+	grep -q "spares lie below" $(SPARES_FAULT)/moved.log
+	grep -q "registers lie over 15 um from an island" $(SPARES_FAULT)/moved.log
+	rc=0; python3 scripts/check_spares.py --def $(BUILD)/final/dpd.def --netlist $(SPARES_FAULT)/driving.v $(SPARE_OPTIONS) \
+		> $(SPARES_FAULT)/driving.log || rc=$$?; grep FAIL $(SPARES_FAULT)/driving.log; test $$rc -eq 1
+	grep -q "spare_island05_inv0/Y drives dac_valid" $(SPARES_FAULT)/driving.log
+	@echo "spares-fault: the check failed on both bad inputs, as it must"
+
+# The spare check on the placed design, in the test command
+spares-placed: $(BUILD)/place_global.def
+	python3 scripts/check_spares.py --def $(BUILD)/place_global.def --netlist $(BUILD)/place_global.v $(SPARE_OPTIONS)
+

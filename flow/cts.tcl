@@ -36,6 +36,16 @@ foreach sram [get_cells -filter "ref_name == $macro_cell" *] {
 }
 puts "clock: $sram_drivers SRAM clock pins on leaf drivers of their own"
 
+# Keep every later repair off the spare flops, now that the tree reaches their clock pins
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock: $spare_flops spare flops on the trees, held from repair"
+
 # Legalize the tree cells
 detailed_placement
 check_placement

@@ -92,5 +92,9 @@ source flow/pdn.tcl
 # Scan flop swap
 source flow/scan_swap.tcl
 
+# Spare cell islands, placed and fixed before global placement
+source flow/spare_cells.tcl
+source flow/check_supplies.tcl
+
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -56,10 +56,10 @@ proc data_source {net} {
   return ""
 }
 
-# Group the scan flops by clock
+# Group the scan flops by clock, leaving the spare flops off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} {
       error "scan: no clock port found for [$inst getName]"

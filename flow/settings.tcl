@@ -38,6 +38,21 @@ set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
 
+# Spare cell islands on a grid over the logic rows. The lower row holds two scan flops, a clock gate and the tie
+# cells, the upper row the gates that the netlist uses most.
+set spare_grid_columns 9
+set spare_grid_rows 4
+set spare_island_lower {
+  {flop0 SDFHx1_ASAP7_75t_R} {flop1 SDFHx1_ASAP7_75t_R} {clock_gate ICGx1_ASAP7_75t_L}
+  {tie_low TIELOx1_ASAP7_75t_L} {tie_high TIEHIx1_ASAP7_75t_L}
+}
+set spare_island_upper {
+  {inv0 INVx2_ASAP7_75t_L} {inv1 INVx2_ASAP7_75t_L} {buf BUFx4_ASAP7_75t_L} {nand2 NAND2x1_ASAP7_75t_L}
+  {nor2 NOR2x1_ASAP7_75t_L} {aoi22 AOI22x1_ASAP7_75t_L} {oai22 OAI22x1_ASAP7_75t_L} {xor2 XOR2x2_ASAP7_75t_L}
+  {xnor2 XNOR2x2_ASAP7_75t_L} {full_adder FAx1_ASAP7_75t_L} {ao21 AO21x1_ASAP7_75t_L}
+}
+set spare_reach 15
+
 # Placement
 set place_density 0.68
 set buffer_cell BUFx4_ASAP7_75t_L

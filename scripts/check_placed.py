@@ -380,8 +380,13 @@ def main():
             net = pin_net.get((following[0], "QN"))
         chains.append((chain, ends_at_output))
     lengths = [len(chain) for chain, _ in chains]
-    check(len(visited) == len(flops) and all(ends for _, ends in chains), "chain coverage",
-          f"{len(visited)} of {len(flops)} flops on chains of lengths {lengths}, all ending at scan_out: {all(ends for _, ends in chains)}")
+    # Spare flops stay off the chains until a change puts them into use
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    functional = set(flops) - spares
+    check(visited == functional and all(ends for _, ends in chains), "chain coverage",
+          f"{len(visited & functional)} of {len(functional)} functional flops on chains of lengths {lengths}, "
+          f"all ending at scan_out: {all(ends for _, ends in chains)}")
+    check(not (visited & spares), "spare flops", f"{len(spares)} spare flops, {len(visited & spares)} on a chain")
     clocks = [sorted({domain.get(flop) for flop in chain}) for chain, _ in chains]
     expected = [["clk_core"]] * CORE_CHAINS + [["clk_fab"]]
     check(clocks == expected, "chain clocks", f"{clocks}")

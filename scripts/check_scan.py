@@ -45,7 +45,8 @@ def reach(design, net, parity):
     return found
 
 
-def trace(design, chain):
+def trace(design, chain, parities=None):
+    """Follow a chain from scan_in to scan_out. Each parity appended is that of the flop's QN against scan_in."""
     flops = []
     inverted = 0
     net = f"scan_in[{chain}]"
@@ -65,8 +66,18 @@ def trace(design, chain):
         flops.append(target)
         net = design.pins[target].get("QN")
         inverted ^= 1
+        if parities is not None:
+            parities.append(inverted)
         if net is None:
             return flops, None, f"{target} has no QN connection"
+
+
+def is_flop(cell):
+    return cell.startswith("SDF") or "DFF" in cell
+
+
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
 
 
 def read_record(path):
@@ -105,9 +116,16 @@ def main():
     # Read the netlist and the stitching record of the layout
     print(f"scan: reading {args.netlist[0]}", flush=True)
     design = Netlist(args.netlist[0])
-    scan_flops = {name for name, cell in design.cells.items() if cell.startswith("SDFH")}
+    flops = {name for name, cell in design.cells.items() if is_flop(cell)}
+    spares = {name for name in flops if is_spare(name)}
+    scan_flops = {name for name in flops - spares if design.cell_of(name).startswith("SDFH")}
+    plain_flops = flops - spares - scan_flops
     record = read_record(args.record)
     print(f"scan: {len(scan_flops)} scan flops, {len(record)} chains in {args.record}", flush=True)
+    print(f"scan: {len(spares)} spare flops{': ' if spares else ''}{', '.join(sorted(spares)[:4])}"
+          f"{' and more' if len(spares) > 4 else ''}", flush=True)
+    if plain_flops:
+        failures.append(f"{len(plain_flops)} flops without scan, such as {sorted(plain_flops)[0]}")
     if sorted(record) != list(range(args.chains)):
         failures.append(f"the stitching record lists chains {sorted(record)}, expected 0 to {args.chains - 1}")
 
@@ -130,6 +148,9 @@ def main():
     missing = scan_flops - chained
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    spliced = spares & chained
+    if spliced:
+        failures.append(f"{len(spliced)} spare flops on a chain, such as {sorted(spliced)[0]}")
 
     # Shift a pattern through every chain at once
     os.makedirs(args.work, exist_ok=True)
@@ -151,7 +172,7 @@ def main():
     if failures:
         print(f"check_scan: FAIL, {len(failures)} problems")
         return 1
-    print(f"check_scan: PASS, {args.chains} chains, {sum(lengths)} flops")
+    print(f"check_scan: PASS, {args.chains} chains, {sum(lengths)} flops, {len(spares)} spare flops off the chains")
     return 0
 
 

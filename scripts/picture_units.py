@@ -23,6 +23,7 @@ UNITS = [
     ("residual and output", 0x9467BD, ("u_residual.", "u_output_stage.")),
     ("weight loader", 0x8C564B, ("u_control.u_weight_loader.",)),
     ("AHB slave and crossing", 0xE377C2, ("u_control.u_ahb_slave.", "u_control.u_core_access.")),
+    ("spare islands", 0x000000, ("spare_",)),
     ("SRAM", 0x17BECF, ()),
     ("other", 0xC7C7C7, ()),
 ]
@@ -206,8 +207,8 @@ def draw(path, width, instances, unit, die_box):
     outline_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
 
-    # Draw other cells first, so that unit colours stay on top
-    for name in sorted(instances, key=lambda instance: unit[instance] != "other"):
+    # Draw other cells first and the spares last, so that unit colours and islands stay on top
+    for name in sorted(instances, key=lambda instance: (unit[instance] != "other", unit[instance] == "spare islands")):
         x1, y1, x2, y2 = instances[name]["box"]
         top.shapes(layers[unit[name]]).insert(db.DBox(x1, y1, x2, y2))
     x1, y1, x2, y2 = die_box

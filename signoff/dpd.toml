@@ -6,6 +6,12 @@ synth = "build/flow/synth/dpd.v"
 def = "build/flow/final/dpd.def"
 gds = "build/flow/final/dpd.gds"
 
+# The chip's view of the block stays that of release 1.0, rebuilt from its commit by make start-1.0
+[frozen]
+start = "build/release_1.0/build/flow/final/dpd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds spare cells inside the block and keeps its outline and every pin of release 1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
