@@ -372,17 +372,21 @@ SCAN_OPTIONS := --record $(BUILD)/place_global.log --models $(SIM_MODELS) --benc
 	--gate-simulator '$(SIMULATE_GATES)'
 XPROP_OPTIONS := --models $(SIM_MODELS) --bench tests/xprop/dpd_xprop_tb.sv \
 	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
+CAPTURE_OPTIONS := --reference $(SYNTH_NETLIST) --record $(BUILD)/place_global.log --models $(SIM_MODELS) \
+	--bench tests/scan/dpd_capture_tb.sv --gate-simulator '$(SIMULATE_GATES)'
 
 .PHONY: spares-placed
-.PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault xprop xprop-fault spares spares-fault
-checks: latency scan xprop spares
-checks-fault: latency-fault scan-fault xprop-fault spares-fault
+.PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault scan-capture scan-capture-fault
+.PHONY: xprop xprop-fault spares spares-fault
+checks: latency scan scan-capture xprop spares
+checks-fault: latency-fault scan-fault scan-capture-fault xprop-fault spares-fault
 
-# Write zero-delay models of the RTL's clock gate and of every cell in both netlists
+# Write zero-delay models of the RTL's clock gate, the spare flop's tie cell and every cell in both netlists
 cell-models:
 	mkdir -p $(CHECKS)
 	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
-		--netlist $(SYNTH_NETLIST) $(FINAL_NETLIST) --cells ICGx1_ASAP7_75t_L --out $(CHECKS)/cells.v \
+		--netlist $(SYNTH_NETLIST) $(FINAL_NETLIST) --cells ICGx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R \
+		--out $(CHECKS)/cells.v \
 		> $(CHECKS)/cells.log || { cat $(CHECKS)/cells.log; exit 1; }
 	@tail -1 $(CHECKS)/cells.log
 
@@ -408,7 +412,8 @@ latency-fault: cell-models
 scan: cell-models
 	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) $(SCAN_OPTIONS) --work $(CHECKS)/scan
 
-# Show the scan check failing on routed netlists with two SI connections swapped and with one cut
+# Show the scan check failing on routed netlists with two SI connections swapped, with one cut and with a spare
+# flop spliced into a chain, and passing on one with a spare flop off the chains
 scan-fault: cell-models
 	mkdir -p $(CHECKS)/scan_fault
 	for mode in swap cut; do \
@@ -419,7 +424,46 @@ scan-fault: cell-models
 	done
 	grep -q "the chain leaves on scan_out" $(CHECKS)/scan_fault/swap.log
 	grep -q "the chain reaches 0 scan inputs or outputs" $(CHECKS)/scan_fault/cut.log
-	@echo "scan-fault: the check failed on both broken netlists, as it must"
+	for mode in open spliced; do \
+		python3 tests/scan/add_spare.py $(FINAL_NETLIST) $(CHECKS)/scan_fault/spare_$$mode.v --mode $$mode; \
+		rc=0; python3 scripts/check_scan.py --netlist $(CHECKS)/scan_fault/spare_$$mode.v $(SCAN_OPTIONS) \
+			--work $(CHECKS)/scan_fault/spare_$$mode > $(CHECKS)/scan_fault/spare_$$mode.log || rc=$$?; \
+		grep -E "spare|FAIL|PASS" $(CHECKS)/scan_fault/spare_$$mode.log; \
+		test $$rc -eq $$([ $$mode = open ] && echo 0 || echo 1); \
+	done
+	grep -qE "^scan: [1-9][0-9]* spare flops: .*spare_island0" $(CHECKS)/scan_fault/spare_open.log
+	grep -q "1 spare flops on a chain, such as spare_island07_flop0" $(CHECKS)/scan_fault/spare_spliced.log
+	@echo "scan-fault: the check failed on the three broken netlists and passed with a spare flop off the chains, as it must"
+
+# Load a pseudo-random state through the chains of the routed netlist, capture one edge with scan_en low and
+# compare every unloaded bit with the next state of the synthesized netlist
+scan-capture: cell-models
+	python3 scripts/check_scan_capture.py --netlist $(FINAL_NETLIST) $(CAPTURE_OPTIONS) --work $(CHECKS)/scan_capture
+
+# Show the capture check failing on routed netlists with one flop's SE tied high and another's D tied low, naming
+# exactly that flop, and passing on one with a spare flop off the chains
+CAPTURE_FAULT := $(CHECKS)/scan_capture_fault
+SCAN_ENABLE_FAULT := u_output_stage.dac_i[5]
+DATA_FAULT := u_control.u_weight_loader.g_word[3].u_staging.g_slice[0].slice_data[5]
+scan-capture-fault: cell-models
+	mkdir -p $(CAPTURE_FAULT)
+	python3 tests/scan/break_capture.py $(FINAL_NETLIST) $(CAPTURE_FAULT)/scan_enable.v --flop '$(SCAN_ENABLE_FAULT)' \
+		--pin SE --value "1'b1" --name-file $(CAPTURE_FAULT)/scan_enable.flop
+	python3 tests/scan/break_capture.py $(FINAL_NETLIST) $(CAPTURE_FAULT)/data.v --flop '$(DATA_FAULT)' \
+		--pin D --value "1'b0" --name-file $(CAPTURE_FAULT)/data.flop
+	for fault in scan_enable data; do \
+		rc=0; python3 scripts/check_scan_capture.py --netlist $(CAPTURE_FAULT)/$$fault.v $(CAPTURE_OPTIONS) \
+			--work $(CAPTURE_FAULT)/$$fault > $(CAPTURE_FAULT)/$$fault.log || rc=$$?; \
+		grep FAIL $(CAPTURE_FAULT)/$$fault.log; test $$rc -eq 1; \
+		grep -q "^check_scan_capture: FAIL, 1 flops differ" $(CAPTURE_FAULT)/$$fault.log; \
+		grep "^scan_capture: FAIL chain" $(CAPTURE_FAULT)/$$fault.log | grep -qF -f $(CAPTURE_FAULT)/$$fault.flop; \
+	done
+	python3 tests/scan/add_spare.py $(FINAL_NETLIST) $(CAPTURE_FAULT)/spare_open.v --mode open
+	python3 scripts/check_scan_capture.py --netlist $(CAPTURE_FAULT)/spare_open.v $(CAPTURE_OPTIONS) \
+		--work $(CAPTURE_FAULT)/spare_open > $(CAPTURE_FAULT)/spare_open.log \
+		|| { cat $(CAPTURE_FAULT)/spare_open.log; exit 1; }
+	tail -1 $(CAPTURE_FAULT)/spare_open.log
+	@echo "scan-capture-fault: the check failed on both broken netlists, naming the flop, and passed with a spare flop off the chains, as it must"
 
 # Swaps across the 32-bit wrap of the sample index, which the testbench sets through a backdoor deposit
 INDEX_WRAP := $(CHECKS)/index_wrap

@@ -289,4 +289,5 @@ What was not checked
   not see inside it. The sign-off DRC ran on 36 of the die's 150 windows, as the command draws them.
 * The abstract was tried in a trial top only for signal routing. Connecting the supplies at a top was not tried.
 * The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.
-* The scan check shifts through every chain but runs no capture cycle.
+* The scan capture test simulates without delays against the synthesized netlist, so it checks the logic of
+  the capture edge, not its timing.

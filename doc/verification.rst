@@ -73,7 +73,8 @@ The figures below come from the whole sign-off run and the own checks of run rec
      - 7,991 cycles of all nine DAC and tap port values, 168 write responses and five swaps at exact targets agree
 
 ``make checks-fault`` shows each of the project's own checks failing on a bad input: a netlist with an extra
-output register, broken scan chains, and an RTL copy with a valid register left without reset.
+output register, broken scan chains, a spare flip-flop spliced into a chain, a scan flip-flop with its scan
+enable tied high and one with its data input tied low, and an RTL copy with a valid register left without reset.
 ``make index-wrap-fault`` and ``make model-agreement-fault`` do the same for the index-wrap test (on an RTL copy
 with the marked-flag mutant applied) and the model comparison (on a model output with one sample changed).
 
@@ -81,6 +82,60 @@ The index-wrap test sets the sample index through a backdoor: it forces and rele
 ``u_input_stage.index_low`` and ``index_high`` from its own top module while the input is paused and no swap is
 pending, so each state it sets is one that the ports can reach. The sign-off testbench itself never passes index
 65,535, so only this test covers the carry into the upper half and the wrap.
+
+Scan capture
+------------
+
+The scan shift check shows that every chain carries a pattern from ``scan_in`` to ``scan_out``, but not that a
+flip-flop takes its functional input once ``scan_en`` is low. ``make scan-capture`` tests that on the routed
+netlist. For each pattern the testbench shifts a pseudo-random state into every chain with both clocks at the
+10 ns shift period, lowers ``scan_en`` while the clocks are low, sets every primary input except the resets to a
+pseudo-random value and gives one rising edge on both clocks. It then shifts the result out while the next
+pattern goes in.
+
+The reference is the synthesized netlist before scan insertion, clocked once from the same state with the same
+inputs. Its flip-flops keep the instance names of the scan flip-flops that replace them, so the testbench
+deposits the state into them by name, and the reference shares no scan multiplexer, chain wire or scan-enable
+buffer with the netlist under test. The synthesized netlist is used rather than the RTL because it maps one to
+one onto the scan flip-flops with no register renaming. Both netlists derive their clock-gate latches from the
+deposited state, and every latch of the routed netlist must agree with the reference before the capture edge.
+Every SRAM of both netlists is given the same pseudo-random read word, so the staging registers see the same
+data. The check traces each chain as the shift check does, removes each flip-flop's inversion on the way out and
+compares every flip-flop on a chain in every pattern. A stuck scan enable shows only in a pattern where the
+flip-flop's scan input differs from its data input, so the check runs 64 patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Bits compared in 64 patterns
+     - Bits that differ
+   * - 0 to 2, 4, 5
+     - 736 each
+     - 47,104 each
+     - 0
+   * - 3, 6
+     - 737 each
+     - 47,168 each
+     - 0
+   * - 7
+     - 194
+     - 12,416
+     - 0
+
+These figures come from the release 1.0 netlists (commit 7eb76c3). Each capture changed 1,728 to 2,301 of the
+5,348 flip-flops, with 32 to 100 of the 134 clock gates open. The test takes about half a minute.
+
+``make scan-capture-fault`` runs the check on two broken copies of the routed netlist. In one the scan enable of
+``u_output_stage.dac_i[5]`` is tied high, and in the other the data input of the weight-loader staging flip-flop
+``u_control.u_weight_loader.g_word[3].u_staging.g_slice[0].slice_data[5]``, which takes an SRAM output, is
+tied low. The check must fail on each and name exactly that flip-flop. It must pass on a copy with a spare
+flip-flop off the chains.
+
+Release 1.1 adds spare cells to the layout, and their flip-flops, named ``spare_*``, sit on no chain. The shift
+check counts them apart and fails if one of them is on a chain, and the capture check does not compare them.
+Every other flip-flop off a chain fails both checks.
 
 Surviving mutants
 -----------------
@@ -123,5 +178,7 @@ Known limits
   bit-exact swap runs of the testbench and on the model comparison.
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
-* The scan check covers shift only, with no capture cycle.
+* The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of
+  ``scan_en`` to 0, not their timing. In its 64 patterns 41 flip-flops, all registers of the AHB clock
+  crossing, kept their loaded state, so a fault that only stops their capture is not seen.
 * Only H = 4 is run in the testbench. H = 3 was only elaborated, linted and synthesized (run record r01).
