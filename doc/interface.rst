@@ -236,6 +236,11 @@ states completes at edge A + 1 + n:
        SRAM window write of the high half
      - typically 5 to 7, set by the phase of the two clocks
 
+At the specified clock periods a core access that completes with OKAY takes at least 5 wait states, and an SRAM
+window read at least 6, because the core answers five clk_core edges after the request rises at the earliest,
+and seven for a window read. An access whose address phase falls in the cycle in which another core access
+completes takes one more, because the slave first waits for that access's acknowledge to fall.
+
 An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp``
 high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read that completes with
 OKAY.

@@ -33,14 +33,37 @@ including gaps, blank and the cycles around each reset.
        *F* + 2, the sticky ``CORE_RESET`` bit
    * - ``test=crossing`` (two seeds)
      - a clk_fab reset in each clk_fab cycle of an SRAM write and of a swap command, a core reset in each
-       clk_core cycle of the core side
+       clk_core cycle of the core side of an SRAM write and of two SRAM reads back to back, each followed by a
+       read that must complete
    * - ``test=directed``
      - findings R14 to R16 of the design review, and a core reset with the marked sample in each stage
    * - ``test=ahb``
      - reset value and fields of every register, every error class, bank rules, wait states and HREADY from
-       another slave
+       another slave, and a read of every SRAM while a swap is pending, which leaves the complement of the
+       staged word on each SRAM's read data until the swap lands
    * - ``test=saturation``
      - full-scale and most-negative inputs, saturation in every layer and at the output
+
+Every run holds each core access that completes OKAY to the fewest wait states that the handshake allows at the
+specified clocks. The core answers five clk_core edges after the request rises at the earliest, and seven for an
+SRAM window read, which the two synchronizers turn into the floors below. The interface document gives typically
+5 to 7 wait states for these accesses. Each run prints the range that it saw, and all twelve runs of the seed-0
+sign-off run under *Mutants* saw 5 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core access
+     - Fewest wait states
+   * - SRAM window read
+     - 6
+   * - any other core access
+     - 5
+   * - either, with its address phase in the cycle in which another core access completes OKAY
+     - one more, because the slave waits for that access's acknowledge to fall
+
+A transfer that has no response for 64 clk_fab cycles ends the run with ``BENCH FAIL`` instead of waiting for the
+watchdog.
 
 Results
 -------
@@ -137,13 +160,76 @@ Release 1.1 adds spare cells to the layout, and their flip-flops, named ``spare_
 check counts them apart and fails if one of them is on a chain, and the capture check does not compare them.
 Every other flip-flop off a chain fails both checks.
 
-Surviving mutants
------------------
+Mutants
+-------
 
-Three mutants of the drawn set survive. Their numbers depend on the command line: the whole sign-off run
-draws them as 9, 97 and 109, and ``make function`` as 9, 98 and 110. Each behaves exactly like the
-design in every state that an input sequence reaches, so no test through the ports can catch it, and each stays
-listed here.
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, from a seed. The testbench
+was developed on the default draw (seed 0), and seeds 1 and 2 give two independent draws. Each draw was run with
+the testbench of release 1.0 and again with the current one, which adds the wait-state floors, the complement
+reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The commands were:
+
+* seed 0: ``signoff run signoff/dpd.toml`` (run record r16), then
+  ``signoff run signoff/dpd.toml --only bench,mutants -j 4``;
+* seed 1 or 2: ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 4`` (or ``--seed 2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Testbench
+     - All modules, caught
+     - All modules, survived
+     - Control logic, caught
+     - Control logic, survived
+   * - 0
+     - release 1.0
+     - 29
+     - 1
+     - 18
+     - 2
+   * - 0
+     - current
+     - 29
+     - 1
+     - 18
+     - 2
+   * - 1
+     - release 1.0
+     - 29
+     - 1
+     - 16
+     - 4
+   * - 1
+     - current
+     - 30
+     - 0
+     - 19
+     - 1
+   * - 2
+     - release 1.0
+     - 29
+     - 1
+     - 20
+     - 0
+   * - 2
+     - current
+     - 29
+     - 1
+     - 20
+     - 0
+
+A mutant that the prover shows to change no output is replaced by another one and is counted in neither column.
+For seeds 1 and 2 the draws under the two testbenches differ by one mutant, which was caught in the draw that
+held it, and some numbers moved by one. The tables below therefore give each mutant's change as well as its
+number.
+
+Seed 0
+~~~~~~
+
+Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
+and 109, and ``make function`` and the current ``--only bench,mutants`` run as 9, 98 and 110. Each behaves
+exactly like the design in every state that an input sequence reaches, so no test through the ports can catch
+it, and each stays listed here.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +254,60 @@ listed here.
        The slave takes the data only with the acknowledge, which rises with the SRAM word, so the readout is
        unchanged.
 
+Seeds 1 and 2
+~~~~~~~~~~~~~
+
+With the testbench of release 1.0 seed 1 left five survivors and seed 2 one. Four of them can change a port and
+are caught by the new tests. The others behave exactly like the design in every state that an input sequence
+reaches. In the second seed 2 run the prover showed mutant 8 equivalent, so the draw took two more mutants, of
+which 31 was proved equivalent too and 32 survived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Change
+     - Outcome
+   * - 1, 19, ``rtl/dpd_clock_gate.sv``
+     - enable stuck high at the clock gate of bits 15:8 of the staging register of SRAM 7, so that slice loads in
+       every cycle
+     - caught now. A read of SRAM 7 while a swap is pending puts another word on its read data, and layer 2 then
+       loads the high byte of its first bias from that word. ``test=ahb`` reads the complement of the pending
+       set from every SRAM, and the first wrong output is the target sample.
+   * - 1, 100, ``rtl/dpd_staging_register.sv``
+     - load strobe copy of the staging register of SRAM 7 inverted, so the register loads in every cycle but the
+       load cycle
+     - caught now, as mutant 19, by ``test=ahb``. Here all four layer-2 biases come from the last word read.
+   * - 1, 97, ``rtl/dpd_core_access.sv``
+     - acknowledge raised in the decode cycle for SRAM window accesses and swap commands, before the SRAM cycle
+     - caught now, by the wait-state floors (first in ``test=resets``, seed 14). The slave still takes the right
+       data, because the acknowledge crossing lasts longer than the SRAM read and readout, so only the timing
+       changes. A window read that follows no other core access completes after 5 wait states instead of 6.
+   * - 1, 107, ``rtl/dpd_ahb_slave.sv``
+     - request raised in the slave's wait for the previous acknowledge to fall, instead of after it
+     - caught now, by the wait-state floors (first in ``test=resets``, seed 14) and by the sweep over two reads in
+       ``test=crossing``. A core access right behind another completes one or two wait states sooner, and a core
+       reset seen in that wait ends the transfer with ERROR but leaves the request high. The core acts only on a
+       request that it has seen low since its reset, so the next core access stalls.
+   * - 1, 94, ``rtl/dpd_core_access.sv``
+     - read address copy loaded in every cycle, not only when the request is taken
+     - cannot be reached. The copy is read only in the SRAM cycle of a window read, at most five clk_core edges
+       (4.4 ns) after the request rises. The slave changes the held address only for a new transfer, which it
+       takes after the acknowledge (later than that cycle), after a core reset (which restarts the core's
+       sequence) or after a clk_fab reset. Even a one-cycle clk_fab reset, below the minimum of 4, puts the next
+       address phase 5 ns after the last request that can rise, and the minimum puts it 12.5 ns after.
+   * - 2, 8, ``rtl/dpd_dense_neuron.sv``
+     - bit 1 of the sum row inverted at the final adder of layer-2 neuron 2
+     - cannot be reached. Bits 0 and 1 of the carry row are constant zero, so the register leaves them out, and
+       the inversion changes sum bit 1 without a carry. The shift by 7 drops that bit. The prover of the second
+       run showed the mutant equivalent.
+   * - 2, 32, ``rtl/dpd_input_stage.sv`` (second run only)
+     - the flag that the sample two back exists stuck at 1 for the Q tap, so the first two samples after a core
+       reset take that tap from the delay line, which is not reset, instead of zero
+     - cannot be reached. Those two samples always leave uncorrected, because a core reset clears the set-loaded
+       state and the first swap after it needs a lead of 16 from index 0, so it lands on sample 16 at the
+       earliest. The tap port carries the samples, not the network inputs.
+
 Known limits
 ------------
 
@@ -176,6 +316,8 @@ Known limits
   testbench is therefore built from literal steps (``wait_ps``). The tools notes give the smallest case.
 * The latency check measures the pass-through path after reset. The timing of the correction path rests on the
   bit-exact swap runs of the testbench and on the model comparison.
+* The wait-state floors hold at the specified clock periods only, and they are lower bounds. The exact count is
+  left to the phase of the two clocks and is not checked.
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of

@@ -494,10 +494,15 @@ package dpd_bench_pkg;
       logic aborted;
       longint issue_edge;
       longint done_edge;
+      longint issue_fab_edge;
+      longint done_fab_edge;
     } transfer_t;
 
     transfer_t bus [$];
     longint transfers_done;
+    int core_transfers;
+    int fewest_waits;
+    int most_waits;
 
     task bus_add(input logic write, input logic [15:0] address, input logic [31:0] data,
                            input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ);
@@ -523,16 +528,66 @@ package dpd_bench_pkg;
       bus.push_back(transfer);
     endtask
 
+    function string transfer_kind(input transfer_t transfer);
+      if (transfer.write) return "write";
+      return "read";
+    endfunction
+
+    // Transfers that the slave passes to the core
+    function logic needs_core(input transfer_t transfer);
+      logic [15:0] address;
+      address = transfer.address;
+      if (transfer.other || !transfer.trans[1] || transfer.size != SIZE_WORD || address[1:0] != 2'b00) return 1'b0;
+      if (address[15:6] == 10'd0) begin
+        case (address[5:2])
+          4'h3: return transfer.write;
+          4'h4, 4'h5: return !transfer.write;
+          4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF: return 1'b1;
+          default: return 1'b0;
+        endcase
+      end
+      if (address[15:14] == 2'b01 && address[13:10] < 4'd10) return !transfer.write || address[2];
+      return 1'b0;
+    endfunction
+
+    // Hold a core access that completed OKAY to the fewest wait states that the handshake allows at the specified
+    // clocks. The core answers five clk_core edges after the request rises at the earliest, and seven for an SRAM
+    // window read, which the two synchronizers turn into 5 and 6 wait states. Right behind another core access the
+    // slave must first see that access's acknowledge fall, which adds at least one.
+    task check_wait_states(input int t);
+      int waits;
+      int floor;
+      logic window_read;
+      logic behind_core;
+      string place;
+      if (bus[t].error || !needs_core(bus[t])) return;
+      waits = int'(bus[t].done_fab_edge - bus[t].issue_fab_edge) - 1;
+      window_read = bus[t].address[15:14] == 2'b01 && !bus[t].write;
+      behind_core = t > 0 && !bus[t - 1].error && needs_core(bus[t - 1]) &&
+                    bus[t - 1].done_fab_edge == bus[t].issue_fab_edge;
+      floor = (window_read ? 6 : 5) + (behind_core ? 1 : 0);
+      core_transfers++;
+      if (waits < fewest_waits) fewest_waits = waits;
+      if (waits > most_waits) most_waits = waits;
+      place = "";
+      if (behind_core) place = " right behind another core access";
+      if (waits < floor)
+        fail($sformatf("%s %h completed after %0d wait states, at least %0d are needed%s", transfer_kind(bus[t]),
+                       bus[t].address, waits, floor, place));
+    endtask
+
     // Run every queued transfer, pipelined, until a clk_fab reset aborts the rest
     task bus_run();
       int count;
       int next;
       int active;
       int waits_left;
+      int stalled;
       count = bus.size();
       next = 0;
       active = -1;
       waits_left = 0;
+      stalled = 0;
       while (next < count || active >= 0) begin
         @(negedge vif.clk_fab);
         if (next < count) begin
@@ -554,12 +609,24 @@ package dpd_bench_pkg;
           if (seen_hready) active = next < count ? next : -1;
           break;
         end
+
+        // A slave that never answers would otherwise hold the bench until the watchdog
+        stalled = (active >= 0 && !bus[active].other && !seen_hready) ? stalled + 1 : 0;
+        if (stalled == 64) begin
+          fail($sformatf("%s %h has had no response for 64 clk_fab cycles", transfer_kind(bus[active]),
+                         bus[active].address));
+          $display("BENCH FAIL: AHB slave stalled in test %s", test_name);
+          $finish;
+        end
+
         if (seen_hready) begin
           if (active >= 0) begin
             bus[active].error = bus[active].other ? 1'b0 : seen_hresp;
             if (!bus[active].write) bus[active].data = bus[active].other ? 32'd0 : seen_hrdata;
             bus[active].done_edge = core_edge;
+            bus[active].done_fab_edge = fab_edge;
             transfers_done++;
+            check_wait_states(active);
             if (verbose)
               $display("  %0.3f ns: %s %h %h %s", $realtime, bus[active].write ? "write" : "read ", bus[active].address,
                        bus[active].data, bus[active].error ? "ERROR" : "OKAY");
@@ -567,6 +634,7 @@ package dpd_bench_pkg;
           if (next < count) begin
             active = next;
             bus[next].issue_edge = core_edge;
+            bus[next].issue_fab_edge = fab_edge;
             waits_left = bus[next].other_waits;
             next++;
           end else begin
@@ -1641,6 +1709,12 @@ package dpd_bench_pkg;
       sram_known[sram][bank * 64 + set_number] = 1'b1;
     endtask
 
+    function logic has_pair(input string outcomes, input string pair);
+      for (int i = 0; i + 1 < outcomes.len(); i += 3)
+        if (outcomes.substr(i, i + 1) == pair) return 1'b1;
+      return 1'b0;
+    endfunction
+
     task test_crossing();
       logic [63:0] old_word;
       logic [63:0] new_word;
@@ -1650,6 +1724,7 @@ package dpd_bench_pkg;
       int baseline;
       int written_count;
       int okay_count;
+      int pair_cycles;
       int sram;
       string outcomes;
 
@@ -1714,6 +1789,43 @@ package dpd_bench_pkg;
       if (okay_count == 0 || okay_count == outcomes.len())
         fail("crossing: the core reset sweep did not span the write");
       clear_core_reset("core sweep");
+
+      // Core reset, first sampled in each clk_core cycle of two SRAM reads back to back. The second read waits
+      // for the first one's acknowledge to fall, and a reset seen there must still leave the request low.
+      bus.delete();
+      bus_add(1'b0, sram_address(0, 1, 20, 0), 32'd0);
+      bus_add(1'b0, sram_address(0, 1, 20, 1), 32'd0);
+      bus_run();
+      pair_cycles = int'(bus[1].done_edge - bus[0].issue_edge);
+      $display("[crossing] two SRAM reads back to back take %0d clk_core cycles", pair_cycles);
+      outcomes = "";
+      for (int offset = 0; offset <= pair_cycles + 4; offset++) begin
+        int word;
+        word = offset % (baseline / 2 + 4);
+        sram = word % 10;
+        bus.delete();
+        bus_add(1'b0, sram_address(sram, 1, 20 + word, 0), 32'd0);
+        bus_add(1'b0, sram_address(sram, 1, 20 + word, 1), 32'd0);
+        background_run();
+        while (bus[0].issue_edge == 0) core_step();
+        wait_core(offset);
+        core_reset_cycles = 16;
+        background_wait();
+        for (int half = 0; half < 2; half++) begin
+          if (!bus[half].error && bus[half].data != sram_mirror[sram][64 + 20 + word][32 * half +: 32])
+            fail($sformatf("core reset %0d cycles into two reads: half %0d of SRAM %0d set %0d reads %h", offset, half,
+                           sram, 20 + word, bus[half].data));
+        end
+        outcomes = {outcomes, bus[0].error ? "E" : "K", bus[1].error ? "E" : "K", " "};
+        wait_core(20);
+        wait_core_visible("pair sweep");
+        sram_check(sram, 1, 20 + word, "first read after the pair sweep reset");
+      end
+      core_reset_flag = 1'b1;
+      $display("[crossing] core reset sweep over two reads, K okay and E error: %s", outcomes);
+      if (!has_pair(outcomes, "KE"))
+        fail("crossing: no core reset of the pair sweep was seen while the second read waited");
+      clear_core_reset("pair sweep");
 
       // A swap command under a clk_fab reset in each cycle is done entirely or not at all
       load_set(random_set(-30, 30, -5000, 5000), 1, 50);
@@ -1880,6 +1992,7 @@ package dpd_bench_pkg;
       logic [31:0] target;
       logic [63:0] word;
       logic [31:0] held_low;
+      weight_set_t pending_set;
       logic [15:0] unmapped [10];
       logic [2:0] bad_sizes [7];
       act_params_t act1;
@@ -1973,7 +2086,14 @@ package dpd_bench_pkg;
       // Bank rules
       $display("[ahb] bank rules");
       load_set(random_set(-20, 20, -3000, 3000), 0, 1);
-      load_set(random_set(-20, 20, -3000, 3000), 1, 2);
+
+      // Give the pending set large output-layer weights and identity activations, so that a small change of any
+      // hidden weight or bias reaches the output
+      pending_set = random_set(-20, 20, -3000, 3000);
+      for (int k = 0; k < 8; k++)
+        pending_set[512 + 8 * k +: 8] = 8'(random_range(64, 127) * ($urandom_range(1, 0) ? 1 : -1));
+      load_set(pending_set, 1, 2);
+      load_set(~pending_set, 0, 3);
       target = model_index + 30;
       swap_expect(0, 1, target, RESULT_ACCEPTED, "bank 0 active");
       stream(100, DATA_REALISTIC);
@@ -1983,8 +2103,7 @@ package dpd_bench_pkg;
       sram_write(5, 0, 1, {$urandom, $urandom}, 1'b0, "write to the active set");
       sram_check(5, 0, 1, "active bank unchanged");
       sram_write(5, 1, 33, {$urandom, $urandom}, 1'b1, "write to the inactive bank");
-      act1 = random_activation(200);
-      write_activation(act1, act1, 1'b1, "activation before the pending swap");
+      write_activation(ACT_IDENTITY, ACT_IDENTITY, 1'b1, "activation before the pending swap");
       target = model_index + 200;
       swap_expect(1, 2, target, RESULT_ACCEPTED, "bank 1 pending");
       sram_write(6, 1, 2, {$urandom, $urandom}, 1'b0, "write to the pending bank");
@@ -1994,9 +2113,14 @@ package dpd_bench_pkg;
       check_activation("activation unchanged while pending");
       sram_check(6, 1, 2, "pending set unchanged");
       sram_check(5, 1, 33, "read while pending");
+
+      // Leave the complement of the staged word on every SRAM's read data until the swap lands
+      $display("[ahb] complement of the pending set read from every SRAM while pending");
+      for (int sram = 0; sram < 10; sram++) sram_check(sram, 0, 3, "complement read while pending");
       stream(100, DATA_REALISTIC);
       wait_index(target + 4);
       wait_swap_done();
+      wait_core(200);
       pause_stream();
       report_swap_edges("bank 1 swap", target);
       check_swap_status("bank 1 active");
@@ -2123,6 +2247,9 @@ package dpd_bench_pkg;
       core_reset_count = 0;
       last_reset_edge = -10;
       transfers_done = 0;
+      core_transfers = 0;
+      fewest_waits = 1000;
+      most_waits = 0;
       first_capture_edge = -1;
       background_busy = 1'b0;
       measuring = 1'b0;
@@ -2207,6 +2334,9 @@ package dpd_bench_pkg;
       wait_drain();
       $display("dpd_tb: %0d output samples and %0d tap samples compared, %0d swaps landed, %0d transfers, %0d core resets",
                compared_samples, compared_taps, swaps_landed, transfers_done, core_reset_count);
+      if (core_transfers > 0)
+        $display("dpd_tb: %0d core accesses completed OKAY with %0d to %0d wait states", core_transfers,
+                 fewest_waits, most_waits);
       if (compared_samples == 0) fail("no output sample was compared");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
