@@ -230,6 +230,31 @@ clock-slew-fault: $(BUILD)/final/dpd.def
 	grep -q "clock pins over 40 ps at the slow corner" $(BUILD)/fault/clock_slew.log
 	@echo "clock-slew-fault: the check failed at a 40 ps limit, as it must"
 
+# Sign-off's DRC under further seeds, each of which draws another 36 of the die's 150 windows, and the windows that
+# the seeds drew together with the default draw of the last make signoff. This takes about 6 minutes a seed on
+# 4 cores and runs outside make signoff.
+DRC_SEEDS ?= $(shell seq 1 40)
+DRC_SEED_RUNS := build/drc_seeds
+.PHONY: drc-seeds drc-windows drc-windows-fault
+drc-seeds: $(BUILD)/final/dpd.gds
+	mkdir -p $(DRC_SEED_RUNS)
+	for seed in $(DRC_SEEDS); do \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_RUNS)/seed$$seed \
+			> $(DRC_SEED_RUNS)/seed$$seed.log 2>&1 || { tail -5 $(DRC_SEED_RUNS)/seed$$seed.log; exit 1; }; \
+	done
+	$(MAKE) drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(BUILD)/final/dpd.def 0=build/signoff/dpd \
+		$(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_SEED_RUNS)/seed$(seed)) | tee $(DRC_SEED_RUNS)/windows.txt
+
+# Show the window summary failing on a run folder without its report
+drc-windows-fault:
+	mkdir -p $(DRC_SEED_RUNS)/empty
+	rc=0; $(PYTHON_EXE) scripts/drc_windows.py --def $(BUILD)/final/dpd.def 0=build/signoff/dpd 99=$(DRC_SEED_RUNS)/empty \
+		> $(DRC_SEED_RUNS)/fault.log || rc=$$?; cat $(DRC_SEED_RUNS)/fault.log; test $$rc -eq 1
+	grep -q "seed 99: cannot read" $(DRC_SEED_RUNS)/fault.log
+	@echo "drc-windows-fault: the summary failed on a folder without a report, as it must"
+
 # Slack and electrical checks of the final layout, between layouts
 quick-signoff: $(BUILD)/final/dpd.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick

@@ -254,6 +254,26 @@ with a 356 ps input delay: at SS it arrives at most 755.5 ps after the clk_core 
 106.2 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
 shift period to settle.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers hold 576 spare cells for changes in the metal layers alone. They stand in 36
+islands of 16 cells, on a grid of 9 columns by 4 rows over the logic north of the SRAM band, 15.84 um apart east
+to west and 12.40 um apart north to south. Every register lies within 7.5 um of an island. None lies in the
+SRAM band or its channels. The outline, the ports and every pin's layer, place and order are those of release
+1.0, which sign-off's frozen check holds against release 1.0's final layout. The timing figures of the models
+follow the new placement.
+
+Each island holds two ``SDFHx1_ASAP7_75t_R`` flip-flops, an ``ICGx1`` clock gate, two ``INVx2``, a ``BUFx4``, a
+``FAx1``, an ``XOR2x2``, an ``XNOR2x2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an
+``AO21x1``, a ``TIELOx1`` and a ``TIEHIx1``. Their instance names are ``spare_islandNN_KIND`` (for example
+``spare_island17_flop0``). Every input is tied low by the island's TIELO cell on net ``spare_islandNN_low``,
+the outputs are open, and no spare drives a pin of the design. The flip-flops' clock pins are on the clock
+trees. Both are on clk_core, except that the second one (``flop1``) is on clk_fab in the 12 islands near the AHB
+slave. They are on no scan chain. The clock gates' clock pins are on clk_core, with the enable and the test
+enable tied low. The specification's floorplan section gives the reason for each kind and how a spare is taken
+into use and scanned. The spares draw about 0.10 mW of clock power at TT.
+
 AHB-Lite
 --------
 
