@@ -3,8 +3,8 @@ Integration notes
 
 ``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
 per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
-an AHB-Lite slave on clk_fab loads and swaps the weight sets. All figures below come from run record r16 (the
-sign-off run of release 1.0) unless another run is named.
+an AHB-Lite slave on clk_fab loads and swaps the weight sets. All figures below come from run record r19 (the
+sign-off run of the release 1.1 layout) unless another run is named.
 
 Views
 -----
@@ -90,9 +90,9 @@ Clocks
 
 The clocks are asynchronous, and no port's timing crosses from one to the other. Drive each clock pin with a
 slew near 20 ps: the block was signed off with a ``BUFx4_ASAP7_75t_L`` on every port (about 16 ps at the pin),
-and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (51.4 ps worst).
+and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (46.6 ps worst).
 
-.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r16
+.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r19
    :header-rows: 1
 
    * - Clock
@@ -102,28 +102,29 @@ and the models were read at 20 ps. Inside the block the clock slew stays under 6
      - Register skew
    * - clk_core
      - SS
-     - 173.3 ps
-     - 162.6 to 200.1 ps
-     - 21.5 ps
+     - 180.7 ps
+     - 169.8 to 206.1 ps
+     - 19.8 ps
    * - clk_core
      - FF
-     - 101.7 ps
-     - 93.0 to 118.5 ps
-     - 14.4 ps
+     - 107.0 ps
+     - 98.8 to 121.4 ps
+     - 12.5 ps
    * - clk_fab
      - SS
-     - 74.9 ps
-     - 71.6 to 77.4 ps
-     - 5.9 ps
+     - 92.8 ps
+     - 91.1 to 94.7 ps
+     - 3.6 ps
    * - clk_fab
      - FF
-     - 43.9 ps
-     - 40.9 to 46.2 ps
-     - 5.4 ps
+     - 55.1 ps
+     - 53.7 to 56.9 ps
+     - 3.2 ps
 
-Sign-off read 21.1 ps of skew between launch and capture registers and 19.3 ps of clock slew at TT. Balance your
+Sign-off read 19.2 ps of skew between launch and capture registers and 18.9 ps of clock slew at TT. Balance your
 clock tree to the mean insertion delay of the corner that you time, because the port registers sit within
-10.6 ps of it (sign-off's port skew).
+10.5 ps of it (sign-off's port skew). The clk_fab insertion is 18 ps longer than in release 1.0, because that tree
+now also reaches the spare flip-flops of 12 islands in the middle of the die.
 
 Resets
 ------
@@ -155,7 +156,7 @@ input delay on the west edge, 578 ps on the east edge, 400 ps output delay on th
 port, at 889 ps and 2.5 ns. ``make port-timing`` reads the models and sets them against those budgets. The
 figures count from the clock edge at the block's clock pin, so they include the insertion delay above.
 
-.. list-table:: Worst port timing of the models of r16, in ps
+.. list-table:: Worst port timing of the models of r19, in ps
    :header-rows: 1
 
    * - Ports
@@ -167,46 +168,46 @@ figures count from the clock edge at the block's clock pin, so they include the 
      - Smallest margin to the budget
    * - ``cfr_*``
      - clk_core
-     - 119.9
-     - 61.9
+     - 26.5
+     - 67.0
      -
      -
-     - 31.8 (hold)
+     - 32.0 (hold)
    * - ``dac_blank``
      - clk_core
-     - 11.7
-     - 55.1
+     - -11.2
+     - 63.4
      -
      -
-     - 38.6 (hold)
+     - 35.6 (hold)
    * - ``dac_*``
      - clk_core
      -
      -
-     - 331.4
-     - 152.7
-     - 43.0 (hold)
+     - 345.0
+     - 163.9
+     - 48.9 (hold)
    * - ``tap_*``
      - clk_core
      -
      -
-     - 355.0
-     - 153.2
-     - 43.5 (hold)
+     - 383.6
+     - 163.5
+     - 48.5 (hold)
    * - ``ahb_*`` inputs
      - clk_fab
-     - 524.7
-     - 5.9
+     - 497.4
+     - 18.6
      -
      -
-     - 30.0 (hold)
+     - 28.5 (hold)
    * - ``ahb_*`` outputs
      - clk_fab
      -
      -
-     - 464.1
-     - 108.4
-     - 56.5 (hold)
+     - 488.9
+     - 121.8
+     - 58.7 (hold)
 
 The clock-to-output arcs carry no derate, so apply your own cell derate to them once. The inputs' setup and hold
 checks already carry the block's 5% derate. ``ahb_htrans[0]`` has no check, because the slave does not read it.
@@ -218,10 +219,10 @@ for it one cycle after the DAC port (interface document, *Capture tap*).
 Power
 -----
 
-The block draws 44.4 mW at the typical corner on the testbench workload, of which 31.3 mW is the SRAMs: their
+The block draws 44.3 mW at the typical corner on the testbench workload, of which 31.3 mW is the SRAMs: their
 gated clocks and the budget of 3 mW for each. That figure is an estimate, because the SRAM has only a typical
-timing and power view. Static IR drop inside the block is 1.85% (12.9 mV) with the supplies held ideal at its M9
-pins, so leave at least 1.15% of the 3% budget for the grid above it.
+timing and power view. Static IR drop inside the block is 1.99% (14.0 mV) with the supplies held ideal at its M9
+pins, so leave at least 1.0% of the 3% budget for the grid above it.
 
 Test
 ----
@@ -250,8 +251,8 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
 
 The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. ``scan_en``
 reaches 5,482 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
-with a 356 ps input delay: at SS it arrives at most 755.5 ps after the clk_core edge at the pin, with at most
-106.2 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
+with a 356 ps input delay: at SS it arrives at most 757.5 ps after the clk_core edge at the pin, with at most
+99.0 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
 shift period to settle.
 
 Spare cells

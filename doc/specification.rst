@@ -311,11 +311,13 @@ the tap registers at the north edge near the east end.
 The SRAMs lie in a band along the south edge in five stacks of two, under the layers they load: SRAMs 0 to 3 in
 the west, 4 and 5 next, 6 and 7, then 8 and 9 in the east. Stacks are mirrored in pairs so that two stacks face
 one shared channel of about 19 um, which carries the SRAM pins' wiring north to the logic. The fifth stack has a
-channel of its own. Rows in a channel are long enough for well taps. No SRAM touches a pin edge. A soft blockage
-covers each channel from the band's floor to above its mouth, so global placement puts the staging and SRAM
-registers at the mouth. Only legalization and repair put a few cells inside, SRAM interface registers and buffers
-near the pins. Without it, the staging registers settle beside the SRAMs' read pins in the lower 9 um of each SRAM
-and draw their weight registers and trees into the band (run record r12).
+channel of its own. Rows in a channel are long enough for well taps. No SRAM touches a pin edge. Global
+placement runs with a hard blockage over each channel, from the band's floor to above its mouth, so it puts the
+staging and SRAM registers at the mouth. The flow then leaves a soft blockage there, so that only repair puts
+cells inside, buffers near the SRAM pins. Without a blockage the staging registers settle beside the SRAMs' read
+pins in the lower 9 um of each SRAM and draw their weight registers and trees into the band (run record r12).
+With soft blockages alone, three SRAM enable registers still sank 11 to 22 um into the channels, out of reach of
+any spare island (run record r18).
 
 The pins follow the data flow. The CFR samples and ``clk_core`` enter on the west edge and the DAC samples and
 ``dac_blank`` leave on the east edge, both over the height above the SRAM band. The AHB-Lite port, ``clk_fab``
@@ -360,12 +362,12 @@ The outline is computed by the floorplan script from the synthesized netlist:
        mesh 21.6 um
      - the SRAM band draws about 8 W/mm2 at the 3 mW budget of each SRAM
 
-At the floorplan the utilization is 53.9%, and 59.1% in the final layout with scan, taps, clock tree and
-repair buffers (sign-off run of r16).
+At the floorplan the utilization is 53.9%, and 59.7% in the final layout with scan, taps, spare cells, clock
+tree and repair buffers (sign-off run of r19).
 
 The placement follows the planned west-to-east order. ``make picture-units`` draws the placed design coloured
 by unit and prints where each unit lies. Combinational cells of the flat netlist take the unit of the registers
-they drive or read. For r16 the centroids are:
+they drive or read. For r19 the centroids are:
 
 .. list-table::
    :header-rows: 1
@@ -375,39 +377,43 @@ they drive or read. For r16 the centroids are:
      - x, 10th to 90th percentile (um)
      - Centroid x, y (um)
    * - Input stage, delay line and sample tags
-     - 2,787
-     - 4.0 to 111.5
-     - 38.8, 80.0
+     - 2,782
+     - 4.3 to 112.2
+     - 39.6, 81.8
    * - Layer 1
-     - 8,492
-     - 14.1 to 80.5
-     - 42.8, 72.4
+     - 8,482
+     - 12.1 to 81.6
+     - 42.6, 72.4
    * - Layer 2
      - 5,619
-     - 89.6 to 117.7
-     - 104.1, 70.6
+     - 89.9 to 117.8
+     - 104.5, 70.7
    * - Output layer
-     - 2,136
-     - 124.3 to 136.2
-     - 130.1, 68.0
+     - 2,134
+     - 123.8 to 136.4
+     - 129.8, 68.1
    * - Residual and output stage
      - 723
-     - 124.5 to 140.8
-     - 133.5, 88.3
+     - 127.7 to 140.5
+     - 134.8, 87.9
    * - Weight loader and staging
-     - 1,168
-     - 28.1 to 115.2
-     - 72.7, 59.3
+     - 1,175
+     - 27.0 to 116.8
+     - 72.8, 59.9
    * - AHB slave and crossing
-     - 2,558
-     - 58.9 to 77.8
-     - 66.8, 69.2
+     - 2,578
+     - 60.2 to 75.7
+     - 66.6, 69.6
+   * - Spare islands
+     - 576
+     - 10.9 to 133.6
+     - 72.6, 71.6
 
 The input stage spans most of the width because the delay line runs along the north edge to the tap registers
 at the east end. Its sample port registers lie within 15 um of the west edge. The weight loader lies
-along the top of the SRAM band, at the channel mouths. The AHB slave's 194 registers have their centroid at 64.1,
-82.2 um, in the north part of the die west of centre (the die's centre is at 72.4, 48.6 um). The crossing's core side and the
-SRAM registers pull the unit's centroid to the middle of the die.
+along the top of the SRAM band, at the channel mouths. The AHB slave's 194 registers have their centroid at 63.3,
+80.4 um, in the north part of the die west of centre (the die's centre is at 72.4, 48.6 um). The crossing's core
+side and the SRAM registers pull the unit's centroid to the middle of the die.
 
 .. image:: images/dpd_units.png
    :width: 600

@@ -68,7 +68,7 @@ watchdog.
 Results
 -------
 
-The figures below come from the whole sign-off run and the own checks of run record r16.
+The figures below come from the whole sign-off run and the own checks of run record r19.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,19 @@ The figures below come from the whole sign-off run and the own checks of run rec
    * - Bench on the synthesized and routed netlists (gatesim)
      - pass, from three random starts and from all ones
    * - Coverage
-     - 98.3% of lines (529 of 538), 98.5% of branches (199 of 202)
+     - 98.9% of lines (532 of 538), 99.0% of branches (200 of 202)
    * - Mutants
      - 29 of 30 caught over all modules, 18 of 20 in control logic
    * - Latency (``make latency``)
      - 15 cycles on the RTL, the synthesized and the routed netlists
    * - Scan shift (``make scan``)
-     - every chain of the routed netlist shifts a pattern from ``scan_in`` to ``scan_out`` in its own length
+     - every chain of the routed netlist shifts a pattern from ``scan_in`` to ``scan_out`` in its own length; the
+       72 spare flip-flops are off the chains
+   * - Scan capture (``make scan-capture``)
+     - 342,272 bits over 64 patterns agree with the synthesized netlist
+   * - Spare cells (``make spares``)
+     - 576 spares unchanged since the floorplan, tied, clocked and open; every register within 7.5 um of an
+       island
    * - Four-state reset run (``make xprop``)
      - no control output unknown after the resets at their minimum length, on the RTL and the routed netlist
    * - Index wrap (``make index-wrap``, in ``make test``)
@@ -147,8 +153,9 @@ flip-flop's scan input differs from its data input, so the check runs 64 pattern
      - 12,416
      - 0
 
-These figures come from the release 1.0 netlists (commit 7eb76c3). Each capture changed 1,728 to 2,301 of the
-5,348 flip-flops, with 32 to 100 of the 134 clock gates open. The test takes about half a minute.
+These figures come from run record r19, the release 1.1 layout. Each capture changed 1,660 to 2,353 of the
+5,348 flip-flops, with 32 to 109 of the 134 clock gates open. On the release 1.0 netlists the same test compared
+the same number of bits with none different. The test takes about half a minute.
 
 ``make scan-capture-fault`` runs the check on two broken copies of the routed netlist. In one the scan enable of
 ``u_output_stage.dac_i[5]`` is tied high, and in the other the data input of the weight-loader staging flip-flop
@@ -168,7 +175,7 @@ was developed on the default draw (seed 0), and seeds 1 and 2 give two independe
 the testbench of release 1.0 and again with the current one, which adds the wait-state floors, the complement
 reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The commands were:
 
-* seed 0: ``signoff run signoff/dpd.toml`` (run record r16), then
+* seed 0: ``signoff run signoff/dpd.toml`` (run record r16, release 1.0), then
   ``signoff run signoff/dpd.toml --only bench,mutants -j 4``;
 * seed 1 or 2: ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 4`` (or ``--seed 2``).
 
@@ -321,6 +328,7 @@ Known limits
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of
-  ``scan_en`` to 0, not their timing. In its 64 patterns 41 flip-flops, all registers of the AHB clock
-  crossing, kept their loaded state, so a fault that only stops their capture is not seen.
+  ``scan_en`` to 0, not their timing. In its 64 patterns 43 flip-flops kept their loaded state (r19), for example
+  ``u_control.u_core_access.request_address[8]`` of the AHB clock crossing, so a fault that only stops their
+  capture is not seen.
 * Only H = 4 is run in the testbench. H = 3 was only elaborated, linted and synthesized (run record r01).

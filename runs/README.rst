@@ -7,4 +7,4 @@ something has a record ``rNN_name.rst`` beside it, with the report lines, the ca
 before and after.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/dpd.toml --record``) from the whole
-run of record r16 and must not be edited by hand. Every later sign-off run compares its main figures with it.
+run of the latest release and must not be edited by hand. Every later sign-off run compares its main figures with it.

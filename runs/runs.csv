@@ -16,3 +16,5 @@ r14,uncommitted,detailed routing,func,SS,clk_core,,,,,0,0,,,,"AHB slave decoding
 r15,81ebfa5,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,,4348,,"electrical failed on one hold buffer at 423 ps slew on SRAM write data; ECO stage now runs repair_design and the finishing stage stops on a slew miss"
 r16,3e8d9b6,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 make signoff --record from clean: SIGNOFF PASS, shift setup +67.3 ps, IR drop 1.85%, 44.4 mW; hold at FF"
 r17,7eb76c3,release,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 from a clean clone: make signoff and signoff --release both SIGNOFF PASS, figures equal to r16, own checks passing; hold at FF"
+r18,49add4c,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"first layout with 36 spare islands; SIGNOFF PASS with the frozen check against release 1.0 (0 changes in ports, pins, pin order, outline); hold at FF"
+r19,7856566,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.1 candidate, make signoff from a clean clone: SIGNOFF PASS, own checks with scan capture and spares passing, coverage 98.9%/99.0%; hold at FF"
