@@ -44,7 +44,7 @@ column says what has been run on the design as it stands.
        forces the correction to zero.
      - Gate-level runs of the testbench from random and all-ones starts, with the first swap after reset, and a
        four-state run from power-up.
-     - passes: gate-level runs from three random starts and all ones, and the four-state reset run (r16)
+     - passes: gate-level runs from three random starts and all ones, and the four-state reset run (r16, r20)
    * - R4
      - minor
      - A retried swap overwrites staging before the output layer has loaded, or a bias loads one edge early, so
@@ -84,14 +84,14 @@ column says what has been run on the design as it stands.
      - The input valid and the loader strobes are replicated like the other broadcast signals, and port registers
        count too.
      - The register-fanout script on the synthesized netlist, and on the routed netlist in the first full pass.
-     - passes on the synthesized, stitched and routed netlists, at most 24 loads (r03, r16)
+     - passes on the synthesized, stitched and routed netlists, at most 24 loads (r03, r16, r20)
    * - R9
      - serious
      - A layer-2 tree of 22 rows needs seven full-adder levels (about 620 ps) plus Booth selection and wire, over
        the 670 ps left after a loaded scan flip-flop.
      - Every layer's tree gets two stages, and the stage budget is 670 ps.
      - The worst path of each stage at the slow corner after placement, then sign-off setup in the first full pass.
-     - passes: sign-off setup +31.4 ps at SS (r16)
+     - passes: sign-off setup +31.4 ps at SS (r16), +28.5 ps (r20)
    * - R10
      - minor
      - The outline was sized from the SRAMs' Liberty area, which is smaller than their LEF footprint.
@@ -104,13 +104,13 @@ column says what has been run on the design as it stands.
        leaf buffer reaches 77 ps.
      - Buffers behind each clock gate, and each SRAM clock gated on its own with its own leaf driver.
      - Sign-off clocks check and a clock-slew measurement at every corner, in the first full pass.
-     - passes: clock slew 19.3 ps at TT in sign-off, 51.4 ps worst at SS in the flow's check (r05, r16)
+     - passes: clock slew 19.3 ps at TT in sign-off, 51.4 ps worst at SS in the flow's check (r05, r16); 18.9 ps and 46.6 ps (r20)
    * - R12
      - minor
      - The east output budget was stated as under 300 ps, but the port window and derate leave about 240 ps.
      - The budget is 240 ps from the port register's clock pin.
      - Sign-off output path slack in func at the slow corner, in the first full pass.
-     - passes: sign-off setup, output paths included, +31.4 ps at SS (r16)
+     - passes: sign-off setup, output paths included, +31.4 ps at SS (r16), +28.5 ps (r20)
    * - R13
      - minor
      - With free-running SRAM clocks the Liberty power already holds about 3 mW per SRAM, and the 3 mW IR budget
@@ -158,4 +158,4 @@ column says what has been run on the design as it stands.
        enable pins, split by location.
      - Sign-off in ``shift``: setup, hold, slew and fanout of the enable tree at SS and FF; the flow's shift
        report gives the worst arrival and slew.
-     - passes (run records r13 and r16)
+     - passes (run records r13, r16 and r20)

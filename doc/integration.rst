@@ -307,7 +307,10 @@ What was not checked
 --------------------
 
 * The SRAM has no layout and only a typical view, so SRAM timing, power and IR drop are estimates, and DRC does
-  not see inside it. The sign-off DRC ran on 36 of the die's 150 windows, as the command draws them.
+  not see inside it. The sign-off DRC draws 36 of the die's 150 windows a run. Under 54 seeds it drew 129
+  windows, with no marker outside the stock rule classes, and 21 windows inside the SRAM band were drawn by
+  none (run record r20).
+* No spare cell has been taken into use, so a metal-only change on these base layers has not been tried.
 * The abstract was tried in a trial top only for signal routing. Connecting the supplies at a top was not tried.
 * The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.
 * The scan capture test simulates without delays against the synthesized netlist, so it checks the logic of

@@ -172,12 +172,13 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, from a seed. The testbench
 was developed on the default draw (seed 0), and seeds 1 and 2 give two independent draws. Each draw was run with
-the testbench of release 1.0 and again with the current one, which adds the wait-state floors, the complement
+the testbench of release 1.0 and again with that of release 1.1, which adds the wait-state floors, the complement
 reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The commands were:
 
-* seed 0: ``signoff run signoff/dpd.toml`` (run record r16, release 1.0), then
-  ``signoff run signoff/dpd.toml --only bench,mutants -j 4``;
-* seed 1 or 2: ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 4`` (or ``--seed 2``).
+* seed 0: ``signoff run signoff/dpd.toml``, in the whole runs of release 1.0 (r16) and release 1.1 (r20);
+* seed 1 or 2: ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 4`` (or ``--seed 2``), with the
+  release 1.0 testbench before the new tests and with the release 1.1 testbench in the clone of the release
+  run r20.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,7 @@ reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The 
      - 18
      - 2
    * - 0
-     - current
+     - release 1.1
      - 29
      - 1
      - 18
@@ -207,7 +208,7 @@ reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The 
      - 16
      - 4
    * - 1
-     - current
+     - release 1.1
      - 30
      - 0
      - 19
@@ -219,7 +220,7 @@ reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The 
      - 20
      - 0
    * - 2
-     - current
+     - release 1.1
      - 29
      - 1
      - 20
@@ -234,7 +235,7 @@ Seed 0
 ~~~~~~
 
 Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
-and 109, and ``make function`` and the current ``--only bench,mutants`` run as 9, 98 and 110. Each behaves
+and 109, and ``make function`` and the release run r20 as 9, 98 and 110. Each behaves
 exactly like the design in every state that an input sequence reaches, so no test through the ports can catch
 it, and each stays listed here.
 
@@ -266,8 +267,9 @@ Seeds 1 and 2
 
 With the testbench of release 1.0 seed 1 left five survivors and seed 2 one. Four of them can change a port and
 are caught by the new tests. The others behave exactly like the design in every state that an input sequence
-reaches. In the second seed 2 run the prover showed mutant 8 equivalent, so the draw took two more mutants, of
-which 31 was proved equivalent too and 32 survived.
+reaches. The prover does not always decide mutant 8 of seed 2 within its time. In one run with the release 1.1
+testbench it showed the mutant equivalent, so the draw took two more mutants, of which 31 was proved equivalent
+too and 32 survived. In the release run r20 it left mutant 8 undecided, and mutant 8 survived.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +308,9 @@ which 31 was proved equivalent too and 32 survived.
    * - 2, 8, ``rtl/dpd_dense_neuron.sv``
      - bit 1 of the sum row inverted at the final adder of layer-2 neuron 2
      - cannot be reached. Bits 0 and 1 of the carry row are constant zero, so the register leaves them out, and
-       the inversion changes sum bit 1 without a carry. The shift by 7 drops that bit. The prover of the second
-       run showed the mutant equivalent.
-   * - 2, 32, ``rtl/dpd_input_stage.sv`` (second run only)
+       the inversion changes sum bit 1 without a carry. The shift by 7 drops that bit. The prover showed the
+       mutant equivalent in one run and left it undecided in r20.
+   * - 2, 32, ``rtl/dpd_input_stage.sv`` (only in the run that proved mutant 8)
      - the flag that the sample two back exists stuck at 1 for the Q tap, so the first two samples after a core
        reset take that tap from the delay line, which is not reset, instead of zero
      - cannot be reached. Those two samples always leave uncorrected, because a core reset clears the set-loaded

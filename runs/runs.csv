@@ -18,3 +18,4 @@ r16,3e8d9b6,sign-off,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 
 r17,7eb76c3,release,func,SS,clk_core,31.4,0,0,9.8,0,0,24992,4348,59.1,"release 1.0 from a clean clone: make signoff and signoff --release both SIGNOFF PASS, figures equal to r16, own checks passing; hold at FF"
 r18,49add4c,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"first layout with 36 spare islands; SIGNOFF PASS with the frozen check against release 1.0 (0 changes in ports, pins, pin order, outline); hold at FF"
 r19,7856566,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.1 candidate, make signoff from a clean clone: SIGNOFF PASS, own checks with scan capture and spares passing, coverage 98.9%/99.0%; hold at FF"
+r20,c9e6396,release,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.1 from a clean clone: make signoff --record and signoff --release both SIGNOFF PASS with the frozen check, figures equal to r19; mutants seed 1 30/30 19/20, seed 2 29/30 20/20; DRC 54 seeds drew 129 of 150 windows, 0 markers; hold at FF"
