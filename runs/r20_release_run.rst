@@ -152,7 +152,7 @@ With the release 1.0 testbench seed 1 caught 29 and 16 and seed 2 29 and 20. The
 survivor with the reason why no input sequence from reset reaches it.
 
 DRC under further seeds
-----------------------
+-----------------------
 
 Sign-off's DRC draws 36 of the die's 150 windows of about 10 um, and its notes name none of them: they say only
 "the deck ran on 36 of the die's 150 windows; --seed draws others". It writes the layout of each window that it
