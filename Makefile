@@ -133,8 +133,10 @@ $(BUILD)/final/dpd.gds: $(BUILD)/final/dpd.def scripts/merge_gds.py
 
 # Hand-off views of the final layout: abstract, timing models at SS and FF in both modes, netlist, parasitics
 # and the constraints of both modes
-VIEWS := $(BUILD)/views
-VIEW_INPUTS := $(BUILD)/final/dpd.def flow/views.tcl flow/settings.tcl flow/read_constraints.tcl \
+VIEW_BUILD ?= $(BUILD)
+VIEW_CLOCK_REPORT ?= $(VIEW_BUILD)/final.log
+VIEWS := $(VIEW_BUILD)/views
+VIEW_INPUTS := $(VIEW_BUILD)/final/dpd.def flow/views.tcl flow/settings.tcl flow/read_constraints.tcl \
 	constraints/views.sdc constraints/views_shift.sdc constraints/dpd.sdc
 VIEW_FILES := $(addprefix $(VIEWS)/,dpd.lef dpd_ss.lib dpd_ff.lib dpd_shift_ss.lib dpd_shift_ff.lib dpd.v dpd.spef \
 	dpd_func.sdc dpd_shift.sdc)
@@ -142,46 +144,46 @@ views: $(VIEW_FILES)
 
 # Write each corner's model in a session of its own, the slow ones with the constraints, and the functional slow
 # one with the abstract
-$(VIEWS)/dpd_ss.lib $(BUILD)/abstract/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
+$(VIEWS)/dpd_ss.lib $(VIEW_BUILD)/abstract/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_MODE=func VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
+	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=func VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
 	@grep "^views:" $(VIEWS)/slow.log
 $(VIEWS)/dpd_ff.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_MODE=func VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
+	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=func VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
 	@grep "^views:" $(VIEWS)/fast.log
 $(VIEWS)/dpd_shift_ss.lib $(VIEWS)/dpd_shift.sdc &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_MODE=shift VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_slow.log 2>&1 || { tail -20 $(VIEWS)/shift_slow.log; exit 1; }
+	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=shift VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_slow.log 2>&1 || { tail -20 $(VIEWS)/shift_slow.log; exit 1; }
 	@grep "^views:" $(VIEWS)/shift_slow.log
 $(VIEWS)/dpd_shift_ff.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_MODE=shift VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_fast.log 2>&1 || { tail -20 $(VIEWS)/shift_fast.log; exit 1; }
+	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=shift VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_fast.log 2>&1 || { tail -20 $(VIEWS)/shift_fast.log; exit 1; }
 	@grep "^views:" $(VIEWS)/shift_fast.log
 # Open the abstract's obstructions round its signal pins, where the router's abstract covers the wire on the pin
-$(VIEWS)/dpd.lef: $(BUILD)/abstract/dpd.lef $(BUILD)/final/dpd.def scripts/clear_pin_obstructions.py
-	python3 scripts/clear_pin_obstructions.py --lef $< --def $(BUILD)/final/dpd.def \
+$(VIEWS)/dpd.lef: $(VIEW_BUILD)/abstract/dpd.lef $(VIEW_BUILD)/final/dpd.def scripts/clear_pin_obstructions.py
+	python3 scripts/clear_pin_obstructions.py --lef $< --def $(VIEW_BUILD)/final/dpd.def \
 		--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) --out $@
-$(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(BUILD)/final/dpd.def
+$(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(VIEW_BUILD)/final/dpd.def
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$* $@
+	cp $(VIEW_BUILD)/final/$* $@
 
 # Each view against the others: the abstract against the DEF and the GDS, the models of both modes against the
 # netlist and each other, and the constraints of both modes against the netlist and the sign-off constraints
-VIEW_CHECK_OPTIONS := --netlist $(BUILD)/final/dpd.v --def $(BUILD)/final/dpd.def --gds $(BUILD)/final/dpd.gds \
+VIEW_CHECK_OPTIONS := --netlist $(VIEW_BUILD)/final/dpd.v --def $(VIEW_BUILD)/final/dpd.def --gds $(VIEW_BUILD)/final/dpd.gds \
 	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) \
 	--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --constraints constraints
 VIEW_CHECK_FILES = --lef $(1)/dpd.lef --slow $(1)/dpd_ss.lib --fast $(1)/dpd_ff.lib \
 	--shift-slow $(1)/dpd_shift_ss.lib --shift-fast $(1)/dpd_shift_ff.lib --func-sdc $(1)/dpd_func.sdc \
 	--shift-sdc $(1)/dpd_shift.sdc
-views-check: views $(BUILD)/final/dpd.gds
+views-check: views $(VIEW_BUILD)/final/dpd.gds
 	python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS)) $(VIEW_CHECK_OPTIONS)
 
 # Show the view check failing on a broken copy: a pin cut from the abstract and its outline widened, the router's
 # abstract with the pins under its obstructions, an SS model that is the FF one with a port renamed, a shift
 # model without scan_in[3], and shift constraints without the scan enable's delays
-VIEWS_FAULT := $(BUILD)/views_fault
-views-check-fault: views $(BUILD)/final/dpd.gds
+VIEWS_FAULT := $(VIEW_BUILD)/views_fault
+views-check-fault: views $(VIEW_BUILD)/final/dpd.gds
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
 	cp $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd_shift_ff.lib $(VIEWS)/dpd_func.sdc $(VIEWS_FAULT)/
@@ -204,7 +206,7 @@ views-check-fault: views $(BUILD)/final/dpd.gds
 	grep -q "ports missing from dpd_shift_ss (1): scan_in\[3\]" $(VIEWS_FAULT)/check.log
 	grep -q "1 scan ports without their arcs in dpd_shift_ss: scan_in\[3\]" $(VIEWS_FAULT)/check.log
 	grep -q "ports without both port delays in $(VIEWS_FAULT)/dpd_shift.sdc: scan_en" $(VIEWS_FAULT)/check.log
-	cp $(BUILD)/abstract/dpd.lef $(VIEWS_FAULT)/dpd.lef
+	cp $(VIEW_BUILD)/abstract/dpd.lef $(VIEWS_FAULT)/dpd.lef
 	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS_FAULT)) $(VIEW_CHECK_OPTIONS) \
 		> $(VIEWS_FAULT)/router_abstract.log || rc=$$?; grep FAIL $(VIEWS_FAULT)/router_abstract.log; test $$rc -eq 1
 	grep -q "M5: 173 signal pins with an obstruction within one pitch" $(VIEWS_FAULT)/router_abstract.log
@@ -215,7 +217,7 @@ views-check-fault: views $(BUILD)/final/dpd.gds
 port-timing: views
 	python3 scripts/port_timing.py --slow $(VIEWS)/dpd_ss.lib --fast $(VIEWS)/dpd_ff.lib \
 		--shift-slow $(VIEWS)/dpd_shift_ss.lib --shift-fast $(VIEWS)/dpd_shift_ff.lib --func-sdc $(VIEWS)/dpd_func.sdc \
-		--shift-sdc $(VIEWS)/dpd_shift.sdc --netlist $(BUILD)/final/dpd.v --clock-report $(BUILD)/final.log \
+		--shift-sdc $(VIEWS)/dpd_shift.sdc --netlist $(VIEW_BUILD)/final/dpd.v --clock-report $(VIEW_CLOCK_REPORT) \
 		| tee $(VIEWS)/port_timing.txt
 
 # Picture of the abstract, committed as doc/images/dpd_abstract.png
@@ -273,6 +275,57 @@ $(START_1_0)/build/flow/final/dpd.odb:
 	git archive $(RELEASE_1_0) | tar -x -C $(START_1_0)
 	$(MAKE) -C $(START_1_0) final > $(START_1_0).log 2>&1 || { tail -20 $(START_1_0).log; exit 1; }
 	@grep -E "^(final|timing: slow clk_core setup)" $(START_1_0).log
+
+# Change order 1 of release 1.2, the blank release guard, made in metal alone on the base layers that this
+# checkout builds. Synthesis of the patched RTL is the equivalence reference of the change, and the layout
+# stage edits the routed base with spare cells.
+ECO1 := build/eco1
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpd_eco1.json"))["files"]))')
+.PHONY: eco1 eco1-synth eco1-timing
+eco1-synth: eco1-source
+	$(MAKE) $(ECO1)/synth/dpd.v
+$(ECO1)/synth.inputs: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(call record_inputs,H=$(H))
+$(ECO1)/synth/dpd.v: $(ECO1)/synth.inputs
+	@echo "eco1 synth: H=$(H), $(words $(ECO1_RTL)) RTL files"
+	rm -rf $(ECO1)/synth
+	$(SYNTHESIZE) $(ECO1)/synth constraints/func.sdc $(H) $(ECO1_RTL) > $(ECO1)/synth.log 2>&1 || { tail -20 $(ECO1)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO1)/synth/results.txt
+
+# Edit the routed base, route the changed nets and time the change in both modes
+eco1: eco1-synth $(ECO1)/final/dpd.gds
+$(ECO1)/final.inputs: $(BUILD)/final/dpd.def flow/eco1.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs)
+$(ECO1)/final/dpd.def: $(ECO1)/final.inputs
+	rm -rf $(ECO1)/final $(ECO1)/reports
+	$(PLACE_AND_ROUTE) flow/eco1.tcl > $(ECO1)/final.log 2>&1 || { tail -20 $(ECO1)/final.log; exit 1; }
+	@grep -E "^eco1: (island|chain|[0-9]+ violations)" $(ECO1)/final.log
+	TIMING_MODE=func $(PLACE_AND_ROUTE) flow/eco1_timing.tcl > $(ECO1)/timing_func.log 2>&1 \
+		|| { tail -20 $(ECO1)/timing_func.log; rm -f $@; exit 1; }
+	TIMING_MODE=shift $(PLACE_AND_ROUTE) flow/eco1_timing.tcl > $(ECO1)/timing_shift.log 2>&1 \
+		|| { tail -20 $(ECO1)/timing_shift.log; rm -f $@; exit 1; }
+	@grep -hE "^(timing|eco1):" $(ECO1)/timing_func.log $(ECO1)/timing_shift.log
+$(ECO1)/final/dpd.gds: $(ECO1)/final/dpd.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
+
+# Hand-off views of the change, from its own layout, and its port timing
+.PHONY: eco1-views
+eco1-views: eco1
+	$(MAKE) views port-timing VIEW_BUILD=$(ECO1) VIEW_CLOCK_REPORT=$(ECO1)/timing_func.log
+
+# Release 1.1's final layout, rebuilt in the same way from its commit, as the start of the change order's frozen
+# check. Release 1.1 builds release 1.0 for its own frozen check only in make signoff, so make final is enough here.
+RELEASE_1_1 := c9e6396953467039f264052003e1136e139051e3
+START_1_1 := build/release_1.1
+.PHONY: start-1.1
+start-1.1: $(START_1_1)/build/flow/final/dpd.odb
+$(START_1_1)/build/flow/final/dpd.odb:
+	git cat-file -e $(RELEASE_1_1)^{commit} || { echo "start-1.1: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
+	rm -rf $(START_1_1)
+	mkdir -p $(START_1_1)
+	git archive $(RELEASE_1_1) | tar -x -C $(START_1_1)
+	$(MAKE) -C $(START_1_1) final > $(START_1_1).log 2>&1 || { tail -20 $(START_1_1).log; exit 1; }
+	@grep -E "^(final|timing: slow clk_core setup)" $(START_1_1).log
 
 # The whole sign-off from a clean build
 # Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout.

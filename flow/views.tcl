@@ -1,6 +1,9 @@
 # Hand-off views
 
 source flow/settings.tcl
+if {[info exists ::env(VIEW_BUILD)]} {
+  set build_dir $::env(VIEW_BUILD)
+}
 
 # Choose the corner
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
