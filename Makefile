@@ -281,7 +281,7 @@ $(START_1_0)/build/flow/final/dpd.odb:
 # stage edits the routed base with spare cells.
 ECO1 := build/eco1
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpd_eco1.json"))["files"]))')
-.PHONY: eco1 eco1-synth eco1-timing
+.PHONY: eco1 eco1-synth eco1-function
 eco1-synth: eco1-source
 	$(MAKE) $(ECO1)/synth/dpd.v
 $(ECO1)/synth.inputs: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
@@ -331,11 +331,14 @@ $(START_1_1)/build/flow/final/dpd.odb:
 # Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout.
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OPTIONS ?=
+# Release 1.1 is signed off frozen against release 1.0, and the change order of release 1.2 frozen against 1.1.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds start-1.0
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
+	$(MAKE) gds start-1.0 start-1.1 eco1-views
+	rc=0; signoff run signoff/dpd.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
+		signoff run signoff/dpd_eco1.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd_eco1 || rc=$$?; \
 		$(MAKE) own-checks || rc=1; \
+		$(MAKE) eco1-own-checks || rc=1; \
 		exit $$rc
 
 # Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each with its bad input
@@ -419,6 +422,10 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/function
 
+# Testbench, mutants and coverage of the change order on its patched copy
+eco1-function: eco1-source
+	signoff run signoff/dpd_eco1.toml --only design,bench,mutants,coverage --out $(ECO1)/function
+
 # Register fanout on the synthesized and the stitched netlists
 fanout: $(BUILD)/place_global.def
 	python3 scripts/check_fanout.py $(BUILD)/synth/dpd.v
@@ -431,10 +438,10 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault fanout-fault function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
+test: model-check model-agreement model-agreement-fault fanout-fault function eco1-function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
-	rm -rf $(BUILD) $(START_1_0) $(START_1_0).log
+	rm -rf $(BUILD) $(ECO1) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log
 
 # Latency, scan shift and four-state reset checks on the RTL and the flow's netlists
 # These targets read the netlists as they stand and never start a flow stage, because the layout can be
