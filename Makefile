@@ -413,6 +413,34 @@ picture-units-fault: $(BUILD)/place.def
 	test ! -e $(BUILD)/fault/units.png
 	@echo "picture-units-fault: the script failed on both bad inputs, as it must"
 
+.PHONY: picture-change picture-change-fault
+CHANGE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF)
+
+# Close-up of the change order's island and rerouted nets, committed as doc/images/dpd_eco1_change.png
+picture-change: $(ECO1)/final/dpd.def
+	mkdir -p build/picture
+	$(PYTHON_EXE) scripts/picture_change.py --def $(ECO1)/final/dpd.def --edits $(ECO1)/final/edits.txt \
+		--spares-used $(ECO1)/final/spares_used.csv --lef $(CHANGE_LEFS) \
+		--png doc/images/dpd_eco1_change.png --width 800 | tee build/picture/change.log
+
+# Show the change picture failing on a layout copy without its nets, on a missing and on an empty edit log
+picture-change-fault: $(ECO1)/final/dpd.def
+	mkdir -p $(ECO1)/fault
+	rm -f $(ECO1)/fault/missing_edits.txt $(ECO1)/fault/change.png
+	sed '/^NETS/,/^END NETS/d' $(ECO1)/final/dpd.def > $(ECO1)/fault/no_nets.def
+	! grep -q "^NETS" $(ECO1)/fault/no_nets.def
+	: > $(ECO1)/fault/empty_edits.txt
+	for inputs in "$(ECO1)/fault/no_nets.def $(ECO1)/final/edits.txt" \
+			"$(ECO1)/final/dpd.def $(ECO1)/fault/missing_edits.txt" \
+			"$(ECO1)/final/dpd.def $(ECO1)/fault/empty_edits.txt"; do \
+		set -- $$inputs; rc=0; \
+		$(PYTHON_EXE) scripts/picture_change.py --def $$1 --edits $$2 --spares-used $(ECO1)/final/spares_used.csv \
+			--lef $(CHANGE_LEFS) --png $(ECO1)/fault/change.png > $(ECO1)/fault/change.log || rc=$$?; \
+		cat $(ECO1)/fault/change.log; test $$rc -eq 1; grep -q "^picture_change: FAIL" $(ECO1)/fault/change.log; \
+	done
+	test ! -e $(ECO1)/fault/change.png
+	@echo "picture-change-fault: the script failed on all three bad inputs, as it must"
+
 # Model self-test and the generated vectors against a fresh run
 model-check:
 	python3 model/dpd_model.py --self-test
