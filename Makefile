@@ -281,7 +281,7 @@ $(START_1_0)/build/flow/final/dpd.odb:
 # stage edits the routed base with spare cells.
 ECO1 := build/eco1
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpd_eco1.json"))["files"]))')
-.PHONY: eco1 eco1-synth eco1-function
+.PHONY: eco1 eco1-synth
 eco1-synth: eco1-source
 	$(MAKE) $(ECO1)/synth/dpd.v
 $(ECO1)/synth.inputs: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
@@ -450,10 +450,6 @@ model-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/function
 
-# Testbench, mutants and coverage of the change order on its patched copy
-eco1-function: eco1-source
-	signoff run signoff/dpd_eco1.toml --only design,bench,mutants,coverage --out $(ECO1)/function
-
 # Register fanout on the synthesized and the stitched netlists
 fanout: $(BUILD)/place_global.def
 	python3 scripts/check_fanout.py $(BUILD)/synth/dpd.v
@@ -466,7 +462,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault fanout-fault function eco1-function index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
+test: model-check model-agreement model-agreement-fault fanout-fault function function-eco1 checks-eco1 index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
 	rm -rf $(BUILD) $(ECO1) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log
@@ -683,3 +679,145 @@ spares-fault:
 spares-placed: $(BUILD)/place_global.def
 	python3 scripts/check_spares.py --def $(BUILD)/place_global.def --netlist $(BUILD)/place_global.v $(SPARE_OPTIONS)
 
+# Release 1.2 change order: release 1.1's RTL, testbench and model with the patches of eco/ applied to a copy
+ECO1_SOURCE := $(ECO1)/source
+ECO1_EDIT := $(ECO1)/edit
+ECO1_CHECKS := $(ECO1)/checks
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO1_ORIGINALS := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
+ECO1_DESIGN := designs/dpd_eco1.json
+ECO1_CONFIG := signoff/dpd_eco1.toml
+MUTANT_SEED ?=
+.PHONY: eco1-source eco1-source-fault eco1-patches function-eco1 checks-eco1 model-check-eco1
+.PHONY: model-agreement-eco1 model-agreement-eco1-fault latency-eco1 xprop-eco1 xprop-eco1-fault index-wrap-eco1
+.PHONY: bench-eco1-sim bench-eco1-fault
+
+# Patched copy, made again whenever the content of a patch or of an original changes
+eco1-source: $(ECO1_SOURCE)/.patched
+$(ECO1)/source.inputs: $(ECO1_PATCHES) $(ECO1_ORIGINALS) scripts/apply_eco.py FORCE
+	$(call record_inputs)
+$(ECO1_SOURCE)/.patched: $(ECO1)/source.inputs
+	python3 scripts/apply_eco.py --out $(ECO1_SOURCE) $(ECO1_PATCHES) > $(ECO1)/source.log \
+		|| { cat $(ECO1)/source.log; exit 1; }
+	@tail -1 $(ECO1)/source.log
+	touch $@
+
+# Show the copy failing on originals that the patches no longer match exactly: an output stage with the tap term
+# changed, where a hunk is rejected, and one with a line added at the top, where the hunks need an offset
+ECO1_FAULT := $(ECO1)/source_fault
+eco1-source-fault:
+	rm -rf $(ECO1_FAULT)
+	for fault in changed shifted; do \
+		mkdir -p $(ECO1_FAULT)/$$fault/rtl $(ECO1_FAULT)/$$fault/tb $(ECO1_FAULT)/$$fault/model; \
+		cp rtl/*.sv $(ECO1_FAULT)/$$fault/rtl/; cp tb/*.sv $(ECO1_FAULT)/$$fault/tb/; cp model/*.py $(ECO1_FAULT)/$$fault/model/; \
+	done
+	sed -i 's/tap_valid <= dac_valid & ~blanked;/tap_valid <= dac_valid \& ~blanked \& ~dac_blank;/' \
+		$(ECO1_FAULT)/changed/rtl/dpd_output_stage.sv
+	sed -i '1G' $(ECO1_FAULT)/shifted/rtl/dpd_output_stage.sv
+	! cmp -s rtl/dpd_output_stage.sv $(ECO1_FAULT)/changed/rtl/dpd_output_stage.sv
+	! cmp -s rtl/dpd_output_stage.sv $(ECO1_FAULT)/shifted/rtl/dpd_output_stage.sv
+	for fault in changed shifted; do \
+		rc=0; python3 scripts/apply_eco.py --source $(ECO1_FAULT)/$$fault --out $(ECO1_FAULT)/$$fault.patched \
+			$(ECO1_PATCHES) > $(ECO1_FAULT)/$$fault.log || rc=$$?; \
+		grep FAIL $(ECO1_FAULT)/$$fault.log; test $$rc -eq 1; test ! -e $(ECO1_FAULT)/$$fault.patched; \
+	done
+	grep -q "FAIL, eco/rtl.patch does not apply" $(ECO1_FAULT)/changed.log
+	grep -q "FAIL, eco/rtl.patch applies only at an offset or with fuzz" $(ECO1_FAULT)/shifted.log
+	@echo "eco1-source-fault: the copy failed on both changed originals, as it must"
+
+# Write the patches again from an edited copy of the patched sources in build/eco1/edit
+eco1-patches:
+	test -d $(ECO1_EDIT) || { echo "eco1-patches: copy $(ECO1_SOURCE) to $(ECO1_EDIT) and edit it first"; exit 1; }
+	for folder in rtl tb model; do \
+		: > eco/$$folder.patch.new; \
+		for file in $(ECO1_ORIGINALS); do \
+			case $$file in $$folder/*) ;; *) continue ;; esac; \
+			rc=0; diff -u --label a/$$file --label b/$$file $$file $(ECO1_EDIT)/$$file >> eco/$$folder.patch.new || rc=$$?; \
+			test $$rc -le 1; \
+		done; \
+		mv eco/$$folder.patch.new eco/$$folder.patch; \
+		echo "eco1-patches: eco/$$folder.patch, $$(grep -c '^@@' eco/$$folder.patch) hunks"; \
+	done
+
+# Testbench, mutants and coverage on the patched copy; MUTANT_SEED=N draws other mutants
+function-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only design,bench,mutants,coverage $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) -j 4 \
+		--out $(ECO1)/function$(if $(MUTANT_SEED),_seed$(MUTANT_SEED))
+
+# The model's self-test and the committed vectors with the patched model
+model-check-eco1: eco1-source
+	python3 $(ECO1_SOURCE)/model/dpd_model.py --self-test
+	python3 $(ECO1_SOURCE)/model/gen_cases.py --check --out tests/cases
+
+# Patched model against the patched RTL, with the guard sample after each blank counted among the blanked ones
+model-agreement-eco1: $(MODEL_AGREEMENT)/cells.v eco1-source
+	python3 scripts/check_model_agreement.py $(MODEL_AGREEMENT_OPTIONS) --design $(ECO1_DESIGN) \
+		--model-dir $(ECO1_SOURCE)/model --guard-cycles 1 --work $(MODEL_AGREEMENT)/eco1
+
+# Show release 1.1's model failing against the patched RTL on exactly the guard samples of the committed cases:
+# the DAC sample after each of the two blanks and its tap one cycle later
+ECO1_GUARD_CYCLES := 4700 4701 7358 7359
+model-agreement-eco1-fault: model-agreement-eco1
+	rm -rf $(MODEL_AGREEMENT)/eco1_fault
+	rc=0; python3 scripts/check_model_agreement.py --design $(ECO1_DESIGN) --model-dir model \
+		--rtl-output $(MODEL_AGREEMENT)/eco1/rtl.out --work $(MODEL_AGREEMENT)/eco1_fault \
+		> $(MODEL_AGREEMENT)/eco1_fault.log || rc=$$?; cat $(MODEL_AGREEMENT)/eco1_fault.log; test $$rc -eq 1
+	grep -q "FAIL $(words $(ECO1_GUARD_CYCLES)) of [0-9]* cycles differ" $(MODEL_AGREEMENT)/eco1_fault.log
+	test $$(grep -c "FAIL cycle " $(MODEL_AGREEMENT)/eco1_fault.log) -eq $(words $(ECO1_GUARD_CYCLES))
+	for cycle in $(ECO1_GUARD_CYCLES); do grep -q "FAIL cycle $$cycle: model" $(MODEL_AGREEMENT)/eco1_fault.log; done
+	@echo "model-agreement-eco1-fault: release 1.1's model differed on exactly the guard cycles, as it must"
+
+# Clock gate model for the RTL-level checks of the patched copy
+$(ECO1_CHECKS)/cells.v: scripts/cell_models.py
+	mkdir -p $(ECO1_CHECKS)
+	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
+		--cells ICGx1_ASAP7_75t_L --out $@ > $(ECO1_CHECKS)/cells.log || { cat $(ECO1_CHECKS)/cells.log; exit 1; }
+
+ECO1_SIMULATION := --models $(ECO1_CHECKS)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_BENCH)'
+
+# Latency of the patched RTL
+latency-eco1: $(ECO1_CHECKS)/cells.v eco1-source
+	python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) --design $(ECO1_DESIGN) $(ECO1_SIMULATION) \
+		--gate-simulator '$(SIMULATE_GATES)' --bench tests/latency/dpd_latency_tb.sv --work $(ECO1_CHECKS)/latency
+
+# Four-state reset run of the patched RTL
+xprop-eco1: $(ECO1_CHECKS)/cells.v eco1-source
+	python3 scripts/check_xprop.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --gate-simulator '$(SIMULATE_GATES)' \
+		--bench tests/xprop/dpd_xprop_tb.sv --work $(ECO1_CHECKS)/xprop
+
+# Show the four-state run failing on a patched copy whose guard register never takes the blank, so it stays unknown
+xprop-eco1-fault: $(ECO1_CHECKS)/cells.v eco1-source
+	rm -rf $(ECO1_CHECKS)/xprop_fault
+	mkdir -p $(ECO1_CHECKS)/xprop_fault/rtl
+	cp $(ECO1_SOURCE)/rtl/*.sv $(ECO1_CHECKS)/xprop_fault/rtl/
+	sed -i 's/guard <= blanked;/guard <= guard;/' $(ECO1_CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	! cmp -s $(ECO1_SOURCE)/rtl/dpd_output_stage.sv $(ECO1_CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	rc=0; python3 scripts/check_xprop.py --design $(ECO1_DESIGN) --rtl-dir $(ECO1_CHECKS)/xprop_fault/rtl \
+		$(ECO1_SIMULATION) --gate-simulator '$(SIMULATE_GATES)' --bench tests/xprop/dpd_xprop_tb.sv \
+		--work $(ECO1_CHECKS)/xprop_fault > $(ECO1_CHECKS)/xprop_fault/check.log || rc=$$?; \
+		cat $(ECO1_CHECKS)/xprop_fault/check.log; test $$rc -eq 1
+	grep -q "tap_valid unknown" $(ECO1_CHECKS)/xprop_fault/check.log
+	@echo "xprop-eco1-fault: the check failed on the patched copy with an undefined guard, as it must"
+
+# The patched testbench's runs in the simulator, which the sign-off command runs in Verilator
+bench-eco1-sim: $(ECO1_CHECKS)/cells.v eco1-source
+	python3 scripts/run_bench.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --work $(ECO1_CHECKS)/bench
+
+# Show the patched blank run failing on release 1.1's output stage, which has no guard
+bench-eco1-fault: $(ECO1_CHECKS)/cells.v eco1-source
+	rm -rf $(ECO1_CHECKS)/bench_fault
+	rc=0; python3 scripts/run_bench.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --run '+test=blank +seed=13' \
+		--replace $(ECO1_SOURCE)/rtl/dpd_output_stage.sv=rtl/dpd_output_stage.sv --work $(ECO1_CHECKS)/bench_fault \
+		> $(ECO1_CHECKS)/bench_fault.log || rc=$$?; cat $(ECO1_CHECKS)/bench_fault.log; test $$rc -eq 1
+	grep -q "guard_cycles 0" $(ECO1_CHECKS)/bench_fault.log
+	grep -q "is zeroed by the guard, but dac zero 0, tap_valid 1" $(ECO1_CHECKS)/bench_fault.log
+	@echo "bench-eco1-fault: the patched blank run failed on the output stage without a guard, as it must"
+
+# Swaps across the index wrap on the patched RTL, with the patched testbench
+index-wrap-eco1: $(INDEX_WRAP)/cells.v eco1-source
+	python3 scripts/check_index_wrap.py $(INDEX_WRAP_OPTIONS) --design $(ECO1_DESIGN) --bench-dir $(ECO1_SOURCE)/tb \
+		--work $(INDEX_WRAP)/eco1
+
+# Own RTL-level checks of the patched copy, each with its bad input where it has one of its own
+checks-eco1: eco1-source-fault model-check-eco1 model-agreement-eco1 model-agreement-eco1-fault bench-eco1-sim \
+	bench-eco1-fault latency-eco1 xprop-eco1 xprop-eco1-fault index-wrap-eco1

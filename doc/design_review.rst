@@ -4,9 +4,9 @@ Design review findings
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
-first review of the plan, R14 to R16 from a second reading of the plan against the requirements, and R17 from
-the review of the first full pass. The last
-column says what has been run on the design as it stands.
+first review of the plan, R14 to R16 from a second reading of the plan against the requirements, R17 from
+the review of the first full pass, and R20 from the review of the release 1.2 change order. The last column says
+what has been run on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,17 @@ column says what has been run on the design as it stands.
      - Sign-off in ``shift``: setup, hold, slew and fanout of the enable tree at SS and FF; the flow's shift
        report gives the worst arrival and slew.
      - passes (run records r13, r16 and r20)
+   * - R20
+     - serious
+     - The committed cases zero the DAC samples at cycles 4679 to 4699 and 7357 by blank. On the patched RTL the
+       guard also zeroes the samples at 4700 and 7358 and drops their ``tap_valid`` at 4701 and 7359, so the
+       model of release 1.1 differs from it on four cycles, and release 1.2 would ship a model that is not
+       bit-exact. Changing the model in place would instead break the comparison with the locked release 1.1 RTL.
+     - The model's guard is part of the change order's patch, and release 1.2 ships the patched model. Model
+       agreement also runs on the patched copy, with the guard sample after each blank counted among the
+       blanked ones.
+     - ``make model-agreement-eco1`` compares the patched model with the patched RTL, and
+       ``make model-agreement-eco1-fault`` requires release 1.1's model to differ from the patched RTL on exactly
+       cycles 4700, 4701, 7358 and 7359.
+     - passes: 0 of 7,991 cycles differ, 24 samples blanked of which 2 by the guard; the fault case differs on
+       exactly the four cycles

@@ -133,10 +133,19 @@ captured, so while a sample sits in the port register the index that the next va
 Blank
 ~~~~~
 
-``dac_blank`` is sampled at every clk_core edge. If it is high at edge *e*, the ``dac_i`` and ``dac_q`` values
-launched at edge *e* + 1 are zero, so the output is zero two edges after blank is asserted, counting the
-sampling edge (the limit is 3). The output returns one cycle after blank is sampled low in the same way.
-``dac_valid`` keeps running during blank, and blank changes no internal state.
+``dac_blank`` is sampled at every clk_core edge. The ``dac_i`` and ``dac_q`` values launched at edge *e* + 1 are
+zero if ``dac_blank`` was high at edge *e* or at edge *e* - 1. The output is therefore zero two edges after blank
+is asserted, counting the sampling edge (the limit is 3), and it stays zero for one more sample after the last
+edge that samples blank high. A blank of *n* cycles zeroes *n* + 1 consecutive samples, and a gap of one cycle
+between two blanks stays zero. The output returns three edges after blank is sampled low, counting that edge.
+``dac_valid`` keeps running during blank, and blank changes no other state.
+
+The extra zero sample is the release guard of release 1.2. The PA's protection switch closes one sample late
+after a blank, so the first sample after blank is released must be zero too. In release 1.1 only edge *e*
+counted: a blank of *n* cycles zeroed *n* samples and the output returned two edges after blank was sampled low.
+
+The blank registers have no reset, so blank acts in the same way during and after either reset. They are
+defined from the third edge after ``dac_blank`` is first driven, well inside the minimum core reset.
 
 Capture tap
 ~~~~~~~~~~~
@@ -150,14 +159,15 @@ port. The pair launched on ``dac_*`` at edge *e* appears on ``tap_*`` at edge *e
    * - Port
      - Value at edge *e* + 1
    * - ``tap_valid``
-     - ``dac_valid`` at edge *e*, and low if that sample was blanked
+     - ``dac_valid`` at edge *e*, and low if that sample was zeroed by blank or by the guard
    * - ``tap_in_i``, ``tap_in_q``
      - the input sample, or zero when ``tap_valid`` is low because the sample is not valid
    * - ``tap_out_i``, ``tap_out_q``
-     - ``dac_i``, ``dac_q`` as sent at edge *e* (zero when blanked)
+     - ``dac_i``, ``dac_q`` as sent at edge *e* (zero when blanked or guarded)
 
-A blanked sample still shows its input on ``tap_in_*`` and zero on ``tap_out_*``, with ``tap_valid`` low, so
-that the capture path does not train on a pair that the PA never saw.
+A sample zeroed by blank or by the guard still shows its input on ``tap_in_*`` and zero on ``tap_out_*``, with
+``tap_valid`` low, so that the capture path does not train on a pair that the PA never saw. In release 1.1
+``tap_valid`` was low only for a sample zeroed by blank itself.
 
 Resets
 ------

@@ -536,3 +536,64 @@ or a failing test, and its run record says which.
    * - H
      - 4
      - first synthesis, run record r01
+
+Release 1.2 change order
+------------------------
+
+Release 1.2 adds a release guard to blank. The sample launched after the last one that blank zeroes is zeroed
+too, so a blank of *n* cycles zeroes *n* + 1 samples (interface document, section *Blank*). The reason is the
+PA's protection switch, which closes one sample late after a blank, so the first sample after blank is released
+must be zero too. Release 1.1 zeroed only the samples launched one edge after an edge that sampled blank high.
+Assertion is unchanged, with the output zero two edges after blank is asserted. The tap marks every sample that
+blank or the guard zeroes as not valid. The latency of 15 cycles, swaps, the AHB register map and the resets
+stay as in release 1.1, and blank changes no other state.
+
+The change adds one register and changes two terms in the output stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``guard``
+     - none
+     - takes ``blanked`` at every edge
+   * - zeroing select of ``dac_i``
+     - ``blank_copy[0]``
+     - ``blank_copy[0] | blanked``
+   * - zeroing select of ``dac_q``
+     - ``blank_copy[1]``
+     - ``blank_copy[1] | blanked``
+   * - next ``tap_valid``
+     - ``dac_valid & ~blanked``
+     - ``dac_valid & ~blanked & ~guard``
+
+``blanked`` already holds the blank of the previous edge for the tap, and ``guard`` holds it one edge longer, for
+the tap of the guard sample. Like the other blank registers ``guard`` has no reset. It is defined three edges
+after ``dac_blank`` is first driven, well inside the minimum core reset of 16 cycles.
+
+The change is made in metal alone on the base layers of release 1.1. ``guard`` is one of the spare flip-flops and
+the two OR terms and the tap term are built from spare gates (section *Spare cells*).
+
+The RTL, testbench and model of release 1.1 stay as they are, and ``make`` still builds and signs off release 1.1
+from them. The change is kept as three patches in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``eco/rtl.patch``
+     - the output stage
+   * - ``eco/tb.patch``
+     - the testbench's reference of blank and its blank tests
+   * - ``eco/model.patch``
+     - the bit-exact model and its self-test
+
+``make eco1-source`` copies ``rtl/``, ``tb/`` and ``model/`` into ``build/eco1/source/`` and applies the patches with
+``patch -p1``. It stops on a hunk that does not apply exactly, offsets and fuzz included, and it runs again
+whenever the content of a patch or of an original file changes. The design file ``designs/dpd_eco1.json`` names
+the patched copy, and ``signoff/dpd_eco1.toml`` signs it off with the same locked limits and a goal of exactly one
+guard cycle. Release 1.2 ships the patched model. To change a patch, you copy ``build/eco1/source/`` to
+``build/eco1/edit/``, edit the copy and run ``make eco1-patches``, which writes the three patches again from it.

@@ -27,7 +27,8 @@ including gaps, blank and the cycles around each reset.
    * - ``test=rejects``
      - short lead, passed target, the 32-bit wrap, a second swap while pending, ERROR while ``CORE_RESET`` is set
    * - ``test=blank``
-     - edges from ``dac_blank`` to zero output and back, blank under a swap and through a core reset
+     - edges from ``dac_blank`` to zero output and back, blank under a swap and through a core reset (the
+       change order of release 1.2 adds the guard's cases, see *Release 1.2 change order*)
    * - ``test=resets`` (random and all-ones starts)
      - each reset alone and both together, in traffic, at the minimum length, with an access at *R* + 2 and
        *F* + 2, the sticky ``CORE_RESET`` bit
@@ -316,6 +317,135 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
      - cannot be reached. Those two samples always leave uncorrected, because a core reset clears the set-loaded
        state and the first swap after it needs a lead of 16 from index 0, so it lands on sample 16 at the
        earliest. The tap port carries the samples, not the network inputs.
+
+Release 1.2 change order
+------------------------
+
+The change order of release 1.2 is verified on the patched copy that ``make eco1-source`` builds (specification,
+*Release 1.2 change order*), under its own sign-off configuration ``signoff/dpd_eco1.toml``. The testbench patch
+changes the scoreboard's reference of blank: a sample is expected to be zero on ``dac_*`` and ``tap_out_*``, with
+``tap_valid`` low, when blank was sampled high at either of the two edges before its launch. It also adds the
+cases below to ``test=blank``. The other eleven runs are those of release 1.1, and the scoreboard still compares
+every DAC and tap sample of every run with the patched reference.
+
+Each added case keeps the blank input and the ports of every clk_core edge, and checks every launch in its window
+against the rule of the interface document on its own, apart from the scoreboard. A valid sample must be zero
+on ``dac_*`` and ``tap_out_*`` with ``tap_valid`` low exactly when blank was sampled high at one of the two edges
+before it, and ``tap_valid`` must be high otherwise. The stream runs at one sample per cycle, so every launch in a
+window is a valid sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Blank
+     - Samples zeroed, of them by the guard
+   * - assertion and release
+     - held for 16 edges
+     - output zero 2 edges after blank is sampled high, back 3 edges after it is sampled low, 1 guard sample
+   * - pulses
+     - 1, 2 and 9 edges
+     - 2, 3 and 10, each with 1 by the guard
+   * - toggling
+     - high at every other edge, 7 times over 13 edges
+     - 14, 7 (every gap stays zero)
+   * - one-cycle gap
+     - 3 edges, 1 low, 3 edges
+     - 8, 2 (the gap stays zero)
+   * - two-cycle gap
+     - 2 edges, 2 low, 2 edges
+     - 6, 2, with one sample sent between them
+   * - guard on a swap's target sample
+     - one edge, so that blank zeroes sample T - 1 and the guard sample T
+     - 2, 1; sample T + 1 is the first of the new set, and T - 1 and T are told apart from the other set
+   * - across a core reset alone
+     - high from before the reset to edge *R* + 15
+     - 1, 1: the guard zeroes the first sample after the reset
+   * - across both resets
+     - high from before both resets to edge *R* + 16
+     - 2, 1: blank zeroes the first sample after the resets and the guard the second
+   * - first cycle after a core reset
+     - edge *R* only
+     - 0: it reaches no valid sample, and the first samples after the reset leave with ``tap_valid`` high
+   * - after a clk_fab reset alone
+     - one edge, in traffic
+     - 2, 1
+
+``test=blank`` prints ``FIGURE guard_cycles``, the number of zero samples that follow the one zeroed by the last
+blanked edge, from the assertion and release case. The change's goal reads it as ``bench_guard_cycles`` and asks
+for exactly 1. Release 1.1 gives 0. ``make bench-eco1-fault`` runs the patched ``test=blank`` on the output stage
+of release 1.1, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
+
+Results of the change order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from ``signoff run signoff/dpd_eco1.toml --only design,bench,mutants,coverage -j 4``,
+once for each draw (``--seed 1`` and ``--seed 2`` for the further draws), which ``make function-eco1`` runs too
+(``MUTANT_SEED=1`` or ``2``). The own checks are ``make checks-eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the patched copy
+   * - Bench in Verilator (sign-off)
+     - 12 of 12 runs pass in each draw's run, in 2.0 to 2.4 s of simulation for all twelve; 1.0 samples per
+       cycle, latency 15, blank 2 edges, guard 1 sample
+   * - Bench in the simulator (``make bench-eco1-sim``)
+     - 12 of 12 runs pass, with the same figures
+   * - Patched blank run on release 1.1's output stage (``make bench-eco1-fault``)
+     - fails, as it must, with ``guard_cycles 0``
+   * - Coverage
+     - 98.9% of lines (533 of 539), 99.0% of branches (200 of 202), in each draw's run
+   * - Mutants, seed 0
+     - 29 of 30 caught over all modules, 18 of 20 in control logic
+   * - Mutants, seed 1
+     - 30 of 30, 19 of 20
+   * - Mutants, seed 2
+     - 29 of 30, 20 of 20
+   * - Model (``make model-check-eco1``)
+     - the patched model's self-test passes (185 checks), and it writes the committed vectors unchanged
+   * - Model against the RTL (``make model-agreement-eco1``)
+     - 7,991 cycles of all nine DAC and tap port values agree, 24 samples blanked of which 2 by the guard
+   * - Release 1.1's model against the patched RTL (``make model-agreement-eco1-fault``)
+     - fails, as it must, on exactly cycles 4700, 4701, 7358 and 7359
+   * - Latency (``make latency-eco1``)
+     - 15 cycles on the patched RTL
+   * - Four-state reset run (``make xprop-eco1``)
+     - no control output unknown after the resets on the patched RTL; ``make xprop-eco1-fault`` fails, as it
+       must, on a copy whose ``guard`` never takes the blank
+   * - Index wrap (``make index-wrap-eco1``)
+     - passes on the patched RTL with the patched testbench, two seeds
+   * - Patched copy (``make eco1-source-fault``)
+     - refused, as it must, on an output stage with the tap term changed and on one shifted by a line
+
+Every mutant drawn in the output stage was caught. In seed 0 they were ``blanked`` stuck at 0 in the zeroing
+select of ``dac_i`` (by ``test=blank``) and ``blanked`` stuck at 1 (by ``test=rejects``). In seed 1 they were
+``~guard`` stuck at 0 in the tap term (by ``test=rejects``), ``dac_valid`` inverted, and ``blanked`` stuck at 0
+(by ``test=blank``). In seed 2 they were ``dac_valid`` inverted and its reset constant inverted. No draw took the
+``guard`` register itself, which ``make bench-eco1-fault`` covers instead. Every survivor is one that the release
+1.1 tables above already show to be unreachable from the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Survivors
+     - Same mutant in release 1.1
+   * - 0
+     - 9, 97 and 109
+     - 9, 97 and 109 of seed 0, as run r16 numbered them
+   * - 1
+     - 94, read address copy loaded in every cycle
+     - 94 of seed 1
+   * - 2
+     - 32, the flag that the sample two back exists stuck at 1 for the Q tap, after mutants 8 and 31 were
+       proved equivalent
+     - 32 of seed 2, in the run that proved mutant 8
+
+The netlist-level checks of the change (the testbench on the netlists, equivalence, latency, scan shift and
+capture and the four-state run on the changed layout) belong to the layout of the change order and are not
+part of these results.
 
 Known limits
 ------------

@@ -9,7 +9,8 @@ import sys
 
 import simulation
 
-BENCH = ["tb/dpd_ref_pkg.sv", "tb/dpd_tb_if.sv", "tb/dpd_bench_pkg.sv", "tests/index_wrap/dpd_index_wrap_pkg.sv"]
+BENCH = ["dpd_ref_pkg.sv", "dpd_tb_if.sv", "dpd_bench_pkg.sv"]
+WRAP_PACKAGE = "tests/index_wrap/dpd_index_wrap_pkg.sv"
 TOP_FILE = "tests/index_wrap/dpd_index_wrap_tb.sv"
 
 
@@ -17,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl-dir", help="take the RTL files from this folder instead")
+    parser.add_argument("--bench-dir", default="tb", help="folder of the testbench packages")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, default=[31, 32])
     parser.add_argument("--top", default="dpd_index_wrap_tb")
@@ -32,8 +34,10 @@ def main():
     failed = []
     for seed in args.seeds:
         name = f"seed{seed}"
-        print(f"index_wrap: simulating {name} on {os.path.dirname(rtl[0])}", flush=True)
-        files = [TOP_FILE] + rtl + args.models + BENCH + ["+test=wrap", f"+seed={seed}"]
+        print(f"index_wrap: simulating {name} on {os.path.dirname(rtl[0])} with the bench of {args.bench_dir}",
+              flush=True)
+        bench = [os.path.join(args.bench_dir, name) for name in BENCH] + [WRAP_PACKAGE]
+        files = [TOP_FILE] + rtl + args.models + bench + ["+test=wrap", f"+seed={seed}"]
         status, text, log = simulation.run(args.simulator, args.top, files, args.work, name)
         for line in text.splitlines():
             if line.startswith("index_wrap:") or line.startswith("ERROR") or line.startswith("BENCH"):

@@ -96,7 +96,7 @@ def compare(model_path, rtl_path):
     return problems, figures
 
 
-def check_vectors(model_path, cases):
+def check_vectors(model_path, cases, guard_cycles):
     """Model output against the expected samples of samples.mem, through the tap."""
     problems = []
     _, samples = cases_to_events.read_cases(pathlib.Path(cases))
@@ -128,17 +128,22 @@ def check_vectors(model_path, cases):
         index += 1
     if index != len(samples):
         problems.append(f"{index} DAC samples, samples.mem has {len(samples)}")
-    planned = sum(count for _, count in cases_to_events.BLANKS)
+    planned = sum(count + guard_cycles for _, count in cases_to_events.BLANKS)
     if blanked != planned:
-        problems.append(f"{blanked} samples blanked, the event file blanks {planned}")
+        problems.append(f"{blanked} samples blanked, the event file blanks {planned} with {guard_cycles} guard "
+                        f"samples after each blank")
     print(f"model_agreement: model against samples.mem: {index} samples, {index - blanked} compared on dac_* and "
-          f"tap_out_*, {blanked} blanked, {len(problems)} problems", flush=True)
+          f"tap_out_*, {blanked} blanked ({guard_cycles} guard samples after each blank), {len(problems)} problems",
+          flush=True)
     return problems[:SHOWN]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--model-dir", default="model", help="folder of the model to run")
+    parser.add_argument("--guard-cycles", type=int, default=0,
+                        help="samples that stay zero after each blank, besides the blanked ones")
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--models", nargs="+", help="cell and SRAM models for the simulation")
     parser.add_argument("--simulator", help="simulator command template")
@@ -156,13 +161,13 @@ def main():
         events = os.path.join(args.work, "events.txt")
         model_path = os.path.join(args.work, "model.out")
         for command in (["python3", "tests/model/cases_to_events.py", "--cases", args.cases, "--out", events],
-                        ["python3", "model/dpd_model.py", "run", events, "--out", model_path]):
+                        ["python3", os.path.join(args.model_dir, "dpd_model.py"), "run", events, "--out", model_path]):
             print(f"model_agreement: {' '.join(command)}", flush=True)
             status = subprocess.run(command).returncode
             if status != 0:
                 print(f"check_model_agreement: FAIL, exit {status} from {command[1]}")
                 return 1
-    problems += check_vectors(model_path, args.cases)
+    problems += check_vectors(model_path, args.cases, args.guard_cycles)
 
     # Simulate the RTL on the same event file
     rtl_path = args.rtl_output
