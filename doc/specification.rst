@@ -597,3 +597,63 @@ whenever the content of a patch or of an original file changes. The design file 
 the patched copy, and ``signoff/dpd_eco1.toml`` signs it off with the same locked limits and a goal of exactly one
 guard cycle. Release 1.2 ships the patched model. To change a patch, you copy ``build/eco1/source/`` to
 ``build/eco1/edit/``, edit the copy and run ``make eco1-patches``, which writes the three patches again from it.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change order is made on the routed database of the release 1.1 base that the checkout builds, by the stage
+``flow/eco1.tcl`` (``make eco1``). It adds, removes, moves and resizes no cell, fill included, and it leaves the
+power grid, the outline and the pins as they are. It takes the island nearest to ``blanked`` whose first flip-flop
+is on clk_core, which is island 35, 6.3 um from it, and uses six of its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Connections
+   * - ``spare_island35_flop0``
+     - register ``guard``
+     - D from ``inv0``, QN to ``inv1`` and to the next flip-flop of its chain, SI and SE from the chain
+   * - ``spare_island35_inv0``
+     - ``blanked``
+     - A from the QN of ``blanked``
+   * - ``spare_island35_inv1``
+     - ``guard``
+     - A from the QN of ``guard``
+   * - ``spare_island35_nor2``
+     - ``~blanked & ~guard``, the new input of the ``tap_valid`` enable gate
+     - A from ``inv0``, B from ``inv1``
+   * - ``spare_island35_nand2``
+     - ``blank_copy[0] | blanked``, the ``dac_i`` zeroing select
+     - A and B from the QN of ``blank_copy[0]`` and of ``blanked``
+   * - ``spare_island35_ao21``
+     - ``~blank_copy[1] & ~blanked``, the ``dac_q`` zeroing select in the polarity that its gate takes
+     - A1 and A2 from the QN of ``blank_copy[1]`` and of ``blanked``, B on the island's tie
+
+The flip-flops have only an inverted output, so ``guard`` is kept in true polarity by the inverter on its data
+input and read through a second inverter. The stage finds the three pins that the new terms take over by their
+nets, not by their names: the load of the true ``blank_copy[0]`` other than ``blanked``, and the loads of the QN
+of ``blank_copy[1]`` and of ``blanked`` other than scan inputs. It stops if any of them has other than one load.
+
+``guard`` joins a 736-flop chain, so the longest chain stays at 737 flip-flops. Among the chains of that length the
+stage takes the pair of neighbours with the least wire through the island. That is chain 5, after
+``u_output_stage.held_q[15]``, which becomes 737 flip-flops long and inverting. The SE pin joins that neighbour's
+scan-enable leaf net.
+
+The spares, their tie net and the scan-enable leaf net are dont_touch in the routed database. The stage clears
+the flag on exactly the objects that it edits, makes the edits, sets the flag again and logs each step in
+``build/eco1/final/edits.txt``. It then takes the wires off the 13 changed nets and routes them again, first
+globally and then in detail, on M2 to M5 with vias down to the pins (75 um of wire). No other net changes.
+The stage writes the stitching record ``scan.txt`` and the list of spares in use ``spares_used.csv``, which the
+scan, capture and spare checks read.
+
+.. image:: images/dpd_eco1_change.png
+   :width: 600
+   :alt: Island 35 with its six spares in use and the 13 rerouted nets by layer
+
+The picture (``make picture-change``, run r21) shows the island, the spares in use, the cells on the changed nets
+and the new wiring by layer.
+
+Every new path has at least 523 ps of setup slack at SS and 25.9 ps of hold slack at FF, in both modes, so the
+change needs no repair (run record r21).
