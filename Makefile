@@ -14,7 +14,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 SIGNOFF_CONFIG ?= signoff/dpd.toml
 PYTHON_EXE ?= python3
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE ?= design.json
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # The views' constraints are read only by make views, so they stay out of the stages' input records
 CONSTRAINTS := $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc))
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -170,13 +171,14 @@ $(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(VIEW_BUILD)/final/dpd.def
 
 # Each view against the others: the abstract against the DEF and the GDS, the models of both modes against the
 # netlist and each other, and the constraints of both modes against the netlist and the sign-off constraints
-VIEW_CHECK_OPTIONS := --netlist $(VIEW_BUILD)/final/dpd.v --def $(VIEW_BUILD)/final/dpd.def --gds $(VIEW_BUILD)/final/dpd.gds \
+VIEW_CHECK_OPTIONS = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --gds $(FINAL_GDS) \
 	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) \
 	--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --constraints constraints
 VIEW_CHECK_FILES = --lef $(1)/dpd.lef --slow $(1)/dpd_ss.lib --fast $(1)/dpd_ff.lib \
 	--shift-slow $(1)/dpd_shift_ss.lib --shift-fast $(1)/dpd_shift_ff.lib --func-sdc $(1)/dpd_func.sdc \
 	--shift-sdc $(1)/dpd_shift.sdc
-views-check: views $(VIEW_BUILD)/final/dpd.gds
+VIEW_CHECK_NEEDS := views $(VIEW_BUILD)/final/dpd.gds
+views-check: $(VIEW_CHECK_NEEDS)
 	python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS)) $(VIEW_CHECK_OPTIONS)
 
 # Show the view check failing on a broken copy: a pin cut from the abstract and its outline widened, the router's
@@ -236,9 +238,11 @@ clock-slew-fault: $(BUILD)/final/dpd.def
 # the seeds drew together with the default draw of the last make signoff. This takes about 6 minutes a seed on
 # 4 cores and runs outside make signoff.
 DRC_SEEDS ?= $(shell seq 1 40)
-DRC_SEED_RUNS := build/drc_seeds
-.PHONY: drc-seeds drc-windows drc-windows-fault
-drc-seeds: $(BUILD)/final/dpd.gds
+DRC_SEED_RUNS ?= build/drc_seeds
+DRC_LAYOUT ?= $(BUILD)/final
+DRC_DEFAULT_RUN ?= build/signoff/dpd
+.PHONY: drc-seeds drc-windows drc-windows-fault eco1-drc-seeds
+drc-seeds: $(DRC_LAYOUT)/dpd.gds
 	mkdir -p $(DRC_SEED_RUNS)
 	for seed in $(DRC_SEEDS); do \
 		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_RUNS)/seed$$seed \
@@ -246,8 +250,13 @@ drc-seeds: $(BUILD)/final/dpd.gds
 	done
 	$(MAKE) drc-windows
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(BUILD)/final/dpd.def 0=build/signoff/dpd \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_LAYOUT)/dpd.def 0=$(DRC_DEFAULT_RUN) \
 		$(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_SEED_RUNS)/seed$(seed)) | tee $(DRC_SEED_RUNS)/windows.txt
+
+# The change order's DRC under seeds 1 to 6, which together draw every window that its rerouted nets cross
+eco1-drc-seeds:
+	$(MAKE) drc-seeds SIGNOFF_CONFIG=signoff/dpd_eco1.toml DRC_SEED_RUNS=build/drc_eco1 DRC_LAYOUT=$(ECO1)/final \
+		DRC_DEFAULT_RUN=build/signoff/dpd_eco1 DRC_SEEDS="1 2 3 4 5 6"
 
 # Show the window summary failing on a run folder without its report
 drc-windows-fault:
@@ -341,10 +350,16 @@ signoff:
 		$(MAKE) eco1-own-checks || rc=1; \
 		exit $$rc
 
-# Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each with its bad input
-own-checks: checks checks-fault views-check views-check-fault
-	python3 scripts/check_fanout.py $(BUILD)/final/dpd.v
-	python3 scripts/check_vt_share.py --def $(BUILD)/final/dpd.def
+# Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each
+# with its bad input, and the scan and spare checks on a copy with a spare flop in use
+own-checks: checks checks-fault views-check views-check-fault fanout-final vt-share-final spare-use spare-use-fault
+
+# Register fanout and SLVT share of the final layout
+.PHONY: fanout-final vt-share-final
+fanout-final:
+	python3 scripts/check_fanout.py $(FINAL_NETLIST)
+vt-share-final:
+	python3 scripts/check_vt_share.py --def $(FINAL_DEF)
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: $(BUILD)/place_global.def
@@ -474,15 +489,25 @@ CHECKS := build/checks
 FROZEN_LATENCY := 15
 SYNTH_NETLIST := $(BUILD)/synth/dpd.v
 FINAL_NETLIST := $(BUILD)/final/dpd.v
+FINAL_DEF := $(BUILD)/final/dpd.def
+FINAL_GDS := $(BUILD)/final/dpd.gds
+SCAN_RECORD := $(BUILD)/place_global.log
+# A change that takes spares into use lists them, with its own stitching record and the chain table it must give
+SPARES_USED :=
+CHAIN_TABLE :=
+SPARES_USED_OPTION := $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 SIM_MODELS := $(CHECKS)/cells.v sim/fakeram7_128x64.sv
-LATENCY_OPTIONS := --models $(SIM_MODELS) --bench tests/latency/dpd_latency_tb.sv \
+LATENCY_OPTIONS := --design $(DESIGN_FILE) --models $(SIM_MODELS) --bench tests/latency/dpd_latency_tb.sv \
 	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
-SCAN_OPTIONS := --record $(BUILD)/place_global.log --models $(SIM_MODELS) --bench tests/scan/dpd_scan_tb.sv \
+SCAN_BENCH_OPTIONS := --models $(SIM_MODELS) --bench tests/scan/dpd_scan_tb.sv --gate-simulator '$(SIMULATE_GATES)'
+SCAN_OPTIONS := --record $(SCAN_RECORD) $(SPARES_USED_OPTION) $(if $(CHAIN_TABLE),--chain-table $(CHAIN_TABLE)) \
+	$(SCAN_BENCH_OPTIONS)
+XPROP_OPTIONS := --design $(DESIGN_FILE) --models $(SIM_MODELS) --bench tests/xprop/dpd_xprop_tb.sv \
+	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
+CAPTURE_BENCH_OPTIONS := --reference $(SYNTH_NETLIST) --models $(SIM_MODELS) --bench tests/scan/dpd_capture_tb.sv \
 	--gate-simulator '$(SIMULATE_GATES)'
-XPROP_OPTIONS := --models $(SIM_MODELS) --bench tests/xprop/dpd_xprop_tb.sv \
-	--simulator '$(SIMULATE_BENCH)' --gate-simulator '$(SIMULATE_GATES)'
-CAPTURE_OPTIONS := --reference $(SYNTH_NETLIST) --record $(BUILD)/place_global.log --models $(SIM_MODELS) \
-	--bench tests/scan/dpd_capture_tb.sv --gate-simulator '$(SIMULATE_GATES)'
+CAPTURE_CONDITIONS := --conditions tests/cases/capture_conditions.txt
+CAPTURE_OPTIONS := --record $(SCAN_RECORD) $(SPARES_USED_OPTION) $(CAPTURE_CONDITIONS) $(CAPTURE_BENCH_OPTIONS)
 
 .PHONY: spares-placed
 .PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault scan-capture scan-capture-fault
@@ -545,12 +570,14 @@ scan-fault: cell-models
 	@echo "scan-fault: the check failed on the three broken netlists and passed with a spare flop off the chains, as it must"
 
 # Load a pseudo-random state through the chains of the routed netlist, capture one edge with scan_en low and
-# compare every unloaded bit with the next state of the synthesized netlist
+# compare every unloaded bit with the next state of the synthesized netlist. Directed patterns meet the crossing's
+# load enables, which random states almost never do, and a flop that no pattern moves fails the check.
 scan-capture: cell-models
 	python3 scripts/check_scan_capture.py --netlist $(FINAL_NETLIST) $(CAPTURE_OPTIONS) --work $(CHECKS)/scan_capture
 
 # Show the capture check failing on routed netlists with one flop's SE tied high and another's D tied low, naming
-# exactly that flop, and passing on one with a spare flop off the chains
+# exactly that flop, and on random patterns alone, which leave flops of the crossing unmoved, and passing on a
+# netlist with a spare flop off the chains
 CAPTURE_FAULT := $(CHECKS)/scan_capture_fault
 SCAN_ENABLE_FAULT := u_output_stage.dac_i[5]
 DATA_FAULT := u_control.u_weight_loader.g_word[3].u_staging.g_slice[0].slice_data[5]
@@ -572,7 +599,11 @@ scan-capture-fault: cell-models
 		--work $(CAPTURE_FAULT)/spare_open > $(CAPTURE_FAULT)/spare_open.log \
 		|| { cat $(CAPTURE_FAULT)/spare_open.log; exit 1; }
 	tail -1 $(CAPTURE_FAULT)/spare_open.log
-	@echo "scan-capture-fault: the check failed on both broken netlists, naming the flop, and passed with a spare flop off the chains, as it must"
+	rc=0; python3 scripts/check_scan_capture.py --netlist $(FINAL_NETLIST) --record $(SCAN_RECORD) $(SPARES_USED_OPTION) \
+		$(CAPTURE_BENCH_OPTIONS) --work $(CAPTURE_FAULT)/random_only > $(CAPTURE_FAULT)/random_only.log || rc=$$?; \
+		grep FAIL $(CAPTURE_FAULT)/random_only.log; test $$rc -eq 1
+	grep -q "^scan_capture: FAIL [1-9][0-9]* flops keep their loaded state in every pattern" $(CAPTURE_FAULT)/random_only.log
+	@echo "scan-capture-fault: the check failed on both broken netlists, naming the flop, and on random patterns alone, and passed with a spare flop off the chains, as it must"
 
 # Swaps across the 32-bit wrap of the sample index, which the testbench sets through a backdoor deposit
 INDEX_WRAP := $(CHECKS)/index_wrap
@@ -640,7 +671,7 @@ xprop-fault: cell-models
 	mkdir -p $(CHECKS)/xprop_fault/rtl
 	cp $(RTL) $(CHECKS)/xprop_fault/rtl/
 	sed -i '0,/dac_valid <= 1.b0;/{/dac_valid <= 1.b0;/d}' $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
-	! cmp -s rtl/dpd_output_stage.sv $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	! cmp -s $(filter %/dpd_output_stage.sv,$(RTL)) $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
 	rc=0; python3 scripts/check_xprop.py $(XPROP_OPTIONS) --rtl-dir $(CHECKS)/xprop_fault/rtl \
 		--work $(CHECKS)/xprop_fault > $(CHECKS)/xprop_fault/check.log || rc=$$?; \
 		cat $(CHECKS)/xprop_fault/check.log; test $$rc -eq 1
@@ -651,7 +682,7 @@ xprop-fault: cell-models
 SPARE_OPTIONS := --start $(BUILD)/floorplan.def --lef $(CELL_LEFS) $(MACRO_LEF)
 spares:
 	mkdir -p $(CHECKS)
-	python3 scripts/check_spares.py --def $(BUILD)/final/dpd.def --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) $(SPARES_USED_OPTION) \
 		| tee $(CHECKS)/spares.txt
 
 # Show the spare check failing on a layout whose southern islands were moved into the SRAM band, and on a
@@ -659,18 +690,18 @@ spares:
 SPARES_FAULT := $(CHECKS)/spares_fault
 spares-fault:
 	mkdir -p $(SPARES_FAULT)
-	sed -E 's/^(\s*- spare_island0[0-8]_\S+ \S+ \+ FIXED \( [0-9]+ )[0-9]+ /\11350 /' $(BUILD)/final/dpd.def \
+	sed -E 's/^(\s*- spare_island0[0-8]_\S+ \S+ \+ FIXED \( [0-9]+ )[0-9]+ /\11350 /' $(FINAL_DEF) \
 		> $(SPARES_FAULT)/moved.def
 	sed 's/spare_island05_inv0 (.A(spare_island05_low));/spare_island05_inv0 (.A(spare_island05_low), .Y(dac_valid));/' \
 		$(FINAL_NETLIST) > $(SPARES_FAULT)/driving.v
-	! cmp -s $(BUILD)/final/dpd.def $(SPARES_FAULT)/moved.def
+	! cmp -s $(FINAL_DEF) $(SPARES_FAULT)/moved.def
 	! cmp -s $(FINAL_NETLIST) $(SPARES_FAULT)/driving.v
-	rc=0; python3 scripts/check_spares.py --def $(SPARES_FAULT)/moved.def --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+	rc=0; python3 scripts/check_spares.py --def $(SPARES_FAULT)/moved.def --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) $(SPARES_USED_OPTION) \
 		> $(SPARES_FAULT)/moved.log || rc=$$?; grep FAIL $(SPARES_FAULT)/moved.log; test $$rc -eq 1
 	grep -q "spares resized or moved since the floorplan" $(SPARES_FAULT)/moved.log
 	grep -q "spares lie below" $(SPARES_FAULT)/moved.log
 	grep -q "registers lie over 15 um from an island" $(SPARES_FAULT)/moved.log
-	rc=0; python3 scripts/check_spares.py --def $(BUILD)/final/dpd.def --netlist $(SPARES_FAULT)/driving.v $(SPARE_OPTIONS) \
+	rc=0; python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(SPARES_FAULT)/driving.v $(SPARE_OPTIONS) $(SPARES_USED_OPTION) \
 		> $(SPARES_FAULT)/driving.log || rc=$$?; grep FAIL $(SPARES_FAULT)/driving.log; test $$rc -eq 1
 	grep -q "spare_island05_inv0/Y drives dac_valid" $(SPARES_FAULT)/driving.log
 	@echo "spares-fault: the check failed on both bad inputs, as it must"
@@ -821,3 +852,92 @@ index-wrap-eco1: $(INDEX_WRAP)/cells.v eco1-source
 # Own RTL-level checks of the patched copy, each with its bad input where it has one of its own
 checks-eco1: eco1-source-fault model-check-eco1 model-agreement-eco1 model-agreement-eco1-fault bench-eco1-sim \
 	bench-eco1-fault latency-eco1 xprop-eco1 xprop-eco1-fault index-wrap-eco1
+
+# Show the checks failing on the bad inputs of a change that takes spares into use: a list of spares in use
+# without its flops, one with a flop's SE on another net, a stitching record that joins the flop after scan_in[7],
+# a chain table with chain 0 one flop longer and of the other polarity, and a netlist whose flop in use has its D
+# tied low. Give SPARES_USED and CHAIN_TABLE.
+SPARES_USED_FAULT := $(CHECKS)/spares_used_fault
+spares-used-fault: cell-models
+	test -n "$(SPARES_USED)" -a -n "$(CHAIN_TABLE)" || { echo "spares-used-fault: SPARES_USED and CHAIN_TABLE must be given"; exit 1; }
+	rm -rf $(SPARES_USED_FAULT)
+	mkdir -p $(SPARES_USED_FAULT)
+	awk -F, '$$4 ~ /^register / { print $$1; exit }' $(SPARES_USED) > $(SPARES_USED_FAULT)/flop
+	test -s $(SPARES_USED_FAULT)/flop
+	grep -v ',register ' $(SPARES_USED) > $(SPARES_USED_FAULT)/no_flops.csv
+	sed -E '0,/,register /s/ SE=[^ ]+/ SE=scan_en/' $(SPARES_USED) > $(SPARES_USED_FAULT)/moved_enable.csv
+	sed -E 's/^(scan: chain [0-9]+ joins \S+ after ).*/\1scan_in[7]/' $(SCAN_RECORD) > $(SPARES_USED_FAULT)/scan.txt
+	awk '$$1 == "0" { $$3 = $$3 + 1; $$4 = ($$4 == "yes" ? "no" : "yes") } { print }' $(CHAIN_TABLE) \
+		> $(SPARES_USED_FAULT)/chains.txt
+	! cmp -s $(SPARES_USED) $(SPARES_USED_FAULT)/no_flops.csv
+	! cmp -s $(SPARES_USED) $(SPARES_USED_FAULT)/moved_enable.csv
+	! cmp -s $(SCAN_RECORD) $(SPARES_USED_FAULT)/scan.txt
+	! cmp -s $(CHAIN_TABLE) $(SPARES_USED_FAULT)/chains.txt
+	flop=$$(cat $(SPARES_USED_FAULT)/flop); \
+	rc=0; python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --record $(SCAN_RECORD) \
+		--spares-used $(SPARES_USED_FAULT)/no_flops.csv $(SCAN_BENCH_OPTIONS) --work $(SPARES_USED_FAULT)/scan_unlisted \
+		> $(SPARES_USED_FAULT)/scan_unlisted.log || rc=$$?; grep FAIL $(SPARES_USED_FAULT)/scan_unlisted.log; test $$rc -eq 1; \
+	grep -q "1 spare flops on a chain, such as $$flop" $(SPARES_USED_FAULT)/scan_unlisted.log; \
+	rc=0; python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+		--spares-used $(SPARES_USED_FAULT)/no_flops.csv > $(SPARES_USED_FAULT)/spares_unlisted.log || rc=$$?; \
+		grep FAIL $(SPARES_USED_FAULT)/spares_unlisted.log; test $$rc -eq 1; \
+	grep -q "$$flop/D is on .*, not on spare_island" $(SPARES_USED_FAULT)/spares_unlisted.log; \
+	rc=0; python3 scripts/check_scan_capture.py --netlist $(FINAL_NETLIST) --record $(SCAN_RECORD) \
+		--spares-used $(SPARES_USED_FAULT)/no_flops.csv $(CAPTURE_CONDITIONS) $(CAPTURE_BENCH_OPTIONS) \
+		--work $(SPARES_USED_FAULT)/capture_unlisted \
+		> $(SPARES_USED_FAULT)/capture_unlisted.log || rc=$$?; grep FAIL $(SPARES_USED_FAULT)/capture_unlisted.log; \
+		test $$rc -eq 1; \
+	grep -q "reference flops on no chain" $(SPARES_USED_FAULT)/capture_unlisted.log; \
+	rc=0; python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) $(SPARE_OPTIONS) \
+		--spares-used $(SPARES_USED_FAULT)/moved_enable.csv > $(SPARES_USED_FAULT)/moved_enable.log || rc=$$?; \
+		grep FAIL $(SPARES_USED_FAULT)/moved_enable.log; test $$rc -eq 1; \
+	grep -q "$$flop is not connected as listed: SE on .*, listed scan_en" $(SPARES_USED_FAULT)/moved_enable.log; \
+	rc=0; python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --record $(SPARES_USED_FAULT)/scan.txt \
+		$(SPARES_USED_OPTION) $(SCAN_BENCH_OPTIONS) --work $(SPARES_USED_FAULT)/scan_place \
+		> $(SPARES_USED_FAULT)/scan_place.log || rc=$$?; grep FAIL $(SPARES_USED_FAULT)/scan_place.log; test $$rc -eq 1; \
+	grep -q "$$flop is on chain [0-9]* after .*, the stitching record joins it to chain [0-9]* after scan_in\[7\]" \
+		$(SPARES_USED_FAULT)/scan_place.log; \
+	rc=0; python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --record $(SCAN_RECORD) $(SPARES_USED_OPTION) \
+		--chain-table $(SPARES_USED_FAULT)/chains.txt $(SCAN_BENCH_OPTIONS) --work $(SPARES_USED_FAULT)/scan_table \
+		> $(SPARES_USED_FAULT)/scan_table.log || rc=$$?; grep FAIL $(SPARES_USED_FAULT)/scan_table.log; test $$rc -eq 1; \
+	test $$(grep -c "^scan: FAIL" $(SPARES_USED_FAULT)/scan_table.log) -eq 1; \
+	grep -q "^scan: FAIL chain 0 is .*, the chain table $(SPARES_USED_FAULT)/chains.txt gives" $(SPARES_USED_FAULT)/scan_table.log; \
+	python3 tests/scan/break_capture.py $(FINAL_NETLIST) $(SPARES_USED_FAULT)/data.v --flop "$$flop" --pin D --value "1'b0" \
+		--name-file $(SPARES_USED_FAULT)/data.flop; \
+	rc=0; python3 scripts/check_scan_capture.py --netlist $(SPARES_USED_FAULT)/data.v $(CAPTURE_OPTIONS) \
+		--work $(SPARES_USED_FAULT)/capture_data > $(SPARES_USED_FAULT)/capture_data.log || rc=$$?; \
+		grep FAIL $(SPARES_USED_FAULT)/capture_data.log; test $$rc -eq 1; \
+	grep -q "^check_scan_capture: FAIL, 1 flops differ" $(SPARES_USED_FAULT)/capture_data.log; \
+	grep "^scan_capture: FAIL chain" $(SPARES_USED_FAULT)/capture_data.log | grep -qF "$$flop"
+	@echo "spares-used-fault: the checks failed on the six bad inputs of the change, as they must"
+
+# Take a spare flop into use on a copy of the final netlist, as the specification's spare-cell section describes
+# for a change, and run the scan, capture and spare checks and their bad inputs on it with its list and record
+SPARE_USE := $(CHECKS)/spare_use
+SPARE_USE_CHECKS := FINAL_NETLIST=$(SPARE_USE)/final/dpd.v SYNTH_NETLIST=$(SPARE_USE)/synth/dpd.v \
+	SCAN_RECORD=$(SPARE_USE)/final/scan.txt SPARES_USED=$(SPARE_USE)/final/spares_used.csv \
+	CHAIN_TABLE=$(SPARE_USE)/final/scan_chains.txt CHECKS=$(SPARE_USE)/checks
+.PHONY: spare-use-netlist spare-use spare-use-fault spares-used-fault
+spare-use-netlist:
+	python3 tests/scan/use_spare.py --netlist $(FINAL_NETLIST) --reference $(SYNTH_NETLIST) --record $(SCAN_RECORD) \
+		--def $(FINAL_DEF) --out $(SPARE_USE)
+spare-use: spare-use-netlist
+	$(MAKE) scan scan-capture spares $(SPARE_USE_CHECKS)
+spare-use-fault: spare-use-netlist
+	$(MAKE) scan-fault scan-capture-fault spares-fault spares-used-fault $(SPARE_USE_CHECKS)
+
+# Release 1.2's change order: the own checks on its changed layout, with its stitching record, its list of spares in
+# use, the committed chain table and the patched RTL, and their bad inputs. The hand-off views come from its own
+# stage, so the view check only reads them.
+ECO1_LAYOUT_CHECKS := FINAL_NETLIST=build/eco1/final/dpd.v FINAL_DEF=build/eco1/final/dpd.def FINAL_GDS=build/eco1/final/dpd.gds \
+	SYNTH_NETLIST=build/eco1/synth/dpd.v SCAN_RECORD=build/eco1/final/scan.txt \
+	SPARES_USED=build/eco1/final/spares_used.csv CHAIN_TABLE=eco/scan_chains.txt DESIGN_FILE=designs/dpd_eco1.json \
+	CHECKS=build/eco1/layout_checks VIEW_BUILD=build/eco1 VIEW_CHECK_NEEDS=
+.PHONY: eco1-checks eco1-checks-fault eco1-own-checks
+eco1-checks:
+	$(MAKE) checks fanout-final vt-share-final views-check $(ECO1_LAYOUT_CHECKS)
+eco1-checks-fault:
+	$(MAKE) checks-fault spares-used-fault $(ECO1_LAYOUT_CHECKS)
+
+# Own checks of the change order: its layout's checks with their bad inputs, and the patched RTL's
+eco1-own-checks: eco1-checks eco1-checks-fault checks-eco1

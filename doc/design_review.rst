@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
 first review of the plan, R14 to R16 from a second reading of the plan against the requirements, R17 from
-the review of the first full pass, and R20 from the review of the release 1.2 change order. The last column says
-what has been run on the design as it stands.
+the review of the first full pass, and R18 to R21 from the review of the release 1.2 change order. The last
+column says what has been run on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +159,28 @@ what has been run on the design as it stands.
      - Sign-off in ``shift``: setup, hold, slew and fanout of the enable tree at SS and FF; the flow's shift
        report gives the worst arrival and slew.
      - passes (run records r13, r16 and r20)
+   * - R18
+     - serious
+     - Release 1.2 splices ``guard`` into a chain. The scan check still reads the global-placement stitching
+       record (736 flip-flops) and traces 737, the spare check fails because the flip-flop's D, SE and SI leave
+       the tie net and its QN drives a net, and the capture check finds the patched reference's ``guard`` on no
+       chain.
+     - The change writes its own stitching record and a list of the spares in use with the function of each.
+       The scan, capture and spare checks read both, hold a listed spare to its pins and chain place and compare
+       a listed flip-flop with its register, and keep the old rules for every unlisted spare.
+     - ``make eco1-checks`` on the changed layout; ``make eco1-checks-fault``, in which an unlisted spare
+       spliced into a chain, a list without the flip-flop, a moved pin and a wrong chain place must fail;
+       ``make spare-use`` and ``make spare-use-fault`` on a copy of release 1.1 with a spare in use.
+     - passes (run record r21)
+   * - R19
+     - minor
+     - Joining ``guard`` to a chain of 737 makes it 738 and the longest chain, and a test program built from
+       release 1.1's chain table miscompares on every pattern of that chain.
+     - The change joins a chain of 736, so the longest stays at 737, and release 1.2's integration notes carry
+       the new chain table.
+     - The scan check compares the traced chains with the committed table ``eco/scan_chains.txt``, and
+       ``make eco1-checks-fault`` shows it failing on a table with chain 0 changed.
+     - passes (run record r21; chain 5 grows to 737)
    * - R20
      - serious
      - The committed cases zero the DAC samples at cycles 4679 to 4699 and 7357 by blank. On the patched RTL the
@@ -173,3 +195,14 @@ what has been run on the design as it stands.
        cycles 4700, 4701, 7358 and 7359.
      - passes: 0 of 7,991 cycles differ, 24 samples blanked of which 2 by the guard; the fault case differs on
        exactly the four cycles
+   * - R21
+     - serious
+     - The spares, their tie nets and the scan-enable tree are dont_touch in the routed database, so the
+       change's edits are refused, or go through only after the flag is cleared on more objects than the change
+       needs, which would leave repair free to resize or rewire unrelated spares later.
+     - The change order's stage clears dont_touch on exactly the objects that it edits, makes the edits, sets the
+       flag again on each of them and logs every step.
+     - The stage's log ``build/eco1/final/edits.txt`` lists every edit and flag with no database error, and
+       ``make eco1-checks`` finds every spare that the list does not name unchanged, tied and open.
+     - passes (run record r21): 8 flags cleared and set again (6 spares, the island's tie net, one scan-enable
+       leaf net), 21 pin edits, 13 nets routed again

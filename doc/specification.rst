@@ -490,8 +490,11 @@ in the gates, from sign-off's power workload) and left the register skew at 19.8
 The spare flip-flops are on no scan chain, and their SE and SI pins are tied low. A flip-flop taken into use is
 scanned by metal too: its SI is cut from the tie and joined to the QN of a chain neighbour of its clock within the
 island's reach, its QN to that neighbour's former successor, and its SE to the nearest scan-enable leaf net. The
-chain then has one more flip-flop and one more inversion, and the scan tests' chain table follows from the
-stitching record. A flip-flop that is not joined to a chain stays untested by scan.
+chain then has one more flip-flop and one more inversion, so the change joins a chain that is shorter than the
+longest and keeps the longest chain's length. The change writes its own stitching record, which gives the joined
+flip-flop's place, and a list of the spares in use with the function and the pin connections of each, and the
+scan tests' chain table follows from that record. A flip-flop that is not joined to a chain stays untested by
+scan.
 
 The flow places and fixes the islands in the floorplan stage, before global placement. The gates, the tie cells
 and the tie nets are dont_touch from there, and the flip-flops from the clock tree stage on, because the tree
@@ -504,7 +507,9 @@ fixed, none lies below the top of the SRAM band and its halo, every input sits o
 reaches nothing else, every clock pin is on a tree, and every output is open. Every register must lie within
 15 um of an island that holds a flip-flop of its clock and each gate kind. The check prints the count and area by
 cell, the island map and the worst distance for each unit, and ``make spares-fault`` shows it failing on a layout
-with moved islands and on a netlist in which a spare drives a port.
+with moved islands and on a netlist in which a spare drives a port. Given a change's list of spares in use, the
+check holds each listed spare to exactly the pins that the list gives instead of the tie and open-output rules,
+and every other spare to the rules above (verification, *Spares in use*).
 
 The routed layout is shown below (``make picture``).
 

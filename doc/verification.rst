@@ -90,7 +90,8 @@ The figures below come from the whole sign-off run and the own checks of run rec
      - every chain of the routed netlist shifts a pattern from ``scan_in`` to ``scan_out`` in its own length; the
        72 spare flip-flops are off the chains
    * - Scan capture (``make scan-capture``)
-     - 342,272 bits over 64 patterns agree with the synthesized netlist
+     - 342,272 bits over 64 patterns agree with the synthesized netlist (r19); with the directed patterns
+       770,112 bits over 144 patterns agree, and every flip-flop changes in at least one pattern (layout of r20)
    * - Spare cells (``make spares``)
      - 576 spares unchanged since the floorplan, tied, clocked and open; every register within 7.5 um of an
        island
@@ -104,7 +105,8 @@ The figures below come from the whole sign-off run and the own checks of run rec
 
 ``make checks-fault`` shows each of the project's own checks failing on a bad input: a netlist with an extra
 output register, broken scan chains, a spare flip-flop spliced into a chain, a scan flip-flop with its scan
-enable tied high and one with its data input tied low, and an RTL copy with a valid register left without reset.
+enable tied high and one with its data input tied low, a capture run on random patterns alone, which leaves
+flip-flops unmoved, and an RTL copy with a valid register left without reset.
 ``make index-wrap-fault`` and ``make model-agreement-fault`` do the same for the index-wrap test (on an RTL copy
 with the marked-flag mutant applied) and the model comparison (on a model output with one sample changed).
 
@@ -118,10 +120,10 @@ Scan capture
 
 The scan shift check shows that every chain carries a pattern from ``scan_in`` to ``scan_out``, but not that a
 flip-flop takes its functional input once ``scan_en`` is low. ``make scan-capture`` tests that on the routed
-netlist. For each pattern the testbench shifts a pseudo-random state into every chain with both clocks at the
-10 ns shift period, lowers ``scan_en`` while the clocks are low, sets every primary input except the resets to a
-pseudo-random value and gives one rising edge on both clocks. It then shifts the result out while the next
-pattern goes in.
+netlist. For each pattern the testbench shifts a state into every chain with both clocks at the 10 ns shift period,
+lowers ``scan_en`` while the clocks are low, sets every primary input except the resets and gives one rising edge
+on both clocks. It then shifts the result out while the next pattern goes in. The check draws the states and the
+input values, 64 patterns at random and 16 more under each condition below.
 
 The reference is the synthesized netlist before scan insertion, clocked once from the same state with the same
 inputs. Its flip-flops keep the instance names of the scan flip-flops that replace them, so the testbench
@@ -132,41 +134,140 @@ deposited state, and every latch of the routed netlist must agree with the refer
 Every SRAM of both netlists is given the same pseudo-random read word, so the staging registers see the same
 data. The check traces each chain as the shift check does, removes each flip-flop's inversion on the way out and
 compares every flip-flop on a chain in every pattern. A stuck scan enable shows only in a pattern where the
-flip-flop's scan input differs from its data input, so the check runs 64 patterns.
+flip-flop's scan input differs from its data input, so the check runs 64 random patterns.
+
+Random patterns alone leave some registers of the clock crossing unmoved, because each of them loads only under
+an enable that a random state and random inputs seldom meet. In the 64 patterns of run r19, 43 flip-flops kept
+their loaded state, and 29 under the check's present draw, all of them in these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Load enable
+     - Chance in a random pattern
+   * - ``u_ahb_slave.crossing_address``, ``crossing_write`` (14)
+     - a core access decoded from a word transfer to the SRAM window or a core register, with ``ready_out``
+       high and neither reset seen
+     - about 1 in 17,000
+   * - ``u_ahb_slave.crossing_data`` (64)
+     - slave state ``CORE_DATA``
+     - 1 in 8
+   * - ``u_core_access.request_address``, ``request_data``, ``request_write``, ``read_address_copy`` (83)
+     - core state ``IDLE`` with the synchronized request high and released
+     - 1 in 32
+   * - ``u_core_access.sram_address``, ``sram_write`` (8)
+     - core state ``DECODE`` with a window access or an accepted swap
+     - about 1 in 20
+   * - ``u_ahb_slave.core_read_data`` (32)
+     - slave state ``CORE_WAIT`` with the synchronized acknowledge high
+     - 1 in 16
+
+Each enable is met by the loaded state and the inputs of a single capture, so no register needs a sequence of
+functional cycles. The check therefore adds directed patterns. ``tests/cases/capture_conditions.txt`` holds one
+condition for each row: the register bits (at the value that the register holds, because every flip-flop has
+only an inverted output) and the input bits that meet the enable. The check draws 16 patterns under each
+condition, with every other bit random, and fails if any flip-flop keeps its loaded state in every pattern,
+because a fault that stops only its capture would pass unseen. Each condition moves its registers on its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Flip-flops
-     - Bits compared in 64 patterns
+     - Bits compared in 144 patterns
      - Bits that differ
    * - 0 to 2, 4, 5
      - 736 each
-     - 47,104 each
+     - 105,984 each
      - 0
    * - 3, 6
      - 737 each
-     - 47,168 each
+     - 106,128 each
      - 0
    * - 7
      - 194
-     - 12,416
+     - 27,936
      - 0
 
-These figures come from run record r19, the release 1.1 layout. Each capture changed 1,660 to 2,353 of the
-5,348 flip-flops, with 32 to 109 of the 134 clock gates open. On the release 1.0 netlists the same test compared
-the same number of bits with none different. The test takes about half a minute.
+These figures come from ``make scan-capture`` on the release 1.1 layout of run record r20. Each capture changed
+1,663 to 2,366 of the 5,348 flip-flops, with 24 to 98 of the 134 clock gates open, and 29 flip-flops changed only
+in the directed patterns. The test takes about half a minute.
 
 ``make scan-capture-fault`` runs the check on two broken copies of the routed netlist. In one the scan enable of
 ``u_output_stage.dac_i[5]`` is tied high, and in the other the data input of the weight-loader staging flip-flop
 ``u_control.u_weight_loader.g_word[3].u_staging.g_slice[0].slice_data[5]``, which takes an SRAM output, is
-tied low. The check must fail on each and name exactly that flip-flop. It must pass on a copy with a spare
-flip-flop off the chains.
+tied low. The check must fail on each and name exactly that flip-flop. It must fail on random patterns alone,
+which leave flip-flops unmoved, and pass on a copy with a spare flip-flop off the chains.
 
 Release 1.1 adds spare cells to the layout, and their flip-flops, named ``spare_*``, sit on no chain. The shift
 check counts them apart and fails if one of them is on a chain, and the capture check does not compare them.
 Every other flip-flop off a chain fails both checks.
+
+Spares in use
+-------------
+
+A change that takes spares into use writes its own stitching record and a list of the spares in use, and the
+scan, capture and spare checks read both. The list gives one row for each spare: its name, master, island, the
+function that it implements (``register NAME`` for a flip-flop, ``term TEXT`` for a gate) and every connected pin
+as ``PIN=NET``. The record gives each chain as global placement does, and a line ``scan: chain N joins SPARE
+after FLOP`` for each spare flip-flop that the change joins to a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Spare in the list
+     - Spare not in the list
+   * - Scan shift
+     - a listed register must sit on the chain, after the flip-flop, that the record gives, or on no chain if the
+       record joins it to none
+     - fails on a chain
+   * - Scan capture
+     - compared with the flip-flop of its register in the reference, the resynthesized patched RTL
+     - not compared, and a reference flip-flop that no chain holds fails
+   * - Spare cells
+     - its pins connected exactly as listed, master and place unchanged since the floorplan, clock pin on a tree
+     - inputs on the island's tie net, outputs open, master and place unchanged
+
+The shift check also compares the traced chains (clock, length and whether the chain inverts) with a committed
+chain table when it is given one. Release 1.2 gives ``eco/scan_chains.txt``, which the integration notes carry.
+
+``make eco1-checks`` runs the latency, scan shift and capture, four-state, spare-cell, register fanout, SLVT and
+view checks on the change's layout under ``build/eco1``, with its record, list and netlists, the patched RTL and
+that chain table. ``make eco1-checks-fault`` runs each check's bad inputs on the same layout, and the bad inputs
+of the change itself: a list without its flip-flop, a list with the flip-flop's SE on another net, a record that
+joins the flip-flop at another place, a chain table with chain 0 changed and a netlist whose flip-flop in use has
+its D input tied low. Each must fail, and the unlisted spare spliced into a chain by ``make scan-fault`` must
+still fail. ``make spare-use`` and ``make spare-use-fault`` do the same on the release 1.1 layout for a copy of
+the routed netlist in which ``tests/scan/use_spare.py`` takes a spare flip-flop of island 26 into use for a
+register ``u_output_stage.guard`` and joins it to the nearest chain that may grow, so that the list-reading parts
+of the checks are tested without a change. ``make own-checks`` includes both.
+
+On the first layout of the change order (``guard`` on ``spare_island35_flop0``, joined to chain 5 after
+``u_output_stage.held_q[15]``, and five spare gates) every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the release 1.2 layout
+   * - Latency
+     - 15 cycles on the patched RTL, the resynthesized and the changed netlists
+   * - Scan shift
+     - 8 chains, 5,349 flip-flops; chain 5 grows to 737 and inverts, as the chain table gives; 71 spare
+       flip-flops off the chains
+   * - Scan capture
+     - 770,256 bits over 144 patterns agree, ``spare_island35_flop0`` compared with ``u_output_stage.guard``
+   * - Four-state reset run
+     - no control output unknown on the patched RTL and the changed netlist
+   * - Spare cells
+     - six spares connected as listed, the other 570 tied and open, all unchanged since the floorplan
+   * - Register fanout, SLVT share
+     - 24 loads at worst, 4.4%
+   * - Views
+     - the abstract, the models of both modes at SS and FF and the constraints agree with the changed DEF,
+       netlist and GDS
 
 Mutants
 -------
@@ -460,7 +561,7 @@ Known limits
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of
-  ``scan_en`` to 0, not their timing. In its 64 patterns 43 flip-flops kept their loaded state (r19), for example
-  ``u_control.u_core_access.request_address[8]`` of the AHB clock crossing, so a fault that only stops their
-  capture is not seen.
+  ``scan_en`` to 0, not their timing. Its directed patterns rest on the conditions file, which names registers
+  and encodes state values by hand, so a change of those registers needs a change of the file. The check fails
+  rather than pass when a condition no longer moves its registers.
 * Only H = 4 is run in the testbench. H = 3 was only elaborated, linted and synthesized (run record r01).

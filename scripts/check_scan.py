@@ -7,7 +7,8 @@ import re
 import sys
 
 import simulation
-from netlist import Netlist
+from netlist import Netlist, clock_port
+from spares_used import plain, read_joins, read_spares_used
 
 
 def stage_kind(cell):
@@ -100,10 +101,31 @@ def write_package(path, lengths, inversions):
         out.write("endpackage\n")
 
 
+def read_chain_table(path):
+    """Read the committed chain table: chain, clock, flops and whether the chain inverts, one chain a line."""
+    table = {}
+    for number, line in enumerate(open(path), start=1):
+        words = line.split("#", 1)[0].split()
+        if not words or words == ["chain", "clock", "flops", "inverting"]:
+            continue
+        if len(words) != 4 or not words[0].isdigit() or not words[2].isdigit() or words[3] not in ("yes", "no"):
+            raise ValueError(f"{path} line {number} does not parse: {line.strip()!r}")
+        if int(words[0]) in table:
+            raise ValueError(f"{path} line {number}: chain {words[0]} is listed twice")
+        table[int(words[0])] = (words[1], int(words[2]), words[3] == "yes")
+    return table
+
+
+def describe(clock, length, inverted):
+    return f"{clock}, {length} flops, {'inverting' if inverted else 'not inverting'}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="+", required=True)
-    parser.add_argument("--record", required=True)
+    parser.add_argument("--record", required=True, help="stitching record of the layout")
+    parser.add_argument("--spares-used", help="list of the spare cells taken into use")
+    parser.add_argument("--chain-table", help="committed chain table to compare with the traced chains")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
@@ -113,7 +135,7 @@ def main():
     args = parser.parse_args()
     failures = []
 
-    # Read the netlist and the stitching record of the layout
+    # Read the netlist, the stitching record of the layout and the spares in use
     print(f"scan: reading {args.netlist[0]}", flush=True)
     design = Netlist(args.netlist[0])
     flops = {name for name, cell in design.cells.items() if is_flop(cell)}
@@ -121,6 +143,7 @@ def main():
     scan_flops = {name for name in flops - spares if design.cell_of(name).startswith("SDFH")}
     plain_flops = flops - spares - scan_flops
     record = read_record(args.record)
+    joins = read_joins(args.record)
     print(f"scan: {len(scan_flops)} scan flops, {len(record)} chains in {args.record}", flush=True)
     print(f"scan: {len(spares)} spare flops{': ' if spares else ''}{', '.join(sorted(spares)[:4])}"
           f"{' and more' if len(spares) > 4 else ''}", flush=True)
@@ -128,29 +151,107 @@ def main():
         failures.append(f"{len(plain_flops)} flops without scan, such as {sorted(plain_flops)[0]}")
     if sorted(record) != list(range(args.chains)):
         failures.append(f"the stitching record lists chains {sorted(record)}, expected 0 to {args.chains - 1}")
+    in_use = {}
+    if args.spares_used:
+        try:
+            uses = read_spares_used(args.spares_used)
+        except (OSError, ValueError) as error:
+            print(f"scan: FAIL {error}")
+            print("check_scan: FAIL, the list of spares in use cannot be read")
+            return 1
+        by_plain = {plain(name): name for name in spares}
+        for use in uses.values():
+            if use.register is None:
+                continue
+            if use.name not in by_plain:
+                failures.append(f"{use.name} of the list of spares in use is not a spare flop of the netlist")
+                continue
+            in_use[by_plain[use.name]] = use
+        print(f"scan: {len(uses)} spares in use in {args.spares_used}, {len(in_use)} of them flops: "
+              f"{', '.join(f'{plain(name)} for {use.register}' for name, use in sorted(in_use.items())) or 'none'}",
+              flush=True)
+    elif joins:
+        failures.append(f"the stitching record joins {len(joins)} spare flops, but no list of spares in use was given")
+    for spare, (chain, _) in sorted(joins.items()):
+        if args.spares_used and spare not in {plain(name) for name in in_use}:
+            failures.append(f"the stitching record joins {spare} to chain {chain}, but the list of spares in use "
+                            f"does not hold it as a register")
 
-    # Trace every chain from its scan input
+    # Trace every chain from its scan input and find the clock of its flops
     lengths = []
     inversions = []
-    chained = set()
+    traced = {}
+    chain_of = {}
+    predecessors = {}
     for chain in range(args.chains):
         flops, inverted, problem = trace(design, chain)
-        chained.update(flops)
+        for position, name in enumerate(flops):
+            chain_of[name] = (chain, position)
+            predecessors[name] = plain(flops[position - 1]) if position else f"scan_in[{chain}]"
         expected = record.get(chain, (None, None))[1]
         if problem:
             failures.append(f"chain {chain}: {problem}")
         if expected is not None and len(flops) != expected:
             failures.append(f"chain {chain}: traced {len(flops)} flops, the layout stitched {expected}")
+        clocks = {clock_port(design, design.pins[name].get("CLK", "")) for name in flops}
+        clock = next(iter(clocks)) if len(clocks) == 1 else None
+        if flops and clock is None:
+            failures.append(f"chain {chain}: its flops are not all on one clock port "
+                            f"({', '.join(str(item) for item in sorted(clocks, key=str))})")
+        elif flops and chain in record and record[chain][0] != clock:
+            failures.append(f"chain {chain}: traced on {clock}, the stitching record gives {record[chain][0]}")
         lengths.append(expected if expected is not None else len(flops))
         inversions.append(inverted or 0)
+        traced[chain] = (clock, len(flops), bool(inverted), problem)
         state = problem or ("inverting" if inverted else "not inverting")
-        print(f"scan: chain {chain} traced {len(flops)} flops, stitched {expected}, {state}", flush=True)
+        print(f"scan: chain {chain} on {clock} traced {len(flops)} flops, stitched {expected}, {state}", flush=True)
+    chained = set(chain_of)
     missing = scan_flops - chained
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    spliced = spares & chained
+    spliced = (spares & chained) - set(in_use)
     if spliced:
         failures.append(f"{len(spliced)} spare flops on a chain, such as {sorted(spliced)[0]}")
+
+    # Hold each spare flop in use to the chain place that the record gives
+    joined = 0
+    for name, use in sorted(in_use.items()):
+        join = joins.get(plain(name))
+        place = chain_of.get(name)
+        if join is None and place is None:
+            print(f"scan: {plain(name)} holds {use.register} off the chains, so scan does not test it", flush=True)
+        elif join is None:
+            failures.append(f"{plain(name)} is on chain {place[0]}, but the stitching record does not join it")
+        elif place is None:
+            failures.append(f"the stitching record joins {plain(name)} to chain {join[0]}, but it is on no chain")
+        elif place[0] != join[0] or predecessors[name] != join[1]:
+            failures.append(f"{plain(name)} is on chain {place[0]} after {predecessors[name]}, the stitching record "
+                            f"joins it to chain {join[0]} after {join[1]}")
+        else:
+            joined += 1
+            print(f"scan: {plain(name)} ({use.register}) is on chain {place[0]} at position {place[1]}, "
+                  f"after {join[1]}, as the stitching record gives", flush=True)
+
+    # Compare the traced chains with the committed chain table
+    if args.chain_table:
+        try:
+            table = read_chain_table(args.chain_table)
+        except (OSError, ValueError) as error:
+            table = None
+            failures.append(f"the chain table cannot be read: {error}")
+        if table is not None:
+            if sorted(table) != list(range(args.chains)):
+                failures.append(f"the chain table {args.chain_table} lists chains {sorted(table)}, "
+                                f"expected 0 to {args.chains - 1}")
+            differ = 0
+            for chain in range(args.chains):
+                clock, length, inverted, problem = traced[chain]
+                if chain in table and not problem and table[chain] != (clock, length, inverted):
+                    differ += 1
+                    failures.append(f"chain {chain} is {describe(clock, length, inverted)}, the chain table "
+                                    f"{args.chain_table} gives {describe(*table[chain])}")
+            print(f"scan: chain table {args.chain_table}, {len(table)} chains, {differ} differ from the traced ones",
+                  flush=True)
 
     # Shift a pattern through every chain at once
     os.makedirs(args.work, exist_ok=True)
@@ -172,7 +273,11 @@ def main():
     if failures:
         print(f"check_scan: FAIL, {len(failures)} problems")
         return 1
-    print(f"check_scan: PASS, {args.chains} chains, {sum(lengths)} flops, {len(spares)} spare flops off the chains")
+    if in_use:
+        spare_text = f"{len(spares)} spare flops, {joined} in use on a chain, {len(spares - chained)} off the chains"
+    else:
+        spare_text = f"{len(spares)} spare flops off the chains"
+    print(f"check_scan: PASS, {args.chains} chains, {sum(lengths)} flops, {spare_text}")
     return 0
 
 

@@ -8,7 +8,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from netlist import Netlist
+from netlist import Netlist, clock_port
+from spares_used import plain, read_spares_used
 
 MACRO_CELL = "fakeram7_128x64"
 SPARE = re.compile(r"^spare_island(\d+)_([a-z_]+?)(\d*)$")
@@ -104,29 +105,6 @@ def box_distance(a, b):
     return math.hypot(dx, dy)
 
 
-def clock_domain(design, net):
-    seen = set()
-    while net not in seen:
-        seen.add(net)
-        if net in CLOCK_PORTS:
-            return net
-        if net in design.assigns:
-            net = design.assigns[net]
-            continue
-        driver = design.drivers.get(net)
-        if not driver:
-            return None
-        cell = design.cell_of(driver[0])
-        pins = design.pins[driver[0]]
-        if cell.startswith("ICG"):
-            net = pins.get("CLK")
-        elif re.match(r"(BUF|INV|CKINV|HB)", cell):
-            net = pins.get("A")
-        else:
-            return None
-    return None
-
-
 def unit_of(name):
     for unit, prefixes in UNITS:
         if any(prefix in name for prefix in prefixes):
@@ -140,6 +118,7 @@ def main():
     parser.add_argument("--start", required=True, help="floorplan layout in which the spares were placed")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares-used", help="list of the spare cells taken into use, each held to its listed pins")
     parser.add_argument("--reach", type=float, default=15.0)
     parser.add_argument("--halo", type=float, default=2.16)
     args = parser.parse_args()
@@ -205,7 +184,24 @@ def main():
     if low:
         fail(f"{len(low)} spares lie below {floor:.3f} um, in the SRAM band or its channels, first {sorted(low)[0]}")
 
-    # Check the connections: inputs on the island's tie net, clock pins on a clock tree, outputs open
+    # Read the spares in use
+    uses = {}
+    if args.spares_used:
+        try:
+            uses = read_spares_used(args.spares_used)
+        except (OSError, ValueError) as error:
+            stop(f"{error}")
+        unknown = sorted(set(uses) - set(final_spares))
+        if unknown:
+            fail(f"{len(unknown)} spares of the list are not in the layout, first {unknown[0]}")
+        for name, use in sorted(uses.items()):
+            if name in final_spares and final_spares[name][0] != use.master:
+                fail(f"{name} is a {final_spares[name][0]}, the list gives {use.master}")
+        print(f"check_spares: {len(uses)} spares in use: "
+              f"{', '.join(f'{name} ({use.function})' for name, use in sorted(uses.items()))}")
+
+    # Check the connections: a spare in use exactly as listed, every other one with its inputs on the island's
+    # tie net and its outputs open, and every clock pin on a clock tree
     domains = {}
     for number, members in sorted(islands.items()):
         tie_net = f"spare_island{number:02d}_low"
@@ -222,19 +218,28 @@ def main():
                 continue
             pins = netlist_pins[name]
             lef = cells[cell]
+            if name in uses:
+                listed = uses[name].pins
+                connected = {pin: plain(net) for pin, net in pins.items()}
+                differ = [f"{pin} on {connected.get(pin, 'nothing')}, listed {listed.get(pin, 'open')}"
+                          for pin in sorted(set(connected) | set(listed)) if connected.get(pin) != listed.get(pin)]
+                if differ:
+                    fail(f"{name} is not connected as listed: {'; '.join(differ)}")
             for pin in sorted(lef["inputs"]):
                 net = pins.get(pin)
                 if pin == "CLK":
-                    domain = clock_domain(design, net) if net else None
+                    domain = clock_port(design, net, CLOCK_PORTS) if net else None
                     if domain is None:
                         fail(f"{name}/CLK is not on a clock tree")
                     elif cell.startswith("SDFH"):
                         domains[name] = domain
+                elif name in uses:
+                    continue
                 elif net != tie_net:
                     fail(f"{name}/{pin} is on {net}, not on {tie_net}")
             for pin in sorted(lef["outputs"]):
                 net = pins.get(pin)
-                if net is None or (net == tie_net and name == f"spare_island{number:02d}_tie_low"):
+                if net is None or name in uses or (net == tie_net and name == f"spare_island{number:02d}_tie_low"):
                     continue
                 fail(f"{name}/{pin} drives {net}")
 
@@ -275,7 +280,7 @@ def main():
         if not component[0].startswith("SDFH") or name in final_spares:
             continue
         net = netlist_pins.get(name, {}).get("CLK")
-        domain = clock_domain(design, net) if net else None
+        domain = clock_port(design, net, CLOCK_PORTS) if net else None
         if domain is None:
             unclocked.append(name)
             continue

@@ -53,3 +53,27 @@ class Netlist:
 
     def cell_of(self, name):
         return self.cells.get(name, "")
+
+
+def clock_port(design, net, ports=("clk_core", "clk_fab")):
+    """Follow a clock net back through buffers, inverters and clock gates to its port, or return None."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in ports:
+            return net
+        if net in design.assigns:
+            net = design.assigns[net]
+            continue
+        driver = design.drivers.get(net)
+        if not driver:
+            return None
+        cell = design.cell_of(driver[0])
+        pins = design.pins[driver[0]]
+        if cell.startswith("ICG"):
+            net = pins.get("CLK")
+        elif re.match(r"(BUF|INV|CKINV|HB)", cell):
+            net = pins.get("A")
+        else:
+            return None
+    return None

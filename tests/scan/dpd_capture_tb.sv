@@ -53,6 +53,7 @@ module dpd_capture_tb;
 
   logic [CHAINS-1:0] scan_stream [(PATTERNS + 1) * SHIFTS];
   bit   [FLOPS-1:0]  state [PATTERNS];
+  logic [INPUT_BITS-1:0] input_words [PATTERNS];
   logic [SHIFTS-1:0] unloaded [CHAINS];
   logic [FLOPS-1:0]  loaded;
   logic [FLOPS-1:0]  next_state;
@@ -72,21 +73,15 @@ module dpd_capture_tb;
     clk_fab = 1'b0;
   endtask
 
-  // Draw every primary input but the resets, and the read word of every SRAM
-  task automatic draw_inputs();
-    {cfr_valid, dac_blank, ahb_hsel, ahb_hwrite, ahb_hready} = 5'($urandom());
-    cfr_i = 16'($urandom());
-    cfr_q = 16'($urandom());
-    ahb_htrans = 2'($urandom());
-    ahb_hsize = 3'($urandom());
-    ahb_haddr = 16'($urandom());
-    ahb_hwdata = $urandom();
+  // Draw the read word of every SRAM
+  task automatic draw_srams();
     for (int sram = 0; sram < SRAMS; sram++) sram_words[sram] = {$urandom(), $urandom()};
   endtask
 
   initial begin
     $readmemb(SCAN_IN_FILE, scan_stream);
     $readmemb(STATE_FILE, state);
+    $readmemb(INPUT_FILE, input_words);
     void'($urandom(SEED));
     $display("capture: %0d patterns, %0d shifts each at 10 ns, %0d flops", PATTERNS, SHIFTS, FLOPS);
 
@@ -103,9 +98,10 @@ module dpd_capture_tb;
       end
       if (pattern == PATTERNS) break;
 
-      // Leave shift with the clocks low, set the inputs and the SRAM words of both netlists
+      // Leave shift with the clocks low, set the pattern's inputs and the SRAM words of both netlists
       scan_en = 1'b0;
-      draw_inputs();
+      set_inputs(input_words[pattern]);
+      draw_srams();
       set_srams();
       read_loaded(loaded);
       $display("loaded %0d %b", pattern, loaded);
