@@ -303,7 +303,8 @@ $(ECO1)/synth/dpd.v: $(ECO1)/synth.inputs
 
 # Edit the routed base, route the changed nets and time the change in both modes
 eco1: eco1-synth $(ECO1)/final/dpd.gds
-$(ECO1)/final.inputs: $(BUILD)/final/dpd.def flow/eco1.tcl $(LAYOUT_COMMON) FORCE
+$(ECO1)/final.inputs: $(BUILD)/final/dpd.def flow/eco1.tcl flow/eco1_timing.tcl flow/report_clocks.tcl \
+		flow/report_shift.tcl $(LAYOUT_COMMON) FORCE
 	$(call record_inputs)
 $(ECO1)/final/dpd.def: $(ECO1)/final.inputs
 	rm -rf $(ECO1)/final $(ECO1)/reports
@@ -314,6 +315,9 @@ $(ECO1)/final/dpd.def: $(ECO1)/final.inputs
 	TIMING_MODE=shift $(PLACE_AND_ROUTE) flow/eco1_timing.tcl > $(ECO1)/timing_shift.log 2>&1 \
 		|| { tail -20 $(ECO1)/timing_shift.log; rm -f $@; exit 1; }
 	@grep -hE "^(timing|eco1):" $(ECO1)/timing_func.log $(ECO1)/timing_shift.log
+	REPORT_BUILD=$(ECO1) $(PLACE_AND_ROUTE) flow/report_shift.tcl > $(ECO1)/shift.log 2>&1 \
+		|| { tail -20 $(ECO1)/shift.log; rm -f $@; exit 1; }
+	@grep -E "^scan_en:" $(ECO1)/shift.log
 $(ECO1)/final/dpd.gds: $(ECO1)/final/dpd.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
 

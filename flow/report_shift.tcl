@@ -1,6 +1,9 @@
 # Shift mode timing of the final layout
 
 source flow/settings.tcl
+if {[info exists ::env(REPORT_BUILD)]} {
+  set build_dir $::env(REPORT_BUILD)
+}
 source flow/read_corners.tcl
 read_db $build_dir/final/dpd.odb
 foreach corner {slow fast} {
