@@ -3,15 +3,52 @@ Integration notes
 
 ``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
 per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
-an AHB-Lite slave on clk_fab loads and swaps the weight sets. All figures below come from run record r19 (the
-sign-off run of the release 1.1 layout) unless another run is named.
+an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 1.2, a change order made in the
+metal layers alone on the base layers of release 1.1. All figures below come from run record r21 (the sign-off
+run of both layouts) unless another run is named.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a release guard to blank, because the PA's protection switch closes one sample late after a
+blank. The first sample after the last one that blank zeroes is now zeroed too, so a blank of *n* cycles zeroes
+*n* + 1 consecutive samples, and the output returns three edges after blank is sampled low instead of two.
+Assertion is unchanged, with the output zero two edges after blank is sampled high. The tap shows every sample
+zeroed by the guard with ``tap_valid`` low, its input on ``tap_in_*`` and zero on ``tap_out_*``, as for a
+blanked sample. The interface document, section *Blank*, gives the rule.
+
+Nothing else changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Outline, pins, pin layers and order, power grid
+     - unchanged (sign-off's frozen check against release 1.1's final layout)
+   * - Cells and their places, fill included
+     - unchanged; one spare flip-flop and five spare gates of island 35 are now in use
+   * - Latency, swaps, AHB-Lite register map, resets
+     - unchanged
+   * - Port timing, clock insertion and skew, power, IR drop
+     - unchanged within the figures given below
+   * - Scan
+     - chain 5 has one more flip-flop (737) and now inverts, see *Test*
+   * - Model
+     - the patched model, which adds the guard (see *Model*)
+
+The change takes the spare flip-flop ``spare_island35_flop0`` for the new register and the island's two
+inverters, NAND2, NOR2 and AO21 for its terms, and routes 13 nets again on M2 to M5. The specification, section
+*Release 1.2 change order*, describes it.
 
 Views
 -----
 
-You build every view from a clean checkout with ``make signoff`` (which rebuilds the layout and signs it off)
-followed by ``make views``. The views are written to ``build/flow/views/``, the GDS to ``build/flow/final/``.
-``make views-check`` compares each view with the others and with the layout.
+You build every view from a clean checkout with ``make signoff``, which rebuilds release 1.1's layout, makes the
+change order on it, writes the views of release 1.2 and signs both layouts off. The views of release 1.2 are
+written to ``build/eco1/views/`` and its GDS to ``build/eco1/final/``. Those of release 1.1 stay under
+``build/flow/`` (``make views``). ``make eco1-checks`` compares each view of release 1.2 with the others and with
+its layout.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +57,7 @@ followed by ``make views``. The views are written to ``build/flow/views/``, the 
      - File
      - Notes
    * - Layout
-     - ``build/flow/final/dpd.gds``
+     - ``build/eco1/final/dpd.gds``
      - merged with the kit's cell layouts; the SRAMs are drawn as their LEF pins, because the kit ships no SRAM
        layout
    * - Abstract
@@ -40,8 +77,8 @@ followed by ``make views``. The views are written to ``build/flow/views/``, the 
      - ``dpd_func.sdc``, ``dpd_shift.sdc``
      - both modes as the block was signed off
    * - Model
-     - ``model/dpd_model.py``
-     - bit-exact model of samples, swaps, blank and the AHB write responses
+     - ``build/eco1/source/model/dpd_model.py``
+     - bit-exact model of samples, swaps, blank with its guard and the AHB write responses
 
 The view check confirms that the abstract's outline, pins and obstructions agree with the DEF and the GDS, that
 both modes' models carry every port of the netlist with SS slower than FF, that the shift models have arcs on
@@ -92,7 +129,7 @@ The clocks are asynchronous, and no port's timing crosses from one to the other.
 slew near 20 ps: the block was signed off with a ``BUFx4_ASAP7_75t_L`` on every port (about 16 ps at the pin),
 and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (46.6 ps worst).
 
-.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r19
+.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r21
    :header-rows: 1
 
    * - Clock
@@ -156,7 +193,7 @@ input delay on the west edge, 578 ps on the east edge, 400 ps output delay on th
 port, at 889 ps and 2.5 ns. ``make port-timing`` reads the models and sets them against those budgets. The
 figures count from the clock edge at the block's clock pin, so they include the insertion delay above.
 
-.. list-table:: Worst port timing of the models of r19, in ps
+.. list-table:: Worst port timing of the release 1.2 models of r21, in ps
    :header-rows: 1
 
    * - Ports
@@ -236,11 +273,11 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0 to 2, 4, 5
+   * - 0 to 2, 4
      - clk_core
      - 736 each
      - not inverting
-   * - 3, 6
+   * - 3, 5, 6
      - clk_core
      - 737 each
      - inverting
@@ -249,8 +286,11 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
      - 194
      - not inverting
 
-The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. ``scan_en``
-reaches 5,482 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
+The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. In release 1.2
+chain 5 holds the new register ``guard`` after ``u_output_stage.held_q[15]``, at position 716 from ``scan_in[5]``,
+so it is one flip-flop longer than in release 1.1 and inverts. ``eco/scan_chains.txt`` holds this table, and the
+scan check compares the chains traced in the final netlist with it. ``scan_en``
+reaches 5,483 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
 with a 356 ps input delay: at SS it arrives at most 757.5 ps after the clk_core edge at the pin, with at most
 99.0 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
 shift period to settle.
@@ -275,6 +315,11 @@ slave. They are on no scan chain. The clock gates' clock pins are on clk_core, w
 enable tied low. The specification's floorplan section gives the reason for each kind and how a spare is taken
 into use and scanned. The spares draw about 0.10 mW of clock power at TT.
 
+Release 1.2 uses six of them, all in island 35 beside the output stage: ``spare_island35_flop0`` holds the new
+register ``guard`` and sits on chain 5, and ``inv0``, ``inv1``, ``nand2``, ``nor2`` and ``ao21`` of the same
+island build its terms. ``build/eco1/final/spares_used.csv`` lists each with its function and pins. The other
+570 spares are unchanged, tied and open.
+
 AHB-Lite
 --------
 
@@ -286,11 +331,12 @@ the register map, every response and the outcome of every collision.
 Model
 -----
 
-The bit-exact model predicts the ports from an event file:
+The bit-exact model of release 1.2 is the patched copy that ``make eco1-source`` writes, and it predicts the
+ports from an event file:
 
 .. code-block:: sh
 
-   python3 model/dpd_model.py run EVENTS --out OUTPUT
+   python3 build/eco1/source/model/dpd_model.py run EVENTS --out OUTPUT
 
 An event file has one event a line: ``sample I Q`` for a clk_core cycle with a valid input sample, ``gap N`` for N
 cycles without one, ``blank 0`` or ``blank 1`` for the level of ``dac_blank``, and ``write 0xADDRESS 0xDATA``
@@ -300,8 +346,10 @@ on it. The model refuses a file whose result would depend on where in that windo
 window into the output. The output gives every write's response, the cycles at which each accepted swap's target
 sample is captured, launched on ``dac_*`` (15 cycles later) and shown on ``tap_*`` (16 cycles later), and all
 DAC and tap port values for every clk_core cycle. ``python3 model/dpd_model.py run --help`` gives the full
-rules. ``make model-agreement`` runs the committed cases through the model and the RTL and compares 7,991 cycles
-and 168 write responses, which agree.
+rules. ``make model-agreement-eco1`` runs the committed cases through the patched model and the patched RTL and
+compares 7,991 cycles and 168 write responses, which agree, with 24 samples blanked, 2 of them by the guard.
+``model/dpd_model.py`` stays the model of release 1.1 and differs from release 1.2 on exactly those two guard
+samples and their taps.
 
 What was not checked
 --------------------
@@ -310,7 +358,8 @@ What was not checked
   not see inside it. The sign-off DRC draws 36 of the die's 150 windows a run. Under 54 seeds it drew 129
   windows, with no marker outside the stock rule classes, and 21 windows inside the SRAM band were drawn by
   none (run record r20).
-* No spare cell has been taken into use, so a metal-only change on these base layers has not been tried.
+* The change order of release 1.2 was checked by sign-off's DRC on 91 of the 150 windows under 7 seeds, every
+  window that its rerouted nets cross among them, with no marker outside the stock rule classes (run record r21).
 * The abstract was tried in a trial top only for signal routing. Connecting the supplies at a top was not tried.
 * The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.
 * The scan capture test simulates without delays against the synthesized netlist, so it checks the logic of

@@ -91,7 +91,7 @@ The figures below come from the whole sign-off run and the own checks of run rec
        72 spare flip-flops are off the chains
    * - Scan capture (``make scan-capture``)
      - 342,272 bits over 64 patterns agree with the synthesized netlist (r19); with the directed patterns
-       770,112 bits over 144 patterns agree, and every flip-flop changes in at least one pattern (layout of r20)
+       770,112 bits over 144 patterns agree, and every flip-flop changes in at least one pattern (r21)
    * - Spare cells (``make spares``)
      - 576 spares unchanged since the floorplan, tied, clocked and open; every register within 7.5 um of an
        island
@@ -190,7 +190,7 @@ because a fault that stops only its capture would pass unseen. Each condition mo
      - 27,936
      - 0
 
-These figures come from ``make scan-capture`` on the release 1.1 layout of run record r20. Each capture changed
+These figures come from ``make scan-capture`` on the release 1.1 layout in run record r21. Each capture changed
 1,663 to 2,366 of the 5,348 flip-flops, with 24 to 98 of the 134 clock gates open, and 29 flip-flops changed only
 in the directed patterns. The test takes about half a minute.
 
@@ -244,8 +244,8 @@ the routed netlist in which ``tests/scan/use_spare.py`` takes a spare flip-flop 
 register ``u_output_stage.guard`` and joins it to the nearest chain that may grow, so that the list-reading parts
 of the checks are tested without a change. ``make own-checks`` includes both.
 
-On the first layout of the change order (``guard`` on ``spare_island35_flop0``, joined to chain 5 after
-``u_output_stage.held_q[15]``, and five spare gates) every check passed:
+On the layout of the change order (``guard`` on ``spare_island35_flop0``, joined to chain 5 after
+``u_output_stage.held_q[15]``, and five spare gates) every check passed in run record r21:
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +544,10 @@ select of ``dac_i`` (by ``test=blank``) and ``blanked`` stuck at 1 (by ``test=re
        proved equivalent
      - 32 of seed 2, in the run that proved mutant 8
 
-The netlist-level checks of the change (the testbench on the netlists, equivalence, latency, scan shift and
-capture and the four-state run on the changed layout) belong to the layout of the change order and are not
-part of these results.
+The netlist-level checks of the change ran in run record r21: sign-off's gate-level simulation of every
+testbench run on the resynthesized and the changed netlists, its equivalence of the changed netlist with the
+resynthesized patched RTL and its comparison with the patched RTL, and the own checks on the changed layout in
+*Spares in use* above.
 
 Known limits
 ------------

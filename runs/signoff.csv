@@ -15,3 +15,20 @@ dpd,setup_slack_ns,0.028486
 dpd,synth_cells,22686
 dpd,timed_endpoints,28882
 dpd,wire_length_um,191193
+dpd_eco1,bench_blank_cycles,2
+dpd_eco1,bench_guard_cycles,1
+dpd_eco1,bench_latency_cycles,15
+dpd_eco1,bench_samples_per_cycle,1
+dpd_eco1,cell_area_um2,4423.21
+dpd_eco1,core_area_um2,13548.9
+dpd_eco1,die_area_um2,14066.8
+dpd_eco1,excepted_endpoints,11462
+dpd_eco1,exceptions,5
+dpd_eco1,hold_slack_ns,0.009953
+dpd_eco1,max_delays_ns,0.889
+dpd_eco1,period_ns,0.889
+dpd_eco1,power_mw,44.308
+dpd_eco1,setup_slack_ns,0.028486
+dpd_eco1,synth_cells,22703
+dpd_eco1,timed_endpoints,28887
+dpd_eco1,wire_length_um,191235
