@@ -359,11 +359,18 @@ signoff:
 own-checks: checks checks-fault views-check views-check-fault fanout-final vt-share-final spare-use spare-use-fault
 
 # Register fanout and SLVT share of the final layout
-.PHONY: fanout-final vt-share-final
+.PHONY: fanout-final vt-share-final vt-share-final-fault
 fanout-final:
 	python3 scripts/check_fanout.py $(FINAL_NETLIST)
 vt-share-final:
 	python3 scripts/check_vt_share.py --def $(FINAL_DEF)
+
+# Show the SLVT check failing on the final layout at a limit of 1%
+vt-share-final-fault:
+	mkdir -p $(CHECKS)
+	rc=0; python3 scripts/check_vt_share.py --def $(FINAL_DEF) --limit 1 > $(CHECKS)/vt_share_fault.log || rc=$$?; \
+		cat $(CHECKS)/vt_share_fault.log; test $$rc -eq 1
+	@echo "vt-share-final-fault: the check failed at a 1% limit, as it must"
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: $(BUILD)/place_global.def
@@ -941,7 +948,7 @@ ECO1_LAYOUT_CHECKS := FINAL_NETLIST=build/eco1/final/dpd.v FINAL_DEF=build/eco1/
 eco1-checks:
 	$(MAKE) checks fanout-final vt-share-final views-check $(ECO1_LAYOUT_CHECKS)
 eco1-checks-fault:
-	$(MAKE) checks-fault spares-used-fault $(ECO1_LAYOUT_CHECKS)
+	$(MAKE) checks-fault spares-used-fault views-check-fault fanout-fault vt-share-final-fault $(ECO1_LAYOUT_CHECKS)
 
 # Own checks of the change order: its layout's checks with their bad inputs, and the patched RTL's
 eco1-own-checks: eco1-checks eco1-checks-fault checks-eco1

@@ -235,8 +235,9 @@ chain table when it is given one. Release 1.2 gives ``eco/scan_chains.txt``, whi
 
 ``make eco1-checks`` runs the latency, scan shift and capture, four-state, spare-cell, register fanout, SLVT and
 view checks on the change's layout under ``build/eco1``, with its record, list and netlists, the patched RTL and
-that chain table. ``make eco1-checks-fault`` runs each check's bad inputs on the same layout, and the bad inputs
-of the change itself: a list without its flip-flop, a list with the flip-flop's SE on another net, a record that
+that chain table. ``make eco1-checks-fault`` runs each check's bad inputs on the same layout (the view check's
+broken copies of the change's views, the SLVT check at a 1% limit and the fanout check's committed bad netlist
+among them), and the bad inputs of the change itself: a list without its flip-flop, a list with the flip-flop's SE on another net, a record that
 joins the flip-flop at another place, a chain table with chain 0 changed and a netlist whose flip-flop in use has
 its D input tied low. Each must fail, and the unlisted spare spliced into a chain by ``make scan-fault`` must
 still fail. ``make spare-use`` and ``make spare-use-fault`` do the same on the release 1.1 layout for a copy of
