@@ -321,6 +321,22 @@ $(ECO1)/final/dpd.def: $(ECO1)/final.inputs
 $(ECO1)/final/dpd.gds: $(ECO1)/final/dpd.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
 
+# Show the change's stage stopping on a base layout in which a spare inverter also loads the dac_q select, so that
+# the term to take over is not the only load. The stage runs in a scratch folder that holds that layout as its base.
+ECO1_STAGE_FAULT := $(ECO1)/stage_fault
+.PHONY: eco1-stage-fault
+eco1-stage-fault: $(BUILD)/final/dpd.def
+	rm -rf $(ECO1_STAGE_FAULT)
+	mkdir -p $(ECO1_STAGE_FAULT)/build/flow/final
+	FAULT_SPARE=spare_island34_inv0 FAULT_DIR=$(ECO1_STAGE_FAULT)/build/flow/final $(PLACE_AND_ROUTE) tests/eco1/add_load.tcl \
+		> $(ECO1_STAGE_FAULT)/add_load.log 2>&1 || { tail -20 $(ECO1_STAGE_FAULT)/add_load.log; exit 1; }
+	grep "^add_load:" $(ECO1_STAGE_FAULT)/add_load.log
+	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/tools $(ECO1_STAGE_FAULT)/
+	rc=0; cd $(ECO1_STAGE_FAULT) && $(PLACE_AND_ROUTE) flow/eco1.tcl > stage.log 2>&1 || rc=$$?; test $$rc -ne 0
+	grep "eco1: the dac_q select has 2 loads, expected 1" $(ECO1_STAGE_FAULT)/stage.log
+	test ! -e $(ECO1_STAGE_FAULT)/build/eco1/final/dpd.def
+	@echo "eco1-stage-fault: the stage stopped on the layout with a second load, as it must"
+
 # Hand-off views of the change, from its own layout, and its port timing
 .PHONY: eco1-views
 eco1-views: eco1
@@ -951,4 +967,4 @@ eco1-checks-fault:
 	$(MAKE) checks-fault spares-used-fault views-check-fault fanout-fault vt-share-final-fault $(ECO1_LAYOUT_CHECKS)
 
 # Own checks of the change order: its layout's checks with their bad inputs, and the patched RTL's
-eco1-own-checks: eco1-checks eco1-checks-fault checks-eco1
+eco1-own-checks: eco1-checks eco1-checks-fault checks-eco1 eco1-stage-fault

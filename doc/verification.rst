@@ -545,6 +545,10 @@ select of ``dac_i`` (by ``test=blank``) and ``blanked`` stuck at 1 (by ``test=re
        proved equivalent
      - 32 of seed 2, in the run that proved mutant 8
 
+The change's layout stage finds the three pins that its terms take over by their nets and stops if a net has
+other than the one load that it expects. ``make eco1-stage-fault`` shows it stopping, and writing no layout, on
+a copy of the base in which a spare inverter of island 34 also loads the ``dac_q`` select.
+
 The netlist-level checks of the change ran in run record r21: sign-off's gate-level simulation of every
 testbench run on the resynthesized and the changed netlists, its equivalence of the changed netlist with the
 resynthesized patched RTL and its comparison with the patched RTL, and the own checks on the changed layout in
