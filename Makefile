@@ -14,8 +14,11 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 SIGNOFF_CONFIG ?= signoff/dpd.toml
 PYTHON_EXE ?= python3
+# The flow always builds release 1.1's RTL. DESIGN_FILE chooses the design that the own checks read, which is the
+# patched copy for the change order, so it must never reach the flow's inputs.
 DESIGN_FILE ?= design.json
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # The views' constraints are read only by make views, so they stay out of the stages' input records
 CONSTRAINTS := $(filter-out constraints/views%.sdc,$(wildcard constraints/*.sdc))
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -185,7 +188,7 @@ views-check: $(VIEW_CHECK_NEEDS)
 # abstract with the pins under its obstructions, an SS model that is the FF one with a port renamed, a shift
 # model without scan_in[3], and shift constraints without the scan enable's delays
 VIEWS_FAULT := $(VIEW_BUILD)/views_fault
-views-check-fault: views $(VIEW_BUILD)/final/dpd.gds
+views-check-fault: $(VIEW_CHECK_NEEDS)
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
 	cp $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd_shift_ff.lib $(VIEWS)/dpd_func.sdc $(VIEWS_FAULT)/
@@ -696,9 +699,9 @@ xprop: cell-models
 xprop-fault: cell-models
 	rm -rf $(CHECKS)/xprop_fault
 	mkdir -p $(CHECKS)/xprop_fault/rtl
-	cp $(RTL) $(CHECKS)/xprop_fault/rtl/
+	cp $(CHECK_RTL) $(CHECKS)/xprop_fault/rtl/
 	sed -i '0,/dac_valid <= 1.b0;/{/dac_valid <= 1.b0;/d}' $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
-	! cmp -s $(filter %/dpd_output_stage.sv,$(RTL)) $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
+	! cmp -s $(filter %/dpd_output_stage.sv,$(CHECK_RTL)) $(CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
 	rc=0; python3 scripts/check_xprop.py $(XPROP_OPTIONS) --rtl-dir $(CHECKS)/xprop_fault/rtl \
 		--work $(CHECKS)/xprop_fault > $(CHECKS)/xprop_fault/check.log || rc=$$?; \
 		cat $(CHECKS)/xprop_fault/check.log; test $$rc -eq 1
