@@ -13,13 +13,14 @@ sign-off runs passed with the figures of run r21, and ``runs/signoff.csv`` came 
 ``make eco1-checks-fault`` the view check's bad inputs, added after r21, needed the views, and the views needed
 the change's layout and through it the base flow. That make ran with the change's design file, from which the
 Makefile also took the flow's RTL, so it synthesized the patched RTL into the base and rebuilt the base from it.
-The change's stage then stopped, as it must on a base that already holds the guard:
+The synthesis log shows the base synthesized from 25 files of the patched copy (22,713 cells against 22,696 for
+release 1.1), and the change's stage then stopped, as it must on a base that already holds the guard:
 
 .. code-block:: text
 
    synth: H=4, 25 RTL files
-   gatesyn tools/synth.tcl 8 build/flow/synth constraints/func.sdc 4 build/eco1/source/rtl/dpd_pkg.sv ...
-   Error: eco1.tcl, 113 eco1: the dac_i select has 0 loads, expected 1
+   cells 22713
+   eco1: the dac_i select has 0 loads, expected 1
    make: *** [Makefile:351: signoff] Error 1
 
 The two ``signoff run --release`` runs started beside the own checks read a base that changed under them, so
