@@ -7,7 +7,20 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 H ?= 4
-BUILD := build/flow
+
+# Grade whose constraints the flow closes to (1125 or 1228), and the flow's build folder, which a trial at the
+# other grade or with other settings moves aside
+GRADE ?= 1125
+ifeq ($(filter 1125 1228,$(GRADE)),)
+$(error GRADE is 1125 or 1228, not $(GRADE))
+endif
+GRADE_SUFFIX := $(if $(filter 1228,$(GRADE)),_1228)
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+SHIFT_SDC := constraints/shift$(GRADE_SUFFIX).sdc
+BUILD ?= build/flow
+export FLOW_BUILD := $(BUILD)
+export FLOW_FUNC_SDC := $(FUNC_SDC)
+export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LEF_DIR := $(PLATFORM_DIR)/lef
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -43,11 +56,11 @@ all: place
 # Synthesis
 synth: $(BUILD)/synth/dpd.v
 $(BUILD)/synth.inputs: $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
-	$(call record_inputs,H=$(H))
+	$(call record_inputs,H=$(H) GRADE=$(GRADE))
 $(BUILD)/synth/dpd.v: $(BUILD)/synth.inputs
 	@echo "synth: H=$(H), $(words $(RTL)) RTL files"
 	rm -rf $(BUILD)/synth
-	$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(H) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(SYNTHESIZE) $(BUILD)/synth $(FUNC_SDC) $(H) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/results.txt
 
 # Floorplan, pins, power grid and scan swap

@@ -34,9 +34,9 @@ set_input_delay {*}$core_edge -min 0 $west_inputs
 
 # East edge, DAC samples and blank
 set dac_outputs [get_ports {dac_valid dac_i[*] dac_q[*]}]
-set_output_delay {*}$core_edge -max 578 $dac_outputs
+set_output_delay {*}$core_edge -max $east_budget $dac_outputs
 set_output_delay {*}$core_edge -min 0 $dac_outputs
-set_input_delay {*}$core_edge -max 578 [get_ports dac_blank]
+set_input_delay {*}$core_edge -max $east_budget [get_ports dac_blank]
 set_input_delay {*}$core_edge -min 0 [get_ports dac_blank]
 
 # North edge, capture tap
@@ -73,8 +73,8 @@ set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
 
 # Crossings between clk_core and clk_fab
 # The clocks have no phase relation and every crossing goes through a two-flop synchronizer or a held register, so setup is bounded to one clk_core period
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Hold between unrelated clocks has no meaning, because any phase can occur
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -1,6 +1,7 @@
 # Functional mode for the timing views
 
-set clk_core_period 889
+source [file join [file dirname [info script]] grade_1125.sdc]
+set clk_core_period $grade_core_period
 set clk_fab_period 2500
 set timing_mode func
 

@@ -10,7 +10,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final/dpd.spef
 }
 set ::clock_tree_built 1
-set sdc_file constraints/shift.sdc
+set sdc_file [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/shift.sdc"}]
 source flow/read_constraints.tcl
 source flow/report_slack.tcl
 report_slack_summary shift

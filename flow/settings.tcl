@@ -2,10 +2,10 @@
 
 # Design and inputs
 set top dpd
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set platform_dir $::env(PLATFORM_DIR)
 set netlist $build_dir/synth/dpd.v
-set sdc_file constraints/func.sdc
+set sdc_file [expr {[info exists ::env(FLOW_FUNC_SDC)] ? $::env(FLOW_FUNC_SDC) : "constraints/func.sdc"}]
 set vt_flavours {L R SL}
 set macro_cell fakeram7_128x64
 

@@ -1,16 +1,5 @@
-include = "signoff/dpd.limits.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.implementation.toml"]
 design = "design.json"
-
-[files]
-synth = "build/flow/synth/dpd.v"
-def = "build/flow/final/dpd.def"
-gds = "build/flow/final/dpd.gds"
-
-# The chip's view of the block stays that of release 1.0, rebuilt from its commit by make start-1.0
-[frozen]
-start = "build/release_1.0/build/flow/final/dpd.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds spare cells inside the block and keeps its outline and every pin of release 1.0"
 
 [[mode]]
 name = "func"
@@ -20,79 +9,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout after global placement"
-
-# Resets arrive with the data of their own edge
-[[timing.port]]
-name = "rst_core_n"
-modes = ["func"]
-input_ns = [0.0, 0.356]
-
-[[timing.port]]
-name = "rst_fab_n"
-modes = ["func"]
-input_ns = [0.0, 1.125]
-
-# Scan ports, chain 7 on clk_fab
-[[timing.port]]
-name = "scan_in[7]"
-modes = ["func"]
-input_ns = [0.0, 1.125]
-
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["func"]
-output_ns = [0.0, 1.125]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.356]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.356]
-output_ns = [0.0, 0.400]
-
-# Driver and load of every port
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
-
-# Handshake between the AHB slave and the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_ahb_slave.crossing_request", "u_control.u_core_access.crossing_acknowledge"]
-reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_core_access.core_in_reset"]
-reason = "core reset state, a level that the minimum reset length holds for 16 clk_core cycles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_ahb_slave.crossing_address", "u_control.u_ahb_slave.crossing_write", "u_control.u_ahb_slave.crossing_data"]
-reason = "held stable in clk_fab registers while the request is high; the core takes them on an enable from the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_core_access.crossing_error", "u_control.u_core_access.crossing_read_data"]
-reason = "held stable in clk_core registers while the acknowledge is high; the slave takes them on the synchronized acknowledge"
-
-# Inputs that the function does not read
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "the slave takes every transfer with HTRANS[1] high and serves a sequential transfer as a single one, so HTRANS[0] carries no information"
+# Guard after a blank, in clk_core cycles
+[[goal]]
+figure = "bench_guard_cycles"
+min = 1
+max = 1
