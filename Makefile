@@ -27,8 +27,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 SIGNOFF_CONFIG ?= signoff/dpd.toml
 PYTHON_EXE ?= python3
-# The flow always builds release 1.1's RTL. DESIGN_FILE chooses the design that the own checks read, which is the
-# patched copy for the change order, so it must never reach the flow's inputs.
+# The flow always builds the RTL of design.json. DESIGN_FILE chooses the design that the own checks read, such as the
+# grade's, so it must never reach the flow's inputs.
 DESIGN_FILE ?= design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -257,7 +257,7 @@ DRC_SEEDS ?= $(shell seq 1 40)
 DRC_SEED_RUNS ?= build/drc_seeds
 DRC_LAYOUT ?= $(BUILD)/final
 DRC_DEFAULT_RUN ?= build/signoff/dpd
-.PHONY: drc-seeds drc-windows drc-windows-fault eco1-drc-seeds
+.PHONY: drc-seeds drc-windows drc-windows-fault
 drc-seeds: $(DRC_LAYOUT)/dpd.gds
 	mkdir -p $(DRC_SEED_RUNS)
 	for seed in $(DRC_SEEDS); do \
@@ -268,11 +268,6 @@ drc-seeds: $(DRC_LAYOUT)/dpd.gds
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_LAYOUT)/dpd.def 0=$(DRC_DEFAULT_RUN) \
 		$(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_SEED_RUNS)/seed$(seed)) | tee $(DRC_SEED_RUNS)/windows.txt
-
-# The change order's DRC under seeds 1 to 6, which together draw every window that its rerouted nets cross
-eco1-drc-seeds:
-	$(MAKE) drc-seeds SIGNOFF_CONFIG=signoff/dpd_eco1.toml DRC_SEED_RUNS=build/drc_eco1 DRC_LAYOUT=$(ECO1)/final \
-		DRC_DEFAULT_RUN=build/signoff/dpd_eco1 DRC_SEEDS="1 2 3 4 5 6"
 
 # Show the window summary failing on a run folder without its report
 drc-windows-fault:
@@ -301,63 +296,6 @@ $(START_1_0)/build/flow/final/dpd.odb:
 	$(MAKE) -C $(START_1_0) final > $(START_1_0).log 2>&1 || { tail -20 $(START_1_0).log; exit 1; }
 	@grep -E "^(final|timing: slow clk_core setup)" $(START_1_0).log
 
-# Change order 1 of release 1.2, the blank release guard, made in metal alone on the base layers that this
-# checkout builds. Synthesis of the patched RTL is the equivalence reference of the change, and the layout
-# stage edits the routed base with spare cells.
-ECO1 := build/eco1
-ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dpd_eco1.json"))["files"]))')
-.PHONY: eco1 eco1-synth
-eco1-synth: eco1-source
-	$(MAKE) $(ECO1)/synth/dpd.v
-$(ECO1)/synth.inputs: $(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
-	$(call record_inputs,H=$(H))
-$(ECO1)/synth/dpd.v: $(ECO1)/synth.inputs
-	@echo "eco1 synth: H=$(H), $(words $(ECO1_RTL)) RTL files"
-	rm -rf $(ECO1)/synth
-	$(SYNTHESIZE) $(ECO1)/synth constraints/func.sdc $(H) $(ECO1_RTL) > $(ECO1)/synth.log 2>&1 || { tail -20 $(ECO1)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO1)/synth/results.txt
-
-# Edit the routed base, route the changed nets and time the change in both modes
-eco1: eco1-synth $(ECO1)/final/dpd.gds
-$(ECO1)/final.inputs: $(BUILD)/final/dpd.def flow/eco1.tcl flow/eco1_timing.tcl flow/report_clocks.tcl \
-		flow/report_shift.tcl $(LAYOUT_COMMON) FORCE
-	$(call record_inputs)
-$(ECO1)/final/dpd.def: $(ECO1)/final.inputs
-	rm -rf $(ECO1)/final $(ECO1)/reports
-	$(PLACE_AND_ROUTE) flow/eco1.tcl > $(ECO1)/final.log 2>&1 || { tail -20 $(ECO1)/final.log; exit 1; }
-	@grep -E "^eco1: (island|chain|[0-9]+ violations)" $(ECO1)/final.log
-	TIMING_MODE=func $(PLACE_AND_ROUTE) flow/eco1_timing.tcl > $(ECO1)/timing_func.log 2>&1 \
-		|| { tail -20 $(ECO1)/timing_func.log; rm -f $@; exit 1; }
-	TIMING_MODE=shift $(PLACE_AND_ROUTE) flow/eco1_timing.tcl > $(ECO1)/timing_shift.log 2>&1 \
-		|| { tail -20 $(ECO1)/timing_shift.log; rm -f $@; exit 1; }
-	@grep -hE "^(timing|eco1):" $(ECO1)/timing_func.log $(ECO1)/timing_shift.log
-	REPORT_BUILD=$(ECO1) $(PLACE_AND_ROUTE) flow/report_shift.tcl > $(ECO1)/shift.log 2>&1 \
-		|| { tail -20 $(ECO1)/shift.log; rm -f $@; exit 1; }
-	@grep -E "^scan_en:" $(ECO1)/shift.log
-$(ECO1)/final/dpd.gds: $(ECO1)/final/dpd.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
-
-# Show the change's stage stopping on a base layout in which a spare inverter also loads the dac_q select, so that
-# the term to take over is not the only load. The stage runs in a scratch folder that holds that layout as its base.
-ECO1_STAGE_FAULT := $(ECO1)/stage_fault
-.PHONY: eco1-stage-fault
-eco1-stage-fault: $(BUILD)/final/dpd.def
-	rm -rf $(ECO1_STAGE_FAULT)
-	mkdir -p $(ECO1_STAGE_FAULT)/build/flow/final
-	FAULT_SPARE=spare_island34_inv0 FAULT_DIR=$(ECO1_STAGE_FAULT)/build/flow/final $(PLACE_AND_ROUTE) tests/eco1/add_load.tcl \
-		> $(ECO1_STAGE_FAULT)/add_load.log 2>&1 || { tail -20 $(ECO1_STAGE_FAULT)/add_load.log; exit 1; }
-	grep "^add_load:" $(ECO1_STAGE_FAULT)/add_load.log
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/tools $(ECO1_STAGE_FAULT)/
-	rc=0; cd $(ECO1_STAGE_FAULT) && $(PLACE_AND_ROUTE) flow/eco1.tcl > stage.log 2>&1 || rc=$$?; test $$rc -ne 0
-	grep "eco1: the dac_q select has 2 loads, expected 1" $(ECO1_STAGE_FAULT)/stage.log
-	test ! -e $(ECO1_STAGE_FAULT)/build/eco1/final/dpd.def
-	@echo "eco1-stage-fault: the stage stopped on the layout with a second load, as it must"
-
-# Hand-off views of the change, from its own layout, and its port timing
-.PHONY: eco1-views
-eco1-views: eco1
-	$(MAKE) views port-timing VIEW_BUILD=$(ECO1) VIEW_CLOCK_REPORT=$(ECO1)/timing_func.log
-
 # Release 1.1's final layout, rebuilt in the same way from its commit, as the start of the change order's frozen
 # check. Release 1.1 builds release 1.0 for its own frozen check only in make signoff, so make final is enough here.
 RELEASE_1_1 := c9e6396953467039f264052003e1136e139051e3
@@ -372,23 +310,38 @@ $(START_1_1)/build/flow/final/dpd.odb:
 	$(MAKE) -C $(START_1_1) final > $(START_1_1).log 2>&1 || { tail -20 $(START_1_1).log; exit 1; }
 	@grep -E "^(final|timing: slow clk_core setup)" $(START_1_1).log
 
+# Release 1.2's final layout and hand-off views: its commit builds release 1.1's base from its own RTL and makes
+# the change order of release 1.2 on it in metal alone, as in its release run
+RELEASE_1_2 := ff0840788b9d61cb9297854607a5a7897d0e34d6
+START_1_2 := build/release_1.2
+.PHONY: start-1.2
+start-1.2: $(START_1_2)/build/eco1/final/dpd.gds
+$(START_1_2)/build/eco1/final/dpd.gds:
+	git cat-file -e $(RELEASE_1_2)^{commit} || { echo "start-1.2: commit $(RELEASE_1_2) is not in this clone"; exit 1; }
+	rm -rf $(START_1_2)
+	mkdir -p $(START_1_2)
+	git archive $(RELEASE_1_2) | tar -x -C $(START_1_2)
+	$(MAKE) -C $(START_1_2) eco1-views > $(START_1_2).log 2>&1 || { tail -20 $(START_1_2).log; exit 1; }
+	@grep -E "^(final|eco1: (island|chain|[0-9]+ violations))" $(START_1_2).log
+	sha256sum $(START_1_2)/build/flow/final/dpd.def $(START_1_2)/build/eco1/final/dpd.def
+
 # The whole sign-off from a clean build
-# Rebuild from clean to GDS, run the whole sign-off and then the project's own checks on the final layout.
-# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
+# Rebuild from clean to GDS, run the whole sign-off at both grades and then the project's own checks on the final
+# layout. SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OPTIONS ?=
-# Release 1.1 is signed off frozen against release 1.0, and the change order of release 1.2 frozen against 1.1.
+# The one layout is judged against the limits of each grade, frozen against release 1.1.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds start-1.0 start-1.1 eco1-views
+	$(MAKE) gds start-1.1
 	rc=0; signoff run signoff/dpd.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
-		signoff run signoff/dpd_eco1.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd_eco1 || rc=$$?; \
+		signoff run signoff/dpd_1228.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd_1228 || rc=$$?; \
 		$(MAKE) own-checks || rc=1; \
-		$(MAKE) eco1-own-checks || rc=1; \
 		exit $$rc
 
 # Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each
 # with its bad input, and the scan and spare checks on a copy with a spare flop in use
-own-checks: checks checks-fault views-check views-check-fault fanout-final vt-share-final spare-use spare-use-fault
+own-checks: checks checks-fault views-check views-check-fault fanout-final vt-share-final vt-share-final-fault \
+	spare-use spare-use-fault
 
 # Register fanout and SLVT share of the final layout
 .PHONY: fanout-final vt-share-final vt-share-final-fault
@@ -474,29 +427,31 @@ picture-units-fault: $(BUILD)/place.def
 .PHONY: picture-change picture-change-fault
 CHANGE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF)
 
-# Close-up of the change order's island and rerouted nets, committed as doc/images/dpd_eco1_change.png
-picture-change: $(ECO1)/final/dpd.def
+CHANGE_1_2 := $(START_1_2)/build/eco1/final
+# Close-up of release 1.2's island and rerouted nets, from its layout rebuilt by make start-1.2, committed as
+# doc/images/dpd_eco1_change.png
+picture-change: $(START_1_2)/build/eco1/final/dpd.gds
 	mkdir -p build/picture
-	$(PYTHON_EXE) scripts/picture_change.py --def $(ECO1)/final/dpd.def --edits $(ECO1)/final/edits.txt \
-		--spares-used $(ECO1)/final/spares_used.csv --lef $(CHANGE_LEFS) \
+	$(PYTHON_EXE) scripts/picture_change.py --def $(CHANGE_1_2)/dpd.def --edits $(CHANGE_1_2)/edits.txt \
+		--spares-used $(CHANGE_1_2)/spares_used.csv --lef $(CHANGE_LEFS) \
 		--png doc/images/dpd_eco1_change.png --width 800 | tee build/picture/change.log
 
 # Show the change picture failing on a layout copy without its nets, on a missing and on an empty edit log
-picture-change-fault: $(ECO1)/final/dpd.def
-	mkdir -p $(ECO1)/fault
-	rm -f $(ECO1)/fault/missing_edits.txt $(ECO1)/fault/change.png
-	sed '/^NETS/,/^END NETS/d' $(ECO1)/final/dpd.def > $(ECO1)/fault/no_nets.def
-	! grep -q "^NETS" $(ECO1)/fault/no_nets.def
-	: > $(ECO1)/fault/empty_edits.txt
-	for inputs in "$(ECO1)/fault/no_nets.def $(ECO1)/final/edits.txt" \
-			"$(ECO1)/final/dpd.def $(ECO1)/fault/missing_edits.txt" \
-			"$(ECO1)/final/dpd.def $(ECO1)/fault/empty_edits.txt"; do \
+picture-change-fault: $(START_1_2)/build/eco1/final/dpd.gds
+	mkdir -p build/picture/change_fault
+	rm -f build/picture/change_fault/missing_edits.txt build/picture/change_fault/change.png
+	sed '/^NETS/,/^END NETS/d' $(CHANGE_1_2)/dpd.def > build/picture/change_fault/no_nets.def
+	! grep -q "^NETS" build/picture/change_fault/no_nets.def
+	: > build/picture/change_fault/empty_edits.txt
+	for inputs in "build/picture/change_fault/no_nets.def $(CHANGE_1_2)/edits.txt" \
+			"$(CHANGE_1_2)/dpd.def build/picture/change_fault/missing_edits.txt" \
+			"$(CHANGE_1_2)/dpd.def build/picture/change_fault/empty_edits.txt"; do \
 		set -- $$inputs; rc=0; \
-		$(PYTHON_EXE) scripts/picture_change.py --def $$1 --edits $$2 --spares-used $(ECO1)/final/spares_used.csv \
-			--lef $(CHANGE_LEFS) --png $(ECO1)/fault/change.png > $(ECO1)/fault/change.log || rc=$$?; \
-		cat $(ECO1)/fault/change.log; test $$rc -eq 1; grep -q "^picture_change: FAIL" $(ECO1)/fault/change.log; \
+		$(PYTHON_EXE) scripts/picture_change.py --def $$1 --edits $$2 --spares-used $(CHANGE_1_2)/spares_used.csv \
+			--lef $(CHANGE_LEFS) --png build/picture/change_fault/change.png > build/picture/change_fault/change.log || rc=$$?; \
+		cat build/picture/change_fault/change.log; test $$rc -eq 1; grep -q "^picture_change: FAIL" build/picture/change_fault/change.log; \
 	done
-	test ! -e $(ECO1)/fault/change.png
+	test ! -e build/picture/change_fault/change.png
 	@echo "picture-change-fault: the script failed on all three bad inputs, as it must"
 
 # Model self-test and the generated vectors against a fresh run
@@ -504,9 +459,15 @@ model-check:
 	python3 model/dpd_model.py --self-test
 	python3 model/gen_cases.py --check
 
-# Testbench, mutants and coverage on the RTL
+# Testbench, mutants and coverage on the RTL; MUTANT_SEED=N draws other mutants
+MUTANT_SEED ?=
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) \
+		--out build/function$(if $(MUTANT_SEED),_seed$(MUTANT_SEED))
+
+# Testbench at the 1.2288 GS/s grade's period
+function-1228:
+	signoff run signoff/dpd_1228.toml --only lock,design,bench --out build/function_1228
 
 # Register fanout on the synthesized and the stitched netlists
 fanout: $(BUILD)/place_global.def
@@ -520,10 +481,10 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault fanout-fault function function-eco1 checks-eco1 index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
+test: model-check model-agreement model-agreement-fault bench-guard-fault fanout-fault function function-1228 index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
-	rm -rf $(BUILD) $(ECO1) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log
+	rm -rf $(BUILD) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log $(START_1_2) $(START_1_2).log
 
 # Latency, scan shift and four-state reset checks on the RTL and the flow's netlists
 # These targets read the netlists as they stand and never start a flow stage, because the layout can be
@@ -679,7 +640,7 @@ index-wrap-fault: $(INDEX_WRAP)/cells.v
 # Model against RTL: the committed cases as one event file, run by the model and by a testbench of the RTL
 MODEL_AGREEMENT := build/model_agreement
 MODEL_AGREEMENT_OPTIONS := --models $(MODEL_AGREEMENT)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_BENCH)'
-.PHONY: model-agreement model-agreement-fault
+.PHONY: model-agreement model-agreement-fault bench-guard-fault function function-1228
 
 $(MODEL_AGREEMENT)/cells.v: scripts/cell_models.py
 	mkdir -p $(MODEL_AGREEMENT)
@@ -687,7 +648,7 @@ $(MODEL_AGREEMENT)/cells.v: scripts/cell_models.py
 		--cells ICGx1_ASAP7_75t_L --out $@ > $(MODEL_AGREEMENT)/cells.log || { cat $(MODEL_AGREEMENT)/cells.log; exit 1; }
 
 model-agreement: $(MODEL_AGREEMENT)/cells.v
-	python3 scripts/check_model_agreement.py $(MODEL_AGREEMENT_OPTIONS) --work $(MODEL_AGREEMENT)/run
+	python3 scripts/check_model_agreement.py $(MODEL_AGREEMENT_OPTIONS) --guard-cycles 1 --work $(MODEL_AGREEMENT)/run
 
 # Show the comparison failing on a copy of the model's output with dac_i of the second swap's target sample raised by one
 model-agreement-fault: model-agreement
@@ -703,6 +664,21 @@ model-agreement-fault: model-agreement
 		grep -q "FAIL cycle $$launch: model" $(MODEL_AGREEMENT)/fault/check.log
 	grep -q "FAIL 1 of [0-9]* cycles differ" $(MODEL_AGREEMENT)/fault/check.log
 	@echo "model-agreement-fault: the comparison failed on the changed sample, as it must"
+
+# Show the blank run failing on a copy of the output stage without the guard, as in release 1.1
+BENCH_GUARD_FAULT := $(CHECKS)/bench_guard_fault
+bench-guard-fault: $(MODEL_AGREEMENT)/cells.v
+	rm -rf $(BENCH_GUARD_FAULT)
+	mkdir -p $(BENCH_GUARD_FAULT)
+	sed -e 's/(blank_copy\[\([01]\)\] | blanked)/blank_copy[\1]/' -e 's/ & ~guard;/;/' rtl/dpd_output_stage.sv \
+		> $(BENCH_GUARD_FAULT)/dpd_output_stage.sv
+	test $$(diff rtl/dpd_output_stage.sv $(BENCH_GUARD_FAULT)/dpd_output_stage.sv | grep -c '^>') -eq 3
+	rc=0; python3 scripts/run_bench.py $(MODEL_AGREEMENT_OPTIONS) --run '+test=blank +seed=13' \
+		--replace rtl/dpd_output_stage.sv=$(BENCH_GUARD_FAULT)/dpd_output_stage.sv --work $(BENCH_GUARD_FAULT)/run \
+		> $(BENCH_GUARD_FAULT)/run.log || rc=$$?; cat $(BENCH_GUARD_FAULT)/run.log; test $$rc -eq 1
+	grep -q "guard_cycles 0" $(BENCH_GUARD_FAULT)/run.log
+	grep -q "is zeroed by the guard, but dac zero 0, tap_valid 1" $(BENCH_GUARD_FAULT)/run.log
+	@echo "bench-guard-fault: the blank run failed on the output stage without a guard, as it must"
 
 # Simulate the RTL and the routed netlist from power-up with every register unknown
 xprop: cell-models
@@ -752,149 +728,6 @@ spares-fault:
 # The spare check on the placed design, in the test command
 spares-placed: $(BUILD)/place_global.def
 	python3 scripts/check_spares.py --def $(BUILD)/place_global.def --netlist $(BUILD)/place_global.v $(SPARE_OPTIONS)
-
-# Release 1.2 change order: release 1.1's RTL, testbench and model with the patches of eco/ applied to a copy
-ECO1_SOURCE := $(ECO1)/source
-ECO1_EDIT := $(ECO1)/edit
-ECO1_CHECKS := $(ECO1)/checks
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-ECO1_ORIGINALS := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
-ECO1_DESIGN := designs/dpd_eco1.json
-ECO1_CONFIG := signoff/dpd_eco1.toml
-MUTANT_SEED ?=
-.PHONY: eco1-source eco1-source-fault eco1-patches function-eco1 checks-eco1 model-check-eco1
-.PHONY: model-agreement-eco1 model-agreement-eco1-fault latency-eco1 xprop-eco1 xprop-eco1-fault index-wrap-eco1
-.PHONY: bench-eco1-sim bench-eco1-fault
-
-# Patched copy, made again whenever the content of a patch or of an original changes
-eco1-source: $(ECO1_SOURCE)/.patched
-$(ECO1)/source.inputs: $(ECO1_PATCHES) $(ECO1_ORIGINALS) scripts/apply_eco.py FORCE
-	$(call record_inputs)
-$(ECO1_SOURCE)/.patched: $(ECO1)/source.inputs
-	python3 scripts/apply_eco.py --out $(ECO1_SOURCE) $(ECO1_PATCHES) > $(ECO1)/source.log \
-		|| { cat $(ECO1)/source.log; exit 1; }
-	@tail -1 $(ECO1)/source.log
-	touch $@
-
-# Show the copy failing on originals that the patches no longer match exactly: an output stage with the tap term
-# changed, where a hunk is rejected, and one with a line added at the top, where the hunks need an offset
-ECO1_FAULT := $(ECO1)/source_fault
-eco1-source-fault:
-	rm -rf $(ECO1_FAULT)
-	for fault in changed shifted; do \
-		mkdir -p $(ECO1_FAULT)/$$fault/rtl $(ECO1_FAULT)/$$fault/tb $(ECO1_FAULT)/$$fault/model; \
-		cp rtl/*.sv $(ECO1_FAULT)/$$fault/rtl/; cp tb/*.sv $(ECO1_FAULT)/$$fault/tb/; cp model/*.py $(ECO1_FAULT)/$$fault/model/; \
-	done
-	sed -i 's/tap_valid <= dac_valid & ~blanked;/tap_valid <= dac_valid \& ~blanked \& ~dac_blank;/' \
-		$(ECO1_FAULT)/changed/rtl/dpd_output_stage.sv
-	sed -i '1G' $(ECO1_FAULT)/shifted/rtl/dpd_output_stage.sv
-	! cmp -s rtl/dpd_output_stage.sv $(ECO1_FAULT)/changed/rtl/dpd_output_stage.sv
-	! cmp -s rtl/dpd_output_stage.sv $(ECO1_FAULT)/shifted/rtl/dpd_output_stage.sv
-	for fault in changed shifted; do \
-		rc=0; python3 scripts/apply_eco.py --source $(ECO1_FAULT)/$$fault --out $(ECO1_FAULT)/$$fault.patched \
-			$(ECO1_PATCHES) > $(ECO1_FAULT)/$$fault.log || rc=$$?; \
-		grep FAIL $(ECO1_FAULT)/$$fault.log; test $$rc -eq 1; test ! -e $(ECO1_FAULT)/$$fault.patched; \
-	done
-	grep -q "FAIL, eco/rtl.patch does not apply" $(ECO1_FAULT)/changed.log
-	grep -q "FAIL, eco/rtl.patch applies only at an offset or with fuzz" $(ECO1_FAULT)/shifted.log
-	@echo "eco1-source-fault: the copy failed on both changed originals, as it must"
-
-# Write the patches again from an edited copy of the patched sources in build/eco1/edit
-eco1-patches:
-	test -d $(ECO1_EDIT) || { echo "eco1-patches: copy $(ECO1_SOURCE) to $(ECO1_EDIT) and edit it first"; exit 1; }
-	for folder in rtl tb model; do \
-		: > eco/$$folder.patch.new; \
-		for file in $(ECO1_ORIGINALS); do \
-			case $$file in $$folder/*) ;; *) continue ;; esac; \
-			rc=0; diff -u --label a/$$file --label b/$$file $$file $(ECO1_EDIT)/$$file >> eco/$$folder.patch.new || rc=$$?; \
-			test $$rc -le 1; \
-		done; \
-		mv eco/$$folder.patch.new eco/$$folder.patch; \
-		echo "eco1-patches: eco/$$folder.patch, $$(grep -c '^@@' eco/$$folder.patch) hunks"; \
-	done
-
-# Testbench, mutants and coverage on the patched copy; MUTANT_SEED=N draws other mutants
-function-eco1: eco1-source
-	signoff run $(ECO1_CONFIG) --only design,bench,mutants,coverage $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) -j 4 \
-		--out $(ECO1)/function$(if $(MUTANT_SEED),_seed$(MUTANT_SEED))
-
-# The model's self-test and the committed vectors with the patched model
-model-check-eco1: eco1-source
-	python3 $(ECO1_SOURCE)/model/dpd_model.py --self-test
-	python3 $(ECO1_SOURCE)/model/gen_cases.py --check --out tests/cases
-
-# Patched model against the patched RTL, with the guard sample after each blank counted among the blanked ones
-model-agreement-eco1: $(MODEL_AGREEMENT)/cells.v eco1-source
-	python3 scripts/check_model_agreement.py $(MODEL_AGREEMENT_OPTIONS) --design $(ECO1_DESIGN) \
-		--model-dir $(ECO1_SOURCE)/model --guard-cycles 1 --work $(MODEL_AGREEMENT)/eco1
-
-# Show release 1.1's model failing against the patched RTL on exactly the guard samples of the committed cases:
-# the DAC sample after each of the two blanks and its tap one cycle later
-ECO1_GUARD_CYCLES := 4700 4701 7358 7359
-model-agreement-eco1-fault: model-agreement-eco1
-	rm -rf $(MODEL_AGREEMENT)/eco1_fault
-	rc=0; python3 scripts/check_model_agreement.py --design $(ECO1_DESIGN) --model-dir model \
-		--rtl-output $(MODEL_AGREEMENT)/eco1/rtl.out --work $(MODEL_AGREEMENT)/eco1_fault \
-		> $(MODEL_AGREEMENT)/eco1_fault.log || rc=$$?; cat $(MODEL_AGREEMENT)/eco1_fault.log; test $$rc -eq 1
-	grep -q "FAIL $(words $(ECO1_GUARD_CYCLES)) of [0-9]* cycles differ" $(MODEL_AGREEMENT)/eco1_fault.log
-	test $$(grep -c "FAIL cycle " $(MODEL_AGREEMENT)/eco1_fault.log) -eq $(words $(ECO1_GUARD_CYCLES))
-	for cycle in $(ECO1_GUARD_CYCLES); do grep -q "FAIL cycle $$cycle: model" $(MODEL_AGREEMENT)/eco1_fault.log; done
-	@echo "model-agreement-eco1-fault: release 1.1's model differed on exactly the guard cycles, as it must"
-
-# Clock gate model for the RTL-level checks of the patched copy
-$(ECO1_CHECKS)/cells.v: scripts/cell_models.py
-	mkdir -p $(ECO1_CHECKS)
-	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
-		--cells ICGx1_ASAP7_75t_L --out $@ > $(ECO1_CHECKS)/cells.log || { cat $(ECO1_CHECKS)/cells.log; exit 1; }
-
-ECO1_SIMULATION := --models $(ECO1_CHECKS)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_BENCH)'
-
-# Latency of the patched RTL
-latency-eco1: $(ECO1_CHECKS)/cells.v eco1-source
-	python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) --design $(ECO1_DESIGN) $(ECO1_SIMULATION) \
-		--gate-simulator '$(SIMULATE_GATES)' --bench tests/latency/dpd_latency_tb.sv --work $(ECO1_CHECKS)/latency
-
-# Four-state reset run of the patched RTL
-xprop-eco1: $(ECO1_CHECKS)/cells.v eco1-source
-	python3 scripts/check_xprop.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --gate-simulator '$(SIMULATE_GATES)' \
-		--bench tests/xprop/dpd_xprop_tb.sv --work $(ECO1_CHECKS)/xprop
-
-# Show the four-state run failing on a patched copy whose guard register never takes the blank, so it stays unknown
-xprop-eco1-fault: $(ECO1_CHECKS)/cells.v eco1-source
-	rm -rf $(ECO1_CHECKS)/xprop_fault
-	mkdir -p $(ECO1_CHECKS)/xprop_fault/rtl
-	cp $(ECO1_SOURCE)/rtl/*.sv $(ECO1_CHECKS)/xprop_fault/rtl/
-	sed -i 's/guard <= blanked;/guard <= guard;/' $(ECO1_CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
-	! cmp -s $(ECO1_SOURCE)/rtl/dpd_output_stage.sv $(ECO1_CHECKS)/xprop_fault/rtl/dpd_output_stage.sv
-	rc=0; python3 scripts/check_xprop.py --design $(ECO1_DESIGN) --rtl-dir $(ECO1_CHECKS)/xprop_fault/rtl \
-		$(ECO1_SIMULATION) --gate-simulator '$(SIMULATE_GATES)' --bench tests/xprop/dpd_xprop_tb.sv \
-		--work $(ECO1_CHECKS)/xprop_fault > $(ECO1_CHECKS)/xprop_fault/check.log || rc=$$?; \
-		cat $(ECO1_CHECKS)/xprop_fault/check.log; test $$rc -eq 1
-	grep -q "tap_valid unknown" $(ECO1_CHECKS)/xprop_fault/check.log
-	@echo "xprop-eco1-fault: the check failed on the patched copy with an undefined guard, as it must"
-
-# The patched testbench's runs in the simulator, which the sign-off command runs in Verilator
-bench-eco1-sim: $(ECO1_CHECKS)/cells.v eco1-source
-	python3 scripts/run_bench.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --work $(ECO1_CHECKS)/bench
-
-# Show the patched blank run failing on release 1.1's output stage, which has no guard
-bench-eco1-fault: $(ECO1_CHECKS)/cells.v eco1-source
-	rm -rf $(ECO1_CHECKS)/bench_fault
-	rc=0; python3 scripts/run_bench.py --design $(ECO1_DESIGN) $(ECO1_SIMULATION) --run '+test=blank +seed=13' \
-		--replace $(ECO1_SOURCE)/rtl/dpd_output_stage.sv=rtl/dpd_output_stage.sv --work $(ECO1_CHECKS)/bench_fault \
-		> $(ECO1_CHECKS)/bench_fault.log || rc=$$?; cat $(ECO1_CHECKS)/bench_fault.log; test $$rc -eq 1
-	grep -q "guard_cycles 0" $(ECO1_CHECKS)/bench_fault.log
-	grep -q "is zeroed by the guard, but dac zero 0, tap_valid 1" $(ECO1_CHECKS)/bench_fault.log
-	@echo "bench-eco1-fault: the patched blank run failed on the output stage without a guard, as it must"
-
-# Swaps across the index wrap on the patched RTL, with the patched testbench
-index-wrap-eco1: $(INDEX_WRAP)/cells.v eco1-source
-	python3 scripts/check_index_wrap.py $(INDEX_WRAP_OPTIONS) --design $(ECO1_DESIGN) --bench-dir $(ECO1_SOURCE)/tb \
-		--work $(INDEX_WRAP)/eco1
-
-# Own RTL-level checks of the patched copy, each with its bad input where it has one of its own
-checks-eco1: eco1-source-fault model-check-eco1 model-agreement-eco1 model-agreement-eco1-fault bench-eco1-sim \
-	bench-eco1-fault latency-eco1 xprop-eco1 xprop-eco1-fault index-wrap-eco1
 
 # Show the checks failing on the bad inputs of a change that takes spares into use: a list of spares in use
 # without its flops, one with a flop's SE on another net, a stitching record that joins the flop after scan_in[7],
@@ -968,19 +801,3 @@ spare-use: spare-use-netlist
 	$(MAKE) scan scan-capture spares $(SPARE_USE_CHECKS)
 spare-use-fault: spare-use-netlist
 	$(MAKE) scan-fault scan-capture-fault spares-fault spares-used-fault $(SPARE_USE_CHECKS)
-
-# Release 1.2's change order: the own checks on its changed layout, with its stitching record, its list of spares in
-# use, the committed chain table and the patched RTL, and their bad inputs. The hand-off views come from its own
-# stage, so the view check only reads them.
-ECO1_LAYOUT_CHECKS := FINAL_NETLIST=build/eco1/final/dpd.v FINAL_DEF=build/eco1/final/dpd.def FINAL_GDS=build/eco1/final/dpd.gds \
-	SYNTH_NETLIST=build/eco1/synth/dpd.v SCAN_RECORD=build/eco1/final/scan.txt \
-	SPARES_USED=build/eco1/final/spares_used.csv CHAIN_TABLE=eco/scan_chains.txt DESIGN_FILE=designs/dpd_eco1.json \
-	CHECKS=build/eco1/layout_checks VIEW_BUILD=build/eco1 VIEW_CHECK_NEEDS=
-.PHONY: eco1-checks eco1-checks-fault eco1-own-checks
-eco1-checks:
-	$(MAKE) checks fanout-final vt-share-final views-check $(ECO1_LAYOUT_CHECKS)
-eco1-checks-fault:
-	$(MAKE) checks-fault spares-used-fault views-check-fault fanout-fault vt-share-final-fault $(ECO1_LAYOUT_CHECKS)
-
-# Own checks of the change order: its layout's checks with their bad inputs, and the patched RTL's
-eco1-own-checks: eco1-checks eco1-checks-fault checks-eco1 eco1-stage-fault

@@ -4,9 +4,11 @@ Design review findings
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below names a failing case that was worked through the plan, the fix that
 the plan and this specification carry, and the test or run that shows the fix. Findings R1 to R13 come from the
-first review of the plan, R14 to R16 from a second reading of the plan against the requirements, R17 from
-the review of the first full pass, and R18 to R21 from the review of the release 1.2 change order. The last
-column says what has been run on the design as it stands.
+first review of the plan, R14 to R16 from a second reading of the plan against the requirements, R17 from the
+review of the first full pass, R18 to R21 from the review of the release 1.2 change order, and R22 to R25 from the
+review of release 2.0, the 1.2288 GS/s grade. The last column says what has been run on the design as it stands.
+The tests of R18 to R21 are make targets of release 1.2's commit ``ff08407``, which ``make start-1.2`` checks out;
+the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fault``).
 
 .. list-table::
    :header-rows: 1

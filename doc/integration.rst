@@ -4,8 +4,10 @@ Integration notes
 ``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
 per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
 an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 1.2, a change order made in the
-metal layers alone on the base layers of release 1.1. All figures below come from run record r21 (the sign-off
-run of both layouts) unless another run is named.
+metal layers alone on the base layers of release 1.1, built from its commit ``ff08407`` by ``make start-1.2``.
+All figures below come from run record r21 (the sign-off run of both layouts) unless another run is named. The
+mainline holds the same function and prepares release 2.0, which adds the 1.2288 GS/s grade on a new layout with
+the same outline, pins and power pins.
 
 Release 1.2
 -----------
@@ -38,17 +40,17 @@ Nothing else changes for the chip:
      - the patched model, which adds the guard (see *Model*)
 
 The change takes the spare flip-flop ``spare_island35_flop0`` for the new register and the island's two
-inverters, NAND2, NOR2 and AO21 for its terms, and routes 13 nets again on M2 to M5. The specification, section
-*Release 1.2 change order*, describes it.
+inverters, NAND2, NOR2 and AO21 for its terms, and routes 13 nets again on M2 to M5. The specification, sections
+*Release guard* and *Layout of release 1.2*, describes it.
 
 Views
 -----
 
-You build every view from a clean checkout with ``make signoff``, which rebuilds release 1.1's layout, makes the
-change order on it, writes the views of release 1.2 and signs both layouts off. The views of release 1.2 are
-written to ``build/eco1/views/`` and its GDS to ``build/eco1/final/``. Those of release 1.1 stay under
-``build/flow/`` (``make views``). ``make eco1-checks`` compares each view of release 1.2 with the others and with
-its layout.
+You build every view of release 1.2 from a clean checkout with ``make start-1.2``, which checks out its commit
+under ``build/release_1.2/``, rebuilds release 1.1's layout there, makes the change order on it and writes the
+views. They are written to ``build/release_1.2/build/eco1/views/`` and the GDS to
+``build/release_1.2/build/eco1/final/``. In that commit ``make eco1-checks`` compares each view with the others and
+with its layout, and ``make signoff`` signs both layouts off.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,7 @@ its layout.
      - File
      - Notes
    * - Layout
-     - ``build/eco1/final/dpd.gds``
+     - ``build/release_1.2/build/eco1/final/dpd.gds``
      - merged with the kit's cell layouts; the SRAMs are drawn as their LEF pins, because the kit ships no SRAM
        layout
    * - Abstract
@@ -77,7 +79,7 @@ its layout.
      - ``dpd_func.sdc``, ``dpd_shift.sdc``
      - both modes as the block was signed off
    * - Model
-     - ``build/eco1/source/model/dpd_model.py``
+     - ``model/dpd_model.py``, the same file as release 1.2's patched model
      - bit-exact model of samples, swaps, blank with its guard and the AHB write responses
 
 The view check confirms that the abstract's outline, pins and obstructions agree with the DEF and the GDS, that
@@ -288,8 +290,8 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
 
 The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. In release 1.2
 chain 5 holds the new register ``guard`` after ``u_output_stage.held_q[15]``, at position 716 from ``scan_in[5]``,
-so it is one flip-flop longer than in release 1.1 and inverts. ``eco/scan_chains.txt`` holds this table, and the
-scan check compares the chains traced in the final netlist with it. ``scan_en``
+so it is one flip-flop longer than in release 1.1 and inverts. Release 1.2's commit holds this table as
+``eco/scan_chains.txt``, and its scan check compares the chains traced in the final netlist with it. ``scan_en``
 reaches 5,483 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
 with a 356 ps input delay: at SS it arrives at most 757.5 ps after the clk_core edge at the pin, with at most
 99.0 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
@@ -316,8 +318,8 @@ enable tied low. The specification's floorplan section gives the reason for each
 into use and scanned. The spares draw about 0.10 mW of clock power at TT.
 
 Release 1.2 uses six of them, all in island 35 beside the output stage: ``spare_island35_flop0`` holds the new
-register ``guard`` and sits on chain 5, and ``inv0``, ``inv1``, ``nand2``, ``nor2`` and ``ao21`` of the same
-island build its terms. ``build/eco1/final/spares_used.csv`` lists each with its function and pins. The other
+register ``guard`` and sits on chain 5, and ``inv0``, ``inv1``, ``nand2``, ``nor2`` and ``ao21`` of the same island
+build its terms. ``build/eco1/final/spares_used.csv`` of its build lists each with its function and pins. The other
 570 spares are unchanged, tied and open.
 
 AHB-Lite
@@ -331,12 +333,11 @@ the register map, every response and the outcome of every collision.
 Model
 -----
 
-The bit-exact model of release 1.2 is the patched copy that ``make eco1-source`` writes, and it predicts the
-ports from an event file:
+The bit-exact model of release 1.2 is ``model/dpd_model.py``, and it predicts the ports from an event file:
 
 .. code-block:: sh
 
-   python3 build/eco1/source/model/dpd_model.py run EVENTS --out OUTPUT
+   python3 model/dpd_model.py run EVENTS --out OUTPUT
 
 An event file has one event a line: ``sample I Q`` for a clk_core cycle with a valid input sample, ``gap N`` for N
 cycles without one, ``blank 0`` or ``blank 1`` for the level of ``dac_blank``, and ``write 0xADDRESS 0xDATA``
@@ -346,10 +347,9 @@ on it. The model refuses a file whose result would depend on where in that windo
 window into the output. The output gives every write's response, the cycles at which each accepted swap's target
 sample is captured, launched on ``dac_*`` (15 cycles later) and shown on ``tap_*`` (16 cycles later), and all
 DAC and tap port values for every clk_core cycle. ``python3 model/dpd_model.py run --help`` gives the full
-rules. ``make model-agreement-eco1`` runs the committed cases through the patched model and the patched RTL and
-compares 7,991 cycles and 168 write responses, which agree, with 24 samples blanked, 2 of them by the guard.
-``model/dpd_model.py`` stays the model of release 1.1 and differs from release 1.2 on exactly those two guard
-samples and their taps.
+rules. ``make model-agreement`` runs the committed cases through the model and the RTL and compares 7,991 cycles
+and 168 write responses, which agree, with 24 samples blanked, 2 of them by the guard. Release 1.1's model
+differs from it on exactly those two guard samples and their taps.
 
 What was not checked
 --------------------

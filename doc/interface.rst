@@ -140,9 +140,10 @@ edge that samples blank high. A blank of *n* cycles zeroes *n* + 1 consecutive s
 between two blanks stays zero. The output returns three edges after blank is sampled low, counting that edge.
 ``dac_valid`` keeps running during blank, and blank changes no other state.
 
-The extra zero sample is the release guard of release 1.2. The PA's protection switch closes one sample late
-after a blank, so the first sample after blank is released must be zero too. In release 1.1 only edge *e*
-counted: a blank of *n* cycles zeroed *n* samples and the output returned two edges after blank was sampled low.
+The extra zero sample is the release guard, which release 1.2 added. The PA's protection switch closes one sample
+late after a blank, so the first sample after blank is released must be zero too. Releases 1.0 and 1.1 counted
+only edge *e*: a blank of *n* cycles zeroed *n* samples and the output returned two edges after blank was sampled
+low.
 
 The blank registers have no reset, so blank acts in the same way during and after either reset. They are
 defined from the third edge after ``dac_blank`` is first driven, well inside the minimum core reset.
@@ -166,8 +167,8 @@ port. The pair launched on ``dac_*`` at edge *e* appears on ``tap_*`` at edge *e
      - ``dac_i``, ``dac_q`` as sent at edge *e* (zero when blanked or guarded)
 
 A sample zeroed by blank or by the guard still shows its input on ``tap_in_*`` and zero on ``tap_out_*``, with
-``tap_valid`` low, so that the capture path does not train on a pair that the PA never saw. In release 1.1
-``tap_valid`` was low only for a sample zeroed by blank itself.
+``tap_valid`` low, so that the capture path does not train on a pair that the PA never saw. In releases 1.0 and
+1.1 ``tap_valid`` was low only for a sample zeroed by blank itself.
 
 Resets
 ------

@@ -1,13 +1,14 @@
 Coromandel-DPD specification
 ============================
 
-Coromandel-DPD is the neural-network predistortion actuator of one transmit chain. It takes one complex sample
-per clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds
-the correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat
-hard macro that closes at 1.125 GHz (889 ps) at the slow corner, with ten ``fakeram7_128x64`` SRAMs that hold the
-weight sets. It is planned at about 23,000 synthesized standard cells at H = 4 (22,686 in run record r16). The
-first estimate of about 50,000 was corrected to this figure at the first synthesis, because the layers store their
-weights as Booth digits and leave constant carry-save bits out. The specification's size ceiling is 50,000 cells. What is seen at the ports and registers is given in the
+Coromandel-DPD is the neural-network predistortion actuator of one transmit chain. It takes one complex sample per
+clk_core cycle from crest-factor reduction, computes a correction with a small fixed-point network, adds the
+correction to the delayed sample and sends the result to the DAC path. It is built on ASAP7 as one flat hard macro
+that closes at 1.125 GHz (889 ps) at the slow corner, and from release 2.0 also at 1.2288 GHz (section *Speed
+grades*), with ten ``fakeram7_128x64`` SRAMs that hold the weight sets. It is planned at about 23,000 synthesized
+standard cells at H = 4 (22,686 in run record r16). The first estimate of about 50,000 was corrected to this figure
+at the first synthesis, because the layers store their weights as Booth digits and leave constant carry-save bits
+out. The specification's size ceiling is 50,000 cells. What is seen at the ports and registers is given in the
 interface document; this document covers the arithmetic, the structure and the implementation plan.
 
 Arithmetic
@@ -542,25 +543,103 @@ or a failing test, and its run record says which.
      - 4
      - first synthesis, run record r01
 
-Release 1.2 change order
-------------------------
+Speed grades
+------------
 
-Release 1.2 adds a release guard to blank. The sample launched after the last one that blank zeroes is zeroed
-too, so a blank of *n* cycles zeroes *n* + 1 samples (interface document, section *Blank*). The reason is the
-PA's protection switch, which closes one sample late after a blank, so the first sample after blank is released
-must be zero too. Release 1.1 zeroed only the samples launched one edge after an edge that sampled blank high.
-Assertion is unchanged, with the output zero two edges after blank is asserted. The tap marks every sample that
-blank or the guard zeroes as not valid. The latency of 15 cycles, swaps, the AHB register map and the resets
-stay as in release 1.1, and blank changes no other state.
+The block serves two sample rates with one layout. The 1.2288 GS/s grade (40 times 30.72 MHz) runs clk_core at
+813.8 ps and keeps every other clock, budget and target of the 1.125 GS/s grade, except those that follow the
+period:
 
-The change adds one register and changes two terms in the output stage:
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GS/s
+     - 1.2288 GS/s
+   * - clk_core period at SS
+     - 889 ps
+     - 813.8 ps
+   * - clk_core uncertainty, setup and hold
+     - 27 ps and 8 ps
+     - 27 ps and 8 ps
+   * - West input budget (``cfr_*``, ``rst_core_n``)
+     - 356 ps
+     - 356 ps
+   * - East budget (``dac_*``, ``dac_blank``), 65% of the period
+     - 578 ps
+     - 529 ps
+   * - North tap output budget
+     - 400 ps
+     - 400 ps
+   * - AHB budgets, clk_fab
+     - 1,125 ps
+     - 1,125 ps
+   * - Crossing bound, one clk_core period
+     - 889 ps
+     - 813.8 ps
+   * - SRAM power for IR analysis
+     - 3 mW each
+     - 3.3 mW each
+   * - Logic and wire in a clk_core stage at SS
+     - about 670 ps
+     - about 600 ps
+   * - Latency
+     - 15 cycles (13.3 ns)
+     - 15 cycles (12.2 ns)
+
+``constraints/grade_1125.sdc`` and ``constraints/grade_1228.sdc`` hold the period, the east budget and the crossing
+bound of each grade, and the mode files (``func.sdc``, ``shift.sdc`` and their ``_1228`` twins) read them. The
+flow closes to one grade (``make GRADE=1228``), and sign-off times the same layout against both
+(``signoff/dpd.toml`` and ``signoff/dpd_1228.toml``). Scan shift runs at 100 MHz in both grades. The AHB wait
+states of a core access follow the ratio of the two clocks (interface document, section *AHB-Lite slave*).
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Rebuilt by
+   * - 1.0
+     - ``7eb76c3``
+     - the signed-off block, no spare cells
+     - ``make start-1.0``
+   * - 1.1
+     - ``c9e6396``
+     - spare-cell islands in the base layers, RTL of 1.0
+     - ``make start-1.1``
+   * - 1.2
+     - ``ff08407``
+     - the release guard, in metal alone on the base layers of 1.1
+     - ``make start-1.2``
+
+Each target checks out its commit under ``build/`` and runs that commit's own flow, so the released layouts are
+rebuilt exactly (``make start-1.2`` gives the final DEF of release 1.2's release run with the same SHA-256). The
+sign-off records of releases 1.1 and 1.2 stand in their run records, because their RTL and testbench differ from
+the mainline's.
+
+The mainline holds the function of release 1.2 in its RTL, testbench and model, and it is the base of release
+2.0, which adds the 1.2288 GS/s grade on a new layout with the pins, pin order, outline and M8, V8 and M9 of
+release 1.1.
+
+Release guard
+~~~~~~~~~~~~~
+
+The sample launched after the last one that blank zeroes is zeroed too, so a blank of *n* cycles zeroes *n* + 1
+samples (interface document, section *Blank*). The reason is the PA's protection switch, which closes one sample
+late after a blank, so the first sample after blank is released must be zero too. Assertion is unchanged, with
+the output zero two edges after blank is asserted. The tap marks every sample that blank or the guard zeroes as
+not valid. Release 1.2 added the guard, with one register and two changed terms in the output stage:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1
-     - Release 1.2
+     - Release 1.2 and the mainline
    * - ``guard``
      - none
      - takes ``blanked`` at every edge
@@ -578,38 +657,19 @@ The change adds one register and changes two terms in the output stage:
 the tap of the guard sample. Like the other blank registers ``guard`` has no reset. It is defined three edges
 after ``dac_blank`` is first driven, well inside the minimum core reset of 16 cycles.
 
-The change is made in metal alone on the base layers of release 1.1. ``guard`` is one of the spare flip-flops and
-the two OR terms and the tap term are built from spare gates (section *Spare cells*).
+Release 1.2 made the change in metal alone on the base layers of release 1.1, with ``guard`` in a spare flip-flop
+and the terms in spare gates (section *Spare cells*). Its commit kept the RTL, testbench and model of release 1.1
+and held the change as three patches in ``eco/`` (output stage, the testbench's blank reference and tests, the
+model), which its make applied to a copy. The mainline holds the patched files in ``rtl/``, ``tb/`` and
+``model/``, so the patches and the change's layout stage remain only in release 1.2's commit.
 
-The RTL, testbench and model of release 1.1 stay as they are, and ``make`` still builds and signs off release 1.1
-from them. The change is kept as three patches in ``eco/``:
+Layout of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Changes
-   * - ``eco/rtl.patch``
-     - the output stage
-   * - ``eco/tb.patch``
-     - the testbench's reference of blank and its blank tests
-   * - ``eco/model.patch``
-     - the bit-exact model and its self-test
-
-``make eco1-source`` copies ``rtl/``, ``tb/`` and ``model/`` into ``build/eco1/source/`` and applies the patches with
-``patch -p1``. It stops on a hunk that does not apply exactly, offsets and fuzz included, and it runs again
-whenever the content of a patch or of an original file changes. The design file ``designs/dpd_eco1.json`` names
-the patched copy, and ``signoff/dpd_eco1.toml`` signs it off with the same locked limits and a goal of exactly one
-guard cycle. Release 1.2 ships the patched model. To change a patch, you copy ``build/eco1/source/`` to
-``build/eco1/edit/``, edit the copy and run ``make eco1-patches``, which writes the three patches again from it.
-
-Layout of the change
-~~~~~~~~~~~~~~~~~~~~
-
-The change order is made on the routed database of the release 1.1 base that the checkout builds, by the stage
-``flow/eco1.tcl`` (``make eco1``). It adds, removes, moves and resizes no cell, fill included, and it leaves the
-power grid, the outline and the pins as they are. It takes the island nearest to ``blanked`` whose first flip-flop
-is on clk_core, which is island 35, 6.3 um from it, and uses six of its cells:
+Release 1.2's change order is made on the routed database of the release 1.1 base, by the stage ``flow/eco1.tcl``
+of its commit (``make eco1`` there, which ``make start-1.2`` runs). It adds, removes, moves and resizes no cell,
+fill included, and it leaves the power grid, the outline and the pins as they are. It takes the island nearest to
+``blanked`` whose first flip-flop is on clk_core, which is island 35, 6.3 um from it, and uses six of its cells:
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +708,7 @@ scan-enable leaf net.
 
 The spares, their tie net and the scan-enable leaf net are dont_touch in the routed database. The stage clears
 the flag on exactly the objects that it edits, makes the edits, sets the flag again and logs each step in
-``build/eco1/final/edits.txt``. It then takes the wires off the 13 changed nets and routes them again, first
+``build/eco1/final/edits.txt`` of that build. It then takes the wires off the 13 changed nets and routes them again, first
 globally and then in detail, on M2 to M5 with vias down to the pins (75 um of wire). No other net changes.
 The stage writes the stitching record ``scan.txt`` and the list of spares in use ``spares_used.csv``, which the
 scan, capture and spare checks read.
@@ -657,7 +717,7 @@ scan, capture and spare checks read.
    :width: 600
    :alt: Island 35 with its six spares in use and the 13 rerouted nets by layer
 
-The picture (``make picture-change``, run r21) shows the island, the spares in use, the cells on the changed nets
+The picture (``make picture-change`` on the layout of ``make start-1.2``, run r21) shows the island, the spares in use, the cells on the changed nets
 and the new wiring by layer.
 
 Every new path has at least 523 ps of setup slack at SS and 25.9 ps of hold slack at FF, in both modes, so the

@@ -1,104 +1,0 @@
-{
-  "top": "dpd",
-  "files": [
-    "build/eco1/source/rtl/dpd_pkg.sv",
-    "build/eco1/source/rtl/dpd_activation.sv",
-    "build/eco1/source/rtl/dpd_activation_shadow.sv",
-    "build/eco1/source/rtl/dpd_ahb_slave.sv",
-    "build/eco1/source/rtl/dpd_booth_tree.sv",
-    "build/eco1/source/rtl/dpd_carry_save_adder.sv",
-    "build/eco1/source/rtl/dpd_clock_gate.sv",
-    "build/eco1/source/rtl/dpd_control.sv",
-    "build/eco1/source/rtl/dpd_core_access.sv",
-    "build/eco1/source/rtl/dpd_csa_tree.sv",
-    "build/eco1/source/rtl/dpd_delay_line.sv",
-    "build/eco1/source/rtl/dpd_dense_neuron.sv",
-    "build/eco1/source/rtl/dpd_hidden_layer.sv",
-    "build/eco1/source/rtl/dpd_input_stage.sv",
-    "build/eco1/source/rtl/dpd_live_register.sv",
-    "build/eco1/source/rtl/dpd_output_stage.sv",
-    "build/eco1/source/rtl/dpd_power.sv",
-    "build/eco1/source/rtl/dpd_reset_tree.sv",
-    "build/eco1/source/rtl/dpd_residual.sv",
-    "build/eco1/source/rtl/dpd_sample_tags.sv",
-    "build/eco1/source/rtl/dpd_staging_register.sv",
-    "build/eco1/source/rtl/dpd_sync.sv",
-    "build/eco1/source/rtl/dpd_weight_loader.sv",
-    "build/eco1/source/rtl/dpd_weight_ram.sv",
-    "build/eco1/source/rtl/dpd.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 0.889,
-      "target_ns": 0.889
-    },
-    {
-      "port": "clk_fab",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "rst_fab_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "dpd_tb",
-    "files": [
-      "build/eco1/source/tb/dpd_ref_pkg.sv",
-      "build/eco1/source/tb/dpd_tb_if.sv",
-      "build/eco1/source/tb/dpd_bench_pkg.sv",
-      "build/eco1/source/tb/dpd_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "timescale": "1ns/1ps",
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=swaps +seed=11",
-      "+test=rejects +seed=12",
-      "+test=blank +seed=13",
-      "+test=resets +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=crossing +seed=15",
-      "+test=directed +seed=16",
-      "+test=ahb +seed=17",
-      "+test=saturation +seed=18",
-      "+test=resets +seed=19 +verilator+rand+reset+1",
-      "+test=swaps +seed=20 +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=crossing +seed=21"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco1/source/model/dpd_model.py",
-  "macros": [
-    "fakeram7_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_latency_cycles",
-    "claimed": 15
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
