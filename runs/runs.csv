@@ -22,3 +22,4 @@ r20,c9e6396,release,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 
 r21,ee844f2,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.2 change order on release 1.1's base: make signoff --record, SIGNOFF PASS for dpd and dpd_eco1 (frozen: 0 cells added, removed, resized, moved; 13 nets rerouted; M8, V8, M9 unchanged); own checks pass on both layouts; new paths +523.7 ps setup at SS, +25.9 ps hold at FF; hold at FF"
 r22,a2525d2,release attempt,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"first release run of release 1.2 from a clean clone: SIGNOFF PASS for dpd and dpd_eco1, then make eco1-checks-fault rebuilt the base from the patched RTL through the view check's prerequisites and the change stage stopped; fixed in ff08407; hold at FF"
 r23,ff08407,release,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.2 from a clean clone: make signoff --record SIGNOFF PASS for dpd and dpd_eco1 with every own check, signoff --release SIGNOFF PASS on both (30 checks); figures and DEFs equal to r21; hold at FF"
+r24,185cd26,merge,func,SS,clk_core,,,,,,,,,,"release 1.2 merged into the mainline RTL, testbench and model; make start-1.2 rebuilds release 1.2 from ff08407 with the final DEFs of r23 (same SHA-256); bench at 889 ps passes, at 813.8 ps 6 of 12 runs fail on the fixed wait-state floor (R22)"
