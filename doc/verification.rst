@@ -242,7 +242,7 @@ joins the flip-flop at another place, a chain table with chain 0 changed and a n
 its D input tied low. Each must fail, and the unlisted spare spliced into a chain by ``make scan-fault`` must
 still fail. ``make spare-use`` and ``make spare-use-fault`` do the same on the release 1.1 layout for a copy of
 the routed netlist in which ``tests/scan/use_spare.py`` takes a spare flip-flop of island 26 into use for a
-register ``u_output_stage.guard`` and joins it to the nearest chain that may grow, so that the list-reading parts
+register ``u_output_stage.blanked_late`` (a copy of ``guard``) and joins it to the nearest chain that may grow, so that the list-reading parts
 of the checks are tested without a change. ``make own-checks`` includes both.
 
 On the layout of the change order (``guard`` on ``spare_island35_flop0``, joined to chain 5 after

@@ -14,9 +14,9 @@ from netlist import Netlist, clock_port  # noqa: E402
 from spares_used import plain, register_base  # noqa: E402
 
 SOURCE = "u_output_stage.blanked"
-REGISTER = "u_output_stage.guard"
-BLANKED_NET = "eco1_blanked"
-GUARD_NET = "eco1_guard_n"
+REGISTER = "u_output_stage.blanked_late"
+BLANKED_NET = "spare_use_blanked"
+LATE_NET = "spare_use_late_n"
 
 
 def net_text(net):
@@ -57,10 +57,10 @@ def find_register(design, register):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="routed netlist of release 1.1")
-    parser.add_argument("--reference", required=True, help="synthesized netlist of release 1.1")
-    parser.add_argument("--record", required=True, help="stitching record of release 1.1")
-    parser.add_argument("--def", dest="def_path", required=True, help="final layout of release 1.1")
+    parser.add_argument("--netlist", required=True, help="routed netlist")
+    parser.add_argument("--reference", required=True, help="synthesized netlist")
+    parser.add_argument("--record", required=True, help="stitching record")
+    parser.add_argument("--def", dest="def_path", required=True, help="final layout")
     parser.add_argument("--island", type=int, default=26)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--out", required=True)
@@ -107,12 +107,12 @@ def main():
 
     # Rewire the spare flop, its inverter and the chain
     text = open(args.netlist).read()
-    text = set_pin(text, successor, "SI", GUARD_NET)
-    for pin, net in (("D", BLANKED_NET), ("SE", scan_enable), ("SI", chain_net), ("QN", GUARD_NET)):
+    text = set_pin(text, successor, "SI", LATE_NET)
+    for pin, net in (("D", BLANKED_NET), ("SE", scan_enable), ("SI", chain_net), ("QN", LATE_NET)):
         text = set_pin(text, spare, pin, net)
     text = set_pin(text, inverter, "A", source_inverted)
     text = set_pin(text, inverter, "Y", BLANKED_NET)
-    text = declare(text, [BLANKED_NET, GUARD_NET])
+    text = declare(text, [BLANKED_NET, LATE_NET])
     final = os.path.join(args.out, "final")
     os.makedirs(final, exist_ok=True)
     open(os.path.join(final, "dpd.v"), "w").write(text)
@@ -145,12 +145,12 @@ def main():
     text = open(args.reference).read()
     end = text.rindex("endmodule")
     text = (text[:end]
-            + f" INVx2_ASAP7_75t_L eco1_blanked_inverter (.A({net_text(reference.pins[reference_source]['QN'])}),\n"
+            + f" INVx2_ASAP7_75t_L spare_use_blanked_inverter (.A({net_text(reference.pins[reference_source]['QN'])}),\n"
             + f"    .Y({BLANKED_NET}));\n"
             + f" DFFHQNx1_ASAP7_75t_R \\{REGISTER}$_DFF_P_  (.CLK({net_text(reference.pins[reference_source]['CLK'])}),\n"
-            + f"    .D({BLANKED_NET}),\n    .QN({GUARD_NET}));\n"
+            + f"    .D({BLANKED_NET}),\n    .QN({LATE_NET}));\n"
             + text[end:])
-    text = declare(text, [BLANKED_NET, GUARD_NET])
+    text = declare(text, [BLANKED_NET, LATE_NET])
     synth = os.path.join(args.out, "synth")
     os.makedirs(synth, exist_ok=True)
     open(os.path.join(synth, "dpd.v"), "w").write(text)
