@@ -657,12 +657,34 @@ KNOWN_SDC = {"current_design", "set_units", "create_clock", "set_clock_uncertain
              "set_output_delay", "set_load", "set_driving_cell"}
 
 
+def sdc_variables(path):
+    """Numbers that a mode's constraints set, with those of the grade file that it sources from its own folder"""
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"^source \[file join \[file dirname \[info script\]\] (grade_\w+\.sdc)\]$", line.strip())
+        if sourced:
+            values.update(sdc_variables(Path(path).parent / sourced.group(1)))
+        assigned = re.match(r"^set (\w+) (\$?[\w.]+)$", line.strip())
+        if not assigned:
+            continue
+        name, value = assigned.groups()
+        if value.startswith("$"):
+            if value[1:] in values:
+                values[name] = values[value[1:]]
+            continue
+        try:
+            values[name] = float(value)
+        except ValueError:
+            pass
+    return values
+
+
 def check_sdc(path, mode, source, ports):
     """Clocks, port delays, drivers and loads of a hand-off SDC against the netlist and the mode's constraints"""
     say(f"reading {path}")
     before = len(failures)
-    periods = {clock: float(value) for clock, value in
-               re.findall(r"^set (clk_\w+)_period (\d+)", Path(source).read_text(), re.M)}
+    variables = sdc_variables(source)
+    periods = {clock: variables[f"{clock}_period"] for clock in CLOCKS if f"{clock}_period" in variables}
     if set(periods) != set(CLOCKS):
         fail(f"{source} does not set the periods of {' '.join(CLOCKS)}")
         return
