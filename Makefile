@@ -481,7 +481,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault bench-guard-fault fanout-fault function function-1228 index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
+test: model-check model-agreement model-agreement-fault bench-guard-fault fanout-fault function function-1228 bench-wait-fault index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
 	rm -rf $(BUILD) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log $(START_1_2) $(START_1_2).log
@@ -636,6 +636,41 @@ index-wrap-fault: $(INDEX_WRAP)/cells.v
 	test $$(grep -c "index_wrap: wrap part passed" $(INDEX_WRAP)/fault/check.log) -eq 2
 	test $$(grep -c "index_wrap: forced part FAILED" $(INDEX_WRAP)/fault/check.log) -eq 2
 	@echo "index-wrap-fault: the forced part failed on the mutant copy and the wrap part passed, as they must"
+
+# Show the wait-state bounds of the testbench failing on an RTL copy that takes the request through one
+# flip-flop, so that the core acknowledges every access one clk_core edge early. The AHB and directed runs pass on
+# the RTL and must fail on the copy at both grades' periods, each with the wait-state message and no other error.
+BENCH_WAIT_FAULT := build/bench_wait_fault
+BENCH_WAIT_RUNS := --run '+test=ahb +seed=17' --run '+test=directed +seed=16'
+.PHONY: bench-wait-fault
+
+$(BENCH_WAIT_FAULT)/cells.v: scripts/cell_models.py
+	mkdir -p $(BENCH_WAIT_FAULT)
+	python3 scripts/cell_models.py --lib $(filter-out %fakeram7_128x64.lib,$(SLOW_LIBS)) \
+		--cells ICGx1_ASAP7_75t_L --out $@ > $(BENCH_WAIT_FAULT)/cells.log || { cat $(BENCH_WAIT_FAULT)/cells.log; exit 1; }
+
+bench-wait-fault: $(BENCH_WAIT_FAULT)/cells.v
+	rm -rf $(BENCH_WAIT_FAULT)/rtl $(BENCH_WAIT_FAULT)/runs
+	mkdir -p $(BENCH_WAIT_FAULT)/rtl
+	cp rtl/dpd_core_access.sv $(BENCH_WAIT_FAULT)/rtl/
+	patch -p1 -d $(BENCH_WAIT_FAULT) --batch --forward --fuzz=0 --no-backup-if-mismatch \
+		-i $(abspath tests/cases/early_acknowledge.patch) | tee $(BENCH_WAIT_FAULT)/patch.log
+	! grep -qE "offset|fuzz" $(BENCH_WAIT_FAULT)/patch.log
+	! cmp -s rtl/dpd_core_access.sv $(BENCH_WAIT_FAULT)/rtl/dpd_core_access.sv
+	for design in design.json designs/dpd_1228.json; do \
+		name=$$(basename $$design .json); \
+		python3 scripts/run_bench.py --design $$design --models $(BENCH_WAIT_FAULT)/cells.v sim/fakeram7_128x64.sv \
+			--simulator '$(SIMULATE_BENCH)' $(BENCH_WAIT_RUNS) --work $(BENCH_WAIT_FAULT)/runs/$$name.rtl; \
+		rc=0; python3 scripts/run_bench.py --design $$design --models $(BENCH_WAIT_FAULT)/cells.v sim/fakeram7_128x64.sv \
+			--simulator '$(SIMULATE_BENCH)' $(BENCH_WAIT_RUNS) \
+			--replace rtl/dpd_core_access.sv=$(BENCH_WAIT_FAULT)/rtl/dpd_core_access.sv \
+			--work $(BENCH_WAIT_FAULT)/runs/$$name > $(BENCH_WAIT_FAULT)/$$name.log || rc=$$?; \
+		cat $(BENCH_WAIT_FAULT)/$$name.log; test $$rc -eq 1; \
+		grep -q "run_bench: FAIL, 2 of 2 runs" $(BENCH_WAIT_FAULT)/$$name.log; \
+		grep -q "^  ERROR at .* completed after [0-9]* wait states, the bound is" $(BENCH_WAIT_FAULT)/$$name.log; \
+		test -z "$$(grep '^  ERROR' $(BENCH_WAIT_FAULT)/$$name.log | grep -v 'wait states, the bound is')"; \
+	done
+	@echo "bench-wait-fault: the runs failed on the early acknowledge at both periods, on the wait states alone, as they must"
 
 # Model against RTL: the committed cases as one event file, run by the model and by a testbench of the RTL
 MODEL_AGREEMENT := build/model_agreement

@@ -208,3 +208,21 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        ``make eco1-checks`` finds every spare that the list does not name unchanged, tied and open.
      - passes (run record r21): 8 flags cleared and set again (6 spares, the island's tie net, one scan-enable
        leaf net), 21 pin edits, 13 nets routed again
+   * - R22
+     - minor
+     - A window read is acknowledged on the core's seventh edge after the request, 6 *Tc* after it. At 889 ps that
+       is 5,334 ps, over two clk_fab periods, so the read always takes 6 wait states. At 813.8 ps it is 4,883 ps,
+       so when the first clk_core edge after the request comes within about 117 ps of it, the acknowledge is
+       caught one clk_fab edge earlier and the read completes after 5. The testbench's fixed floor of 6 then
+       fails 6 of the 12 runs of the grade on correct RTL, and the interface document's "at least 6" holds only at
+       889 ps.
+     - No RTL change. The interface document gives the shortest and longest wait states of every access kind as a
+       function of both clock periods, including the wait for the previous acknowledge to fall and an access that
+       a core reset ends. The testbench derives both bounds for every transfer from the clk_core period of its
+       run and the clk_fab period that it drives, and prints the range that it saw for each kind.
+     - The testbench at 0.889 and 0.8138 ns (``signoff run`` of ``signoff/dpd.toml`` and ``signoff/dpd_1228.toml``
+       with ``--only lock,design,bench``), which prints the wait states of each kind; ``make bench-wait-fault``,
+       in which an RTL copy that acknowledges every access one clk_core edge early must fail at both periods on
+       the bound alone.
+     - passes (run r25): 12 of 12 runs at each period, window reads 6 wait states at 889 ps and 5 to 6 at
+       813.8 ps, every kind within its bound; the fault target fails as it must

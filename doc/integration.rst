@@ -326,9 +326,10 @@ AHB-Lite
 --------
 
 The slave is a 32-bit AHB-Lite slave on clk_fab with no HBURST, HPROT or HMASTLOCK. Word transfers to local
-registers complete with no wait state, accesses that need the core add typically 5 to 7, and errors take the
-usual two cycles. ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers. The interface document gives
-the register map, every response and the outcome of every collision.
+registers complete with no wait state, accesses that need the core add 5 to 8 at either grade, set by the access,
+the two clock periods and their phase (interface document, *Wait states*), and errors take the usual two cycles.
+``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers. The interface document gives the register map,
+every response and the outcome of every collision.
 
 Model
 -----

@@ -230,31 +230,99 @@ serves a burst as single transfers. Only word transfers are supported.
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a clk_fab edge. The
 slave decodes the address phase from the pins at that edge, and ``ahb_hreadyout`` and ``ahb_hresp`` come straight
 from registers. Accesses that need the core cross to clk_core through a four-phase handshake and add wait states
-(``ahb_hreadyout`` low) until the core answers. Counted from the address-phase edge A, a transfer with n wait
-states completes at edge A + 1 + n:
+(``ahb_hreadyout`` low) until the core answers.
+
+An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp``
+high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read that completes with
+OKAY.
+
+Wait states
+~~~~~~~~~~~
+
+Counted from the address-phase edge *A*, a transfer with *n* wait states completes at edge *A* + 1 + *n*. For an
+access that needs the core, *n* depends on the clk_core period *Tc*, the clk_fab period *Tf* and the phase of the
+two clocks. The slave raises the request at edge *A* + 1. The core takes it through a two-flop synchronizer and
+raises the acknowledge on its *k*-th edge after the request, where the first clk_core edge after the request is
+the first. The slave takes the acknowledge through its own two-flop synchronizer and raises ``ahb_hreadyout`` at
+the edge after that, so an access that completes with OKAY takes
+
+    *n* = 4 + floor(((*k* - 1) *Tc* + *p*) / *Tf*)
+
+wait states, where *p* is the time from edge *A* + 1 to the first clk_core edge after it (0 < *p* <= *Tc*). The
+shortest count is therefore 4 + floor((*k* - 1) *Tc* / *Tf*) and the longest 4 + floor(*k* *Tc* / *Tf*). An
+ERROR from the core comes on its fifth edge and takes one wait state more than an OKAY would, because of the
+two-cycle response.
 
 .. list-table::
    :header-rows: 1
 
    * - Access
+     - *k*
      - Wait states
-   * - Reads of ``INFO``, ``STATUS`` and ``SWAP_TARGET``, writes of ``STATUS`` and ``SWAP_TARGET``, and SRAM window
-       writes of the low half
+     - At 889 ps (1.125 GHz)
+     - At 813.8 ps (1.2288 GHz)
+   * - Reads of ``INFO``, ``STATUS``, ``SWAP_TARGET`` and ``SWAP_CMD``, writes of ``STATUS`` and ``SWAP_TARGET``,
+       and SRAM window writes of the low half
+     -
      - 0
-   * - Any access that gets ERROR, before the core is asked
-     - 1 (the two-cycle ERROR response)
-   * - ``SWAP_CMD`` write, ``SWAP_STATUS`` and ``SAMPLE_INDEX`` read, activation registers, SRAM window read,
-       SRAM window write of the high half
-     - typically 5 to 7, set by the phase of the two clocks
+     - 0
+     - 0
+   * - Any access that gets ERROR before the core is asked, including a ``SWAP_CMD`` write while ``CORE_RESET``
+       is 1 and any core access while ``CORE_IN_RESET`` is 1
+     -
+     - 1
+     - 1
+     - 1
+   * - Activation register write, OKAY
+     - 5
+     - 4 + floor(4 *Tc* / *Tf*) to 4 + floor(5 *Tc* / *Tf*)
+     - 5
+     - 5
+   * - ``SWAP_STATUS``, ``SAMPLE_INDEX`` and activation register reads, accepted ``SWAP_CMD`` write, SRAM window
+       write of the high half with OKAY
+     - 6
+     - 4 + floor(5 *Tc* / *Tf*) to 4 + floor(6 *Tc* / *Tf*)
+     - 5 to 6
+     - 5
+   * - SRAM window read
+     - 7
+     - 4 + floor(6 *Tc* / *Tf*) to 4 + floor(7 *Tc* / *Tf*)
+     - 6
+     - 5 to 6
+   * - ERROR from the core: ``SWAP_CMD`` refused, activation write while a swap is pending, high half to a
+       refused bank
+     - 5
+     - 5 + floor(4 *Tc* / *Tf*) to 5 + floor(5 *Tc* / *Tf*)
+     - 6
+     - 6
+   * - ERROR because the core reset is seen while the access waits
+     -
+     - 2 to one more than the longest OKAY count of the access
+     - 2 to 7, activation write 2 to 6
+     - 2 to 6, window read 2 to 7
+   * - Any core access whose address phase is *g* edges after the request of the previous core access fell
+     -
+     - add max(0, 2 - *g* + floor(2 *Tc* / *Tf*)) to max(0, 2 - *g* + floor(3 *Tc* / *Tf*))
+     - add 1 to 2 at *g* = 1, 0 to 1 at *g* = 2
+     - add 1 at *g* = 1
 
-At the specified clock periods a core access that completes with OKAY takes at least 5 wait states, and an SRAM
-window read at least 6, because the core answers five clk_core edges after the request rises at the earliest,
-and seven for a window read. An access whose address phase falls in the cycle in which another core access
-completes takes one more, because the slave first waits for that access's acknowledge to fall.
+The slave raises a request only after it has seen the acknowledge of the previous core access fall, and the
+core drops that acknowledge on its third edge after the request falls. The request falls at the edge that raises
+``ahb_hreadyout`` for OKAY or ``ahb_hresp`` for ERROR. An access whose address phase is in the cycle in which an
+OKAY completes has *g* = 1, and one that follows an OKAY after one idle cycle, or follows an ERROR from the core
+at once, has *g* = 2. At both grades no access waits for an earlier acknowledge from *g* = 3 on, and neither does
+the first access after a clk_fab reset of at least the minimum length. A window read whose address phase is in
+the cycle in which another core access completes OKAY thus takes 7 to 8 wait states at 889 ps and 6 to 7 at
+813.8 ps.
 
-An ERROR response takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp``
-high with ``ahb_hreadyout`` high. ``ahb_hrdata`` is zero except in the data phase of a read that completes with
-OKAY.
+A core reset that falls into an access ends it with ERROR as soon as the slave sees ``CORE_IN_RESET``, which can
+be in the cycle after the address phase. It can also be at the edge at which the acknowledge would have been
+seen, because the core sets ``CORE_IN_RESET`` at the edge at which its reset clears the acknowledge.
+
+Each shortest and longest OKAY count and each count of an ERROR from the core is reached at some phase of the two
+clocks. A synchronizer that samples its input as it changes moves an access between the shortest and longest
+count but never outside them. The rules hold while 8 *Tc* < 5 *Tf*, which both grades meet, because a clk_fab
+reset must let the core drop its acknowledge before the first transfer after it.
 
 Errors
 ~~~~~~

@@ -45,23 +45,88 @@ including gaps, blank and the cycles around each reset.
    * - ``test=saturation``
      - full-scale and most-negative inputs, saturation in every layer and at the output
 
-Every run holds each core access that completes OKAY to the fewest wait states that the handshake allows at the
-specified clocks. The core answers five clk_core edges after the request rises at the earliest, and seven for an
-SRAM window read, which the two synchronizers turn into the floors below. The interface document gives typically
-5 to 7 wait states for these accesses. Each run prints the range that it saw, and all twelve runs of the seed-0
-sign-off run under *Mutants* saw 5 to 7.
+Every run holds every transfer to the shortest and longest wait states of its kind that the interface document
+gives (*Wait states*). The testbench computes both bounds for each transfer from the clk_core period of the run
+(``+period_ns``) and the clk_fab period that it drives, which it measures between its own clk_fab edges, so the
+same runs check both grades. For a core access it counts the clk_fab edges from the one at which the request of
+the previous core access fell (one edge before an OKAY completes, two before an ERROR completes) to the address
+phase, and adds the wait for that acknowledge to fall. An ERROR of a core access counts as refused before the core
+when it takes one wait state, as caused by a core reset when the testbench drove ``rst_core_n`` low at a clk_core
+edge from two before its address phase to its completion, and as an ERROR from the core otherwise. A run fails at
+the start if its periods do not meet 8 *Tc* < 5 *Tf*, for which the bounds were derived.
+
+At the end each run prints one line for each kind that it saw, for example::
+
+   wait states: window read 5..6 (bound 5..6), 56 transfers
+
+An access whose bound includes a wait for an earlier acknowledge is counted apart, as behind a core access, and its
+printed bound is the widest over its transfers. The table gives the range over all twelve runs of
+``signoff run signoff/dpd.toml --only lock,design,bench`` and of the same run of ``signoff/dpd_1228.toml`` (run
+r25), with the bound in parentheses.
 
 .. list-table::
    :header-rows: 1
 
-   * - Core access
-     - Fewest wait states
-   * - SRAM window read
-     - 6
-   * - any other core access
-     - 5
-   * - either, with its address phase in the cycle in which another core access completes OKAY
-     - one more, because the slave waits for that access's acknowledge to fall
+   * - Kind
+     - 889 ps
+     - 813.8 ps
+   * - clk_fab register
+     - 0 (0)
+     - 0 (0)
+   * - ERROR before the core
+     - 1 (1)
+     - 1 (1)
+   * - activation write
+     - 5 (5)
+     - 5 (5)
+   * - core register read
+     - 5 to 6 (5 to 6)
+     - 5 (5)
+   * - swap command
+     - 5 to 6 (5 to 6)
+     - 5 (5)
+   * - window high-half write
+     - 5 to 6 (5 to 6)
+     - 5 (5)
+   * - window read
+     - 6 (6)
+     - 5 to 6 (5 to 6)
+   * - ERROR from the core
+     - 6 (6)
+     - 6 (6)
+   * - ERROR by a core reset
+     - 5 to 7 (2 to 7)
+     - 5 to 7 (2 to 7)
+   * - activation write behind a core access
+     - 5 to 7 (5 to 7)
+     - 6 (6)
+   * - core register read behind a core access
+     - 5 to 7 (5 to 8)
+     - 6 (6)
+   * - window high-half write behind a core access
+     - 5 to 7 (5 to 7)
+     - none
+   * - window read behind a core access
+     - 6 to 7 (6 to 8)
+     - 6 to 7 (6 to 7)
+   * - ERROR from the core behind a core access
+     - 6 to 7 (6 to 7)
+     - none
+   * - ERROR by a core reset behind a core access
+     - 2 to 8 (2 to 9)
+     - 2 to 8 (2 to 8)
+
+The twelve runs reach every bound but these: at 889 ps, 8 wait states for a read right behind a core access and 9
+for an ERROR by a core reset right behind one, and at both periods 2 for an ERROR by a core reset that is not
+behind a core access. Those bounds stay at the values that the interface document derives.
+
+``make bench-wait-fault`` shows the bounds failing. It applies ``tests/cases/early_acknowledge.patch`` to a copy
+of ``rtl/dpd_core_access.sv`` under ``build/``, which takes the request through one flip-flop instead of two, so
+that the core acknowledges every access one clk_core edge early and nothing else changes. The target runs
+``test=ahb`` (seed 17) and ``test=directed`` (seed 16) in the simulator, first on the RTL, where they pass, and
+then on the copy at both periods, where each run must fail with the wait-state message and no other error. At
+889 ps window reads complete after 5 wait states against a bound of 6, and at 813.8 ps activation writes after
+4 against 5. The target takes about 8 seconds and is part of ``make test``.
 
 A transfer that has no response for 64 clk_fab cycles ends the run with ``BENCH FAIL`` instead of waiting for the
 watchdog.
@@ -276,12 +341,17 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, from a seed. The testbench
 was developed on the default draw (seed 0), and seeds 1 and 2 give two independent draws. Each draw was run with
 the testbench of release 1.0 and again with that of release 1.1, which adds the wait-state floors, the complement
-reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The commands were:
+reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. Seeds 0 and 1 were run again on the
+merged RTL of release 1.2 with the testbench that replaces the floors by the wait-state bounds of both grades
+(run r25). The seed-0 run gave 98.9% of lines (533 of 539) and 99.0% of branches (200 of 202), and in seed 1 the
+survivor 94 of the table below was numbered 93. The commands were:
 
 * seed 0: ``signoff run signoff/dpd.toml``, in the whole runs of release 1.0 (r16) and release 1.1 (r20);
 * seed 1 or 2: ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 4`` (or ``--seed 2``), with the
   release 1.0 testbench before the new tests and with the release 1.1 testbench in the clone of the release
-  run r20.
+  run r20;
+* with the wait-state bounds: ``signoff run signoff/dpd.toml --only mutants,coverage -j 6`` for seed 0 and
+  ``signoff run signoff/dpd.toml --only mutants --seed 1 -j 6``. Seed 2 was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +374,12 @@ reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The 
      - 1
      - 18
      - 2
+   * - 0
+     - wait-state bounds
+     - 29
+     - 1
+     - 18
+     - 2
    * - 1
      - release 1.0
      - 29
@@ -312,6 +388,12 @@ reads of ``test=ahb`` and the second core reset sweep of ``test=crossing``. The 
      - 4
    * - 1
      - release 1.1
+     - 30
+     - 0
+     - 19
+     - 1
+   * - 1
+     - wait-state bounds
      - 30
      - 0
      - 19
@@ -338,9 +420,9 @@ Seed 0
 ~~~~~~
 
 Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
-and 109, and ``make function`` and the release run r20 as 9, 98 and 110. Each behaves
-exactly like the design in every state that an input sequence reaches, so no test through the ports can catch
-it, and each stays listed here.
+and 109, ``make function`` and the release run r20 as 9, 98 and 110, and the run with the wait-state bounds
+(r25) as 9, 97 and 109 again. Each behaves exactly like the design in every state that an input sequence
+reaches, so no test through the ports can catch it, and each stays listed here.
 
 .. list-table::
    :header-rows: 1
@@ -392,14 +474,16 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
      - caught now, as mutant 19, by ``test=ahb``. Here all four layer-2 biases come from the last word read.
    * - 1, 97, ``rtl/dpd_core_access.sv``
      - acknowledge raised in the decode cycle for SRAM window accesses and swap commands, before the SRAM cycle
-     - caught now, by the wait-state floors (first in ``test=resets``, seed 14). The slave still takes the right
-       data, because the acknowledge crossing lasts longer than the SRAM read and readout, so only the timing
-       changes. A window read that follows no other core access completes after 5 wait states instead of 6.
+     - caught now, by the wait-state floors (first in ``test=resets``, seed 14), and by the bounds that replace
+       them in run r25, where the draw numbered it 96. The slave still takes the right data, because the
+       acknowledge crossing lasts longer than the SRAM read and readout, so only the timing changes. At 889 ps a
+       window read that follows no other core access completes after 5 wait states instead of 6.
    * - 1, 107, ``rtl/dpd_ahb_slave.sv``
      - request raised in the slave's wait for the previous acknowledge to fall, instead of after it
      - caught now, by the wait-state floors (first in ``test=resets``, seed 14) and by the sweep over two reads in
-       ``test=crossing``. A core access right behind another completes one or two wait states sooner, and a core
-       reset seen in that wait ends the transfer with ERROR but leaves the request high. The core acts only on a
+       ``test=crossing``, and by the bounds that replace the floors in run r25, where the draw numbered it 106.
+       A core access right behind another completes one or two wait states sooner, and a core reset seen in
+       that wait ends the transfer with ERROR but leaves the request high. The core acts only on a
        request that it has seen low since its reset, so the next core access stalls.
    * - 1, 94, ``rtl/dpd_core_access.sv``
      - read address copy loaded in every cycle, not only when the request is taken
@@ -562,8 +646,18 @@ Known limits
   testbench is therefore built from literal steps (``wait_ps``). The tools notes give the smallest case.
 * The latency check measures the pass-through path after reset. The timing of the correction path rests on the
   bit-exact swap runs of the testbench and on the model comparison.
-* The wait-state floors hold at the specified clock periods only, and they are lower bounds. The exact count is
-  left to the phase of the two clocks and is not checked.
+* The wait-state bounds hold over every phase of the two clocks, so a fault that moves an acknowledge by one
+  clk_core edge shows only where the count leaves the bound of its kind. One edge early is seen at 889 ps only for
+  window reads and at 813.8 ps only for accesses that the core answers on its fifth edge (activation writes and
+  ERRORs from the core). ``make bench-wait-fault`` is caught at each period through those kinds.
+* An ERROR of a core access is put down to a core reset from the testbench's own drive of ``rst_core_n``, from two
+  clk_core edges before the address phase on. The bound of such an ERROR is wide (2 wait states to one more than the
+  longest OKAY).
+* ``test=swaps`` fails with seed 115 at 889 ps on correct RTL (found in runs of every test with seeds 100 to
+  122 at both periods, outside sign-off). The retry loop of the bias-only swap sends a command every 40 ns, and at
+  70% input the time from the end of the first swap to the last index that still gives the second one its lead
+  of 16 can be shorter. A refusal then falls just before the first swap ends, and the next command is refused for
+  its lead. The seeds of the design file pass at both periods.
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of

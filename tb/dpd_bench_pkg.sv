@@ -296,6 +296,7 @@ package dpd_bench_pkg;
         reset_effective = !core_pin_2;
         core_pin_2 = core_pin_1;
         core_pin_1 = vif.rst_core_n;
+        if (!vif.rst_core_n) core_reset_pin_edge = core_edge;
 
         if (reset_effective) begin
           if (last_reset_edge != core_edge - 1) core_reset_count++;
@@ -458,6 +459,8 @@ package dpd_bench_pkg;
         @(negedge vif.clk_fab);
         #(1.23);
         fab_edge++;
+        if (fab_edge > 1) fab_period_ps = int'(($realtime - fab_tick_time) * 1000.0);
+        fab_tick_time = $realtime;
         seen_hready = bus_hready();
         seen_hreadyout = vif.ahb_hreadyout;
         seen_hresp = vif.ahb_hresp;
@@ -487,8 +490,10 @@ package dpd_bench_pkg;
           monitor_error_first = monitor_phase != PHASE_NONE && vif.ahb_hresp && !vif.ahb_hreadyout;
         end
 
-        // Phase of the next cycle
+        // Phase of the next cycle. A clk_fab reset drops the request, and the core's acknowledge has fallen before
+        // the first transfer after a reset of the minimum length.
         if (fab_effective) begin
+          request_fall_edge = -100;
           monitor_phase = PHASE_NONE;
           monitor_error_first = 1'b0;
         end else if (bus_hready()) begin
@@ -521,9 +526,28 @@ package dpd_bench_pkg;
 
     transfer_t bus [$];
     longint transfers_done;
-    int core_transfers;
-    int fewest_waits;
-    int most_waits;
+
+    // Wait-state kinds, each seen alone and right behind another core access
+    localparam int WAIT_KINDS = 9;
+    localparam int WAIT_LOCAL = 0;
+    localparam int WAIT_REFUSED = 1;
+    localparam int WAIT_ACTIVATION_WRITE = 2;
+    localparam int WAIT_CORE_READ = 3;
+    localparam int WAIT_SWAP = 4;
+    localparam int WAIT_WINDOW_WRITE = 5;
+    localparam int WAIT_WINDOW_READ = 6;
+    localparam int WAIT_CORE_ERROR = 7;
+    localparam int WAIT_CORE_RESET = 8;
+    int core_period_ps;
+    int fab_period_ps;
+    realtime fab_tick_time;
+    longint core_reset_pin_edge;
+    longint request_fall_edge;
+    int wait_count [2][WAIT_KINDS];
+    int wait_fewest [2][WAIT_KINDS];
+    int wait_most [2][WAIT_KINDS];
+    int bound_low [2][WAIT_KINDS];
+    int bound_high [2][WAIT_KINDS];
 
     task bus_add(input logic write, input logic [15:0] address, input logic [31:0] data,
                            input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ);
@@ -571,30 +595,96 @@ package dpd_bench_pkg;
       return 1'b0;
     endfunction
 
-    // Hold a core access that completed OKAY to the fewest wait states that the handshake allows at the specified
-    // clocks. The core answers five clk_core edges after the request rises at the earliest, and seven for an SRAM
-    // window read, which the two synchronizers turn into 5 and 6 wait states. Right behind another core access the
-    // slave must first see that access's acknowledge fall, which adds at least one.
-    task check_wait_states(input int t);
-      int waits;
-      int floor;
-      logic window_read;
-      logic behind_core;
+    function string wait_kind_name(input int kind, input int behind);
       string place;
-      if (bus[t].error || !needs_core(bus[t])) return;
-      waits = int'(bus[t].done_fab_edge - bus[t].issue_fab_edge) - 1;
-      window_read = bus[t].address[15:14] == 2'b01 && !bus[t].write;
-      behind_core = t > 0 && !bus[t - 1].error && needs_core(bus[t - 1]) &&
-                    bus[t - 1].done_fab_edge == bus[t].issue_fab_edge;
-      floor = (window_read ? 6 : 5) + (behind_core ? 1 : 0);
-      core_transfers++;
-      if (waits < fewest_waits) fewest_waits = waits;
-      if (waits > most_waits) most_waits = waits;
       place = "";
-      if (behind_core) place = " right behind another core access";
-      if (waits < floor)
-        fail($sformatf("%s %h completed after %0d wait states, at least %0d are needed%s", transfer_kind(bus[t]),
-                       bus[t].address, waits, floor, place));
+      if (behind) place = " behind a core access";
+      case (kind)
+        WAIT_LOCAL: return {"clk_fab register", place};
+        WAIT_REFUSED: return {"ERROR before the core", place};
+        WAIT_ACTIVATION_WRITE: return {"activation write", place};
+        WAIT_CORE_READ: return {"core register read", place};
+        WAIT_SWAP: return {"swap command", place};
+        WAIT_WINDOW_WRITE: return {"window high-half write", place};
+        WAIT_WINDOW_READ: return {"window read", place};
+        WAIT_CORE_ERROR: return {"ERROR from the core", place};
+        default: return {"ERROR by a core reset", place};
+      endcase
+    endfunction
+
+    // Kind of a core access that completes OKAY, and the clk_core edge after its request that acknowledges it
+    function int core_kind(input transfer_t transfer, output int edges);
+      if (transfer.address[15:14] == 2'b01) begin
+        edges = transfer.write ? 6 : 7;
+        return transfer.write ? WAIT_WINDOW_WRITE : WAIT_WINDOW_READ;
+      end
+      edges = 6;
+      if (transfer.address[5:2] == 4'h3) return WAIT_SWAP;
+      if (!transfer.write) return WAIT_CORE_READ;
+      edges = 5;
+      return WAIT_ACTIVATION_WRITE;
+    endfunction
+
+    // Whole clk_fab periods in a number of clk_core periods
+    function int fab_periods_in(input int core_periods);
+      return core_periods * core_period_ps / fab_period_ps;
+    endfunction
+
+    // Hold every transfer to the wait states of its kind at the periods of this run (interface document, Wait
+    // states). A request that rises g clk_fab edges after the previous one fell waits for that acknowledge to fall
+    // first, which adds up to 2 - g + floor(3 Tc / Tf) edges.
+    task check_wait_states(input int t);
+      transfer_t transfer;
+      int waits;
+      int kind;
+      int edges;
+      int gap;
+      int low;
+      int high;
+      int later_low;
+      int later_high;
+      int behind;
+      transfer = bus[t];
+      if (transfer.other) return;
+      waits = int'(transfer.done_fab_edge - transfer.issue_fab_edge) - 1;
+      behind = 0;
+      if (!needs_core(transfer) || (transfer.error && waits == 1)) begin
+        kind = transfer.error ? WAIT_REFUSED : WAIT_LOCAL;
+        low = int'(transfer.error);
+        high = low;
+      end else begin
+        kind = core_kind(transfer, edges);
+        gap = int'(transfer.issue_fab_edge - request_fall_edge);
+        later_low = 2 - gap + fab_periods_in(2);
+        later_high = 2 - gap + fab_periods_in(3);
+        if (later_low < 0) later_low = 0;
+        if (later_high < 0) later_high = 0;
+        behind = int'(later_high > 0);
+        low = 4 + fab_periods_in(edges - 1) + later_low;
+        high = 4 + fab_periods_in(edges) + later_high;
+
+        // A core reset can end the transfer from the cycle after its address phase until its acknowledge would
+        // have been seen. Without one only a write is refused, and the core answers it on its fifth edge.
+        if (transfer.error && core_reset_pin_edge >= transfer.issue_edge - 2) begin
+          kind = WAIT_CORE_RESET;
+          low = 2;
+          high++;
+        end else if (transfer.error) begin
+          kind = WAIT_CORE_ERROR;
+          low = 5 + fab_periods_in(4) + later_low;
+          high = 5 + fab_periods_in(5) + later_high;
+        end
+        request_fall_edge = transfer.done_fab_edge - (transfer.error ? 2 : 1);
+      end
+
+      if (wait_count[behind][kind] == 0 || waits < wait_fewest[behind][kind]) wait_fewest[behind][kind] = waits;
+      if (wait_count[behind][kind] == 0 || waits > wait_most[behind][kind]) wait_most[behind][kind] = waits;
+      if (wait_count[behind][kind] == 0 || low < bound_low[behind][kind]) bound_low[behind][kind] = low;
+      if (wait_count[behind][kind] == 0 || high > bound_high[behind][kind]) bound_high[behind][kind] = high;
+      wait_count[behind][kind]++;
+      if (waits < low || waits > high)
+        fail($sformatf("%s %h (%s) completed after %0d wait states, the bound is %0d..%0d", transfer_kind(transfer),
+                       transfer.address, wait_kind_name(kind, behind), waits, low, high));
     endtask
 
     // Run every queued transfer, pipelined, until a clk_fab reset aborts the rest
@@ -2439,9 +2529,11 @@ package dpd_bench_pkg;
       core_reset_count = 0;
       last_reset_edge = -10;
       transfers_done = 0;
-      core_transfers = 0;
-      fewest_waits = 1000;
-      most_waits = 0;
+      fab_period_ps = 0;
+      fab_tick_time = 0.0;
+      core_reset_pin_edge = -100;
+      request_fall_edge = -100;
+      foreach (wait_count[behind, kind]) wait_count[behind][kind] = 0;
       first_capture_edge = -1;
       background_busy = 1'b0;
       measuring = 1'b0;
@@ -2461,7 +2553,8 @@ package dpd_bench_pkg;
 
     task run();
       if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
-      core_sample_ps = int'(core_period_ns * 1000.0) - int'(core_period_ns * 500.0) - 20;
+      core_period_ps = int'(core_period_ns * 1000.0);
+      core_sample_ps = core_period_ps - int'(core_period_ns * 500.0) - 20;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       verbose = $test$plusargs("verbose");
@@ -2509,6 +2602,12 @@ package dpd_bench_pkg;
       stream_on = 1'b0;
       blank_level = 1'b0;
 
+      // Check the clocks against the wait-state bounds, which need 8 Tc < 5 Tf for a clk_fab reset to clear the
+      // handshake before the first transfer after it
+      if (8 * core_period_ps >= 5 * fab_period_ps)
+        fail($sformatf("the wait-state bounds do not hold at clk_core %0d ps and clk_fab %0d ps", core_period_ps,
+                       fab_period_ps));
+
       case (test_name)
         "workload": test_workload();
         "swaps": test_swaps();
@@ -2526,9 +2625,14 @@ package dpd_bench_pkg;
       wait_drain();
       $display("dpd_tb: %0d output samples and %0d tap samples compared, %0d swaps landed, %0d transfers, %0d core resets",
                compared_samples, compared_taps, swaps_landed, transfers_done, core_reset_count);
-      if (core_transfers > 0)
-        $display("dpd_tb: %0d core accesses completed OKAY with %0d to %0d wait states", core_transfers,
-                 fewest_waits, most_waits);
+      for (int behind = 0; behind < 2; behind++) begin
+        for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+          if (wait_count[behind][kind] > 0)
+            $display("wait states: %s %0d..%0d (bound %0d..%0d), %0d transfers", wait_kind_name(kind, behind),
+                     wait_fewest[behind][kind], wait_most[behind][kind], bound_low[behind][kind],
+                     bound_high[behind][kind], wait_count[behind][kind]);
+        end
+      end
       if (compared_samples == 0) fail("no output sample was compared");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
