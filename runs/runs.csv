@@ -23,3 +23,4 @@ r21,ee844f2,sign-off,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release
 r22,a2525d2,release attempt,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"first release run of release 1.2 from a clean clone: SIGNOFF PASS for dpd and dpd_eco1, then make eco1-checks-fault rebuilt the base from the patched RTL through the view check's prerequisites and the change stage stopped; fixed in ff08407; hold at FF"
 r23,ff08407,release,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.2 from a clean clone: make signoff --record SIGNOFF PASS for dpd and dpd_eco1 with every own check, signoff --release SIGNOFF PASS on both (30 checks); figures and DEFs equal to r21; hold at FF"
 r24,185cd26,merge,func,SS,clk_core,,,,,,,,,,"release 1.2 merged into the mainline RTL, testbench and model; make start-1.2 rebuilds release 1.2 from ff08407 with the final DEFs of r23 (same SHA-256); bench at 889 ps passes, at 813.8 ps 6 of 12 runs fail on the fixed wait-state floor (R22)"
+r25,28906a4,testbench,func,SS,clk_core,,,,,,,,,,"AHB wait-state bounds derived from both periods: bench 12/12 at 889 ps and at 813.8 ps (6/12 failed before on the fixed floor of 6); bench-wait-fault fails at both periods on an acknowledge one core edge early; mutants seed 0 29/30 18/20, coverage 98.9%/99.0%"
