@@ -19,6 +19,26 @@ FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC := constraints/shift$(GRADE_SUFFIX).sdc
 BUILD ?= build/flow
 export FLOW_BUILD := $(BUILD)
+
+# Layout levers for the grade: the threshold of the launching flops of the activation stages (L, R or SL, empty to
+# keep synthesis's), SLVT on the activation stages' cones, regions round each hidden layer's activation copies, the
+# clk_fab scan enable leaves on the root, and the placement seed. The grade of 1.2288 GS/s takes the three that
+# helped in run r26, and the 1.125 GS/s flow takes none unless make's command line asks for it.
+ifeq ($(GRADE),1228)
+SLVT_CONES ?= 1
+NEURON_REGIONS ?= 1
+FAB_ENABLE_LEAVES ?= 1
+endif
+LAUNCH_FLAVOUR ?=
+SLVT_CONES ?= 0
+NEURON_REGIONS ?= 0
+FAB_ENABLE_LEAVES ?= 0
+PLACE_SEED ?= 1
+export FLOW_LAUNCH_FLAVOUR := $(LAUNCH_FLAVOUR)
+export FLOW_SLVT_CONES := $(SLVT_CONES)
+export FLOW_NEURON_REGIONS := $(NEURON_REGIONS)
+export FLOW_FAB_ENABLE_LEAVES := $(FAB_ENABLE_LEAVES)
+export FLOW_PLACE_SEED := $(PLACE_SEED)
 export FLOW_FUNC_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -77,19 +97,34 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@grep -E "^(floorplan|power|scan|spare):" $(BUILD)/floorplan.log
 
 # Global placement and scan stitching
-$(BUILD)/place_global.inputs: $(BUILD)/floorplan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/spare_clocks.tcl $(FLOW_COMMON) FORCE
-	$(call record_inputs)
+$(BUILD)/place_global.inputs: $(BUILD)/floorplan.odb flow/place_global.tcl flow/neuron_regions.tcl flow/scan_stitch.tcl \
+		flow/spare_clocks.tcl $(FLOW_COMMON) FORCE
+	$(call record_inputs,NEURON_REGIONS=$(NEURON_REGIONS) PLACE_SEED=$(PLACE_SEED))
 $(BUILD)/place_global.def: $(BUILD)/place_global.inputs
 	$(PLACE_AND_ROUTE) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
-	@grep -E "^(scan|power|constraints|spare):" $(BUILD)/place_global.log
+	@grep -E "^(scan|power|constraints|spare|regions):" $(BUILD)/place_global.log
 
 # Detailed placement and the timing report at SS
 place: $(BUILD)/place.def
-$(BUILD)/place.inputs: $(BUILD)/place_global.def flow/place_detail.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) FORCE
-	$(call record_inputs)
+$(BUILD)/place.inputs: $(BUILD)/place_global.def flow/place_detail.tcl flow/scan_enable_tree.tcl flow/threshold.tcl \
+		$(FLOW_COMMON) FORCE
+	$(call record_inputs,FAB_ENABLE_LEAVES=$(FAB_ENABLE_LEAVES) LAUNCH_FLAVOUR=$(LAUNCH_FLAVOUR) SLVT_CONES=$(SLVT_CONES))
 $(BUILD)/place.def: $(BUILD)/place.inputs
 	$(PLACE_AND_ROUTE) flow/place_detail.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
-	@grep -E "^(power|constraints|timing):" $(BUILD)/place.log
+	@grep -E "^(power|constraints|timing|threshold):" $(BUILD)/place.log
+
+# Timing of one stage's database (place, cts, repair ... or final) in both modes at both corners, with every end
+# listed. It takes the database as it stands and builds nothing, so that a trial is never redone by a report.
+REPORT_STAGE ?= place
+.PHONY: report-modes
+report-modes:
+	test -e $(BUILD)/$(if $(filter final,$(REPORT_STAGE)),final/dpd,$(REPORT_STAGE)).odb || \
+		{ echo "report-modes: no database of stage $(REPORT_STAGE) in $(BUILD)"; exit 1; }
+	for mode in func shift; do \
+		REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode $(PLACE_AND_ROUTE) flow/report_modes.tcl \
+			> $(BUILD)/modes_$(REPORT_STAGE)_$$mode.log 2>&1 || { tail -20 $(BUILD)/modes_$(REPORT_STAGE)_$$mode.log; exit 1; }; \
+		grep "^timing:" $(BUILD)/modes_$(REPORT_STAGE)_$$mode.log; \
+	done
 
 # Clock trees for clk_core and clk_fab, with the slow and fast corners loaded
 LAYOUT_COMMON := $(FLOW_COMMON) flow/read_corners.tcl flow/report_slack.tcl $(FLOW_HOOK_FILES)
@@ -102,11 +137,11 @@ $(BUILD)/cts.def: $(BUILD)/cts.inputs
 
 # Timing repair at SS and FF, setup first, then hold
 repair: $(BUILD)/repair.def
-$(BUILD)/repair.inputs: $(BUILD)/cts.def flow/repair.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
-	$(call record_inputs)
+$(BUILD)/repair.inputs: $(BUILD)/cts.def flow/repair.tcl flow/scan_hold.tcl flow/report_clocks.tcl $(LAYOUT_COMMON) FORCE
+	$(call record_inputs,LAUNCH_FLAVOUR=$(LAUNCH_FLAVOUR))
 $(BUILD)/repair.def: $(BUILD)/repair.inputs
 	$(PLACE_AND_ROUTE) flow/repair.tcl > $(BUILD)/repair.log 2>&1 || { tail -20 $(BUILD)/repair.log; exit 1; }
-	@grep -E "^(clock|power|constraints|timing):" $(BUILD)/repair.log
+	@grep -E "^(clock|power|constraints|timing|scan hold):" $(BUILD)/repair.log
 
 # Global routing, with repair on the routed estimates
 route_global: $(BUILD)/route_global.def
@@ -393,6 +428,20 @@ vt-share: $(BUILD)/place_global.def
 	mkdir -p build; rc=0; python3 scripts/check_vt_share.py --def $(BUILD)/place_global.def --limit 1 > build/vt_share_fault.log || rc=$$?; \
 		test $$rc -eq 1
 	@echo "vt-share: the check failed at a 1% limit, as it must"
+
+# Show the placement stage stopping when the SLVT cones would take the share over its cap, here a cap of 5%
+THRESHOLD_FAULT := $(BUILD)/fault/threshold
+.PHONY: threshold-fault
+threshold-fault: $(BUILD)/place_global.def
+	rm -rf $(THRESHOLD_FAULT)
+	mkdir -p $(THRESHOLD_FAULT)
+	cp $(BUILD)/place_global.odb $(THRESHOLD_FAULT)/
+	rc=0; FLOW_BUILD=$(THRESHOLD_FAULT) FLOW_SLVT_CONES=1 FLOW_SLVT_CAP=5 $(PLACE_AND_ROUTE) flow/place_detail.tcl \
+		> $(THRESHOLD_FAULT)/place.log 2>&1 || rc=$$?; test $$rc -ne 0
+	grep "^threshold:" $(THRESHOLD_FAULT)/place.log
+	grep -q "is over the cap of 5%" $(THRESHOLD_FAULT)/place.log
+	test ! -e $(THRESHOLD_FAULT)/place.def
+	@echo "threshold-fault: the placement stage stopped over a 5% cap, as it must"
 
 # Layout pictures of the placed and the routed design, committed as doc/images/dpd_placed.png and dpd_routed.png
 picture: $(BUILD)/place.def $(BUILD)/final/dpd.def

@@ -14,6 +14,12 @@ source flow/scan_enable_tree.tcl
 
 # Repair slew, load and fanout
 repair_design
+
+# Set the threshold of the launching flops and cones, where asked for. This follows global placement, whose
+# sizing would otherwise choose their thresholds again.
+if {$launch_flop_flavour ne "" || [llength $slvt_cone_registers]} {
+  source flow/threshold.tcl
+}
 detailed_placement
 check_placement
 source flow/check_supplies.tcl

@@ -18,7 +18,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Place again with each hidden layer's back end held round its activation copies, where asked for
+if {$neuron_regions} {
+  source flow/neuron_regions.tcl
+  global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+}
 
 source flow/spare_clocks.tcl
 source flow/scan_stitch.tcl

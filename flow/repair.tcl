@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # Repair slew and load left by the tree, then setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {$launch_flop_flavour ne ""} {
+  source flow/scan_hold.tcl
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

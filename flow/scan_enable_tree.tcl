@@ -78,14 +78,31 @@ foreach inst $tree_cells {
 }
 puts "scan: [llength $tree_cells] buffers and inverters taken off the scan enable, [llength $enable_iterms] pins moved to the port's net"
 
-# Collect every scan and test enable pin on the port's net
+# Collect every scan and test enable pin on the port's net, with the clk_fab registers' pins apart where asked for
+set fab_registers {}
+if {$scan_enable_fab_leaves} {
+  foreach cell [all_registers -clock clk_fab -cells] {
+    dict set fab_registers [get_full_name $cell] 1
+  }
+}
 set enable_loads {}
+set fab_loads {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"] {
-  lappend enable_loads [list {*}[pin_location $pin] [get_full_name $pin]]
+  set load [list {*}[pin_location $pin] [get_full_name $pin]]
+  if {[dict exists $fab_registers [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend fab_loads $load
+  } else {
+    lappend enable_loads $load
+  }
 }
 
-# Build leaves over the enable pins, branches over the leaves, and a root at the port
+# Build leaves over the enable pins, branches over the leaves, and a root at the port. The clk_fab leaves hang on
+# the root, because their pins meet the crossing bound of one clk_core period in shift, not the shift period.
 set scan_enable_cells {}
+set fab_leaf_inputs {}
+if {[llength $fab_loads]} {
+  set fab_leaf_inputs [buffer_groups $fab_loads $scan_enable_fab_leaf_size $scan_enable_leaf_buffer scan_enable_fab_leaf]
+}
 set leaf_inputs [buffer_groups $enable_loads $scan_enable_leaf_size $scan_enable_leaf_buffer scan_enable_leaf]
 set branch_inputs [buffer_groups $leaf_inputs $scan_enable_branch_size $scan_enable_branch_buffer scan_enable_branch]
 lappend scan_enable_cells [insert_buffer -buffer_cell $scan_enable_root_buffer \
@@ -96,4 +113,7 @@ lappend scan_enable_cells [insert_buffer -buffer_cell $scan_enable_root_buffer \
 set scan_enable_nets [lmap cell $scan_enable_cells { get_nets -of_objects [get_pins [get_full_name $cell]/Y] }]
 set_dont_touch $scan_enable_cells
 set_dont_touch $scan_enable_nets
+if {[llength $fab_loads]} {
+  puts "scan: [llength $fab_leaf_inputs] clk_fab leaves on the scan enable's root over [llength $fab_loads] enable pins"
+}
 puts "scan: scan enable tree of [llength $leaf_inputs] leaves and [llength $branch_inputs] branches over [llength $enable_loads] enable pins"

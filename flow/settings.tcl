@@ -1,5 +1,10 @@
 # Flow settings for dpd
 
+# Read a setting that make's command line can change, else its default
+proc flow_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
 # Design and inputs
 set top dpd
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -31,7 +36,10 @@ set supply_pin_layer M9
 set core_chains 7
 set scan_flop_pattern {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$}
 
-# Scan enable tree, with a leaf buffer for about 24 enable pins and a branch for 16 leaves
+# Scan enable tree, with a leaf buffer for about 24 enable pins and a branch for 16 leaves. The clk_fab enable pins
+# can get leaves of their own on the root, for the crossing bound in shift.
+set scan_enable_fab_leaves [flow_setting FLOW_FAB_ENABLE_LEAVES 0]
+set scan_enable_fab_leaf_size 12
 set scan_enable_leaf_size 24
 set scan_enable_branch_size 16
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
@@ -55,7 +63,29 @@ set spare_reach 15
 
 # Placement
 set place_density 0.68
+set place_seed [flow_setting FLOW_PLACE_SEED 1]
 set buffer_cell BUFx4_ASAP7_75t_L
+
+# Regions that hold each hidden layer's back end round its activation copies, with LAYER standing for 1 and 2
+set neuron_regions [flow_setting FLOW_NEURON_REGIONS 0]
+set neuron_region_registers {
+  u_layerLAYER.g_neuron*.u_neuron.result* u_layerLAYER.activation_copy*
+  u_layerLAYER.breakpoints* u_layerLAYER.offsets* u_layerLAYER.slope_select*
+}
+set neuron_region_cones {u_layerLAYER.activation_copy*}
+set neuron_region_anchor u_layerLAYER.activation_copy*
+set neuron_region_density 0.5
+
+# Threshold voltage, set after global placement. The hidden layers' activation stages are the slowest at the grade of
+# 1.2288 GS/s. An empty flavour keeps the launching flops that synthesis chose, and the cones stay as synthesized
+# unless asked for.
+set launch_flop_flavour [flow_setting FLOW_LAUNCH_FLAVOUR ""]
+set launch_flop_pattern {u_layer*.g_neuron*.u_neuron.result*}
+set slvt_cone_registers {}
+if {[flow_setting FLOW_SLVT_CONES 0]} {
+  set slvt_cone_registers {u_layer*.g_neuron*.u_neuron.result* u_layer*.activation_copy*}
+}
+set slvt_cap [flow_setting FLOW_SLVT_CAP 28]
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -66,9 +96,12 @@ set clock_cluster_diameter 30
 set sram_clock_driver BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
 
-# Timing repair
+# Timing repair. After a swap of the launching flops, hold on their scan links is padded first at the scan inputs
+# alone, which have the shift period to spare.
 set setup_margin 5
 set hold_margin 10
+set scan_hold_buffer BUFx2_ASAP7_75t_R
+set scan_hold_passes 3
 
 # Fill
 set fill_cells [concat {*}[lmap flavour $vt_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
