@@ -24,18 +24,18 @@ r22,a2525d2,release attempt,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"
 r23,ff08407,release,func,SS,clk_core,28.5,0,0,10.0,0,0,25360,4423,59.7,"release 1.2 from a clean clone: make signoff --record SIGNOFF PASS for dpd and dpd_eco1 with every own check, signoff --release SIGNOFF PASS on both (30 checks); figures and DEFs equal to r21; hold at FF"
 r24,185cd26,merge,func,SS,clk_core,,,,,,,,,,"release 1.2 merged into the mainline RTL, testbench and model; make start-1.2 rebuilds release 1.2 from ff08407 with the final DEFs of r23 (same SHA-256); bench at 889 ps passes, at 813.8 ps 6 of 12 runs fail on the fixed wait-state floor (R22)"
 r25,28906a4,testbench,func,SS,clk_core,,,,,,,,,,"AHB wait-state bounds derived from both periods: bench 12/12 at 889 ps and at 813.8 ps (6/12 failed before on the fixed floor of 6); bench-wait-fault fails at both periods on an acknowledge one core edge early; mutants seed 0 29/30 18/20, coverage 98.9%/99.0%"
-r26a,792dfe6,placement,func,SS,clk_core,-39.7,-936.0,56,9.9,,,24625,4299,58.4,"func at 813.8 ps; baseline, no lever (build/trial_base); worst ends stage 6 and 10; repair stage +19.1 ps setup at SS, shift crossing bound -50.0 ps at 194 ends; SLVT 4.3%; routed: sign-off setup +27.7 ps func, -21.5 ps shift; hold at FF after the repair stage"
-r26b,792dfe6,placement,func,SS,clk_core,-14.3,-92.0,9,10.0,,,24347,4275,58.2,"func at 889 ps; the same flow at 1.125 GS/s for reference (build/trial_1125); repair stage +29.4 ps setup at SS, shift bound +24.1 ps; SLVT 4.0%; hold at FF after the repair stage"
-r26c,792dfe6,placement,func,SS,clk_core,-63.3,-2339.3,115,10.1,,,24625,4299,58.4,"func at 813.8 ps; LAUNCH_FLAVOUR=L, 66 result registers SLVT to LVT; repair stage +26.0 ps and all 80 back on SLVT; scan links at FF -5.6 ps before hold repair, +10.2 ps after; hold at FF after the repair stage"
-r26d,792dfe6,placement,func,SS,clk_core,-39.7,-689.5,48,10.0,,,24625,4299,58.4,"func at 813.8 ps; LAUNCH_FLAVOUR=SL, 14 result registers LVT to SLVT; repair stage +19.5 ps; scan links at FF -4.4 ps before hold repair, +10.5 ps after; hold at FF after the repair stage"
-r26e,792dfe6,placement,func,SS,clk_core,2.7,0,0,10.0,,,24625,4299,58.4,"func at 813.8 ps; SLVT_CONES=1, 1938 cells of the stage 5, 6, 9 and 10 cones to SLVT, SLVT 12.1% at placement, 6.0% after repair; repair stage +22.6 ps; hold at FF after the repair stage"
-r26f,792dfe6,placement,func,SS,clk_core,-18.3,-112.2,26,10.0,,,24907,4314,58.5,"func at 813.8 ps; first form of the regions, with the sum registers and adders: misses move to stage 4 (-18.3 ps); repair stage +26.4 ps; hold at FF after the repair stage"
-r26g,792dfe6,placement,func,SS,clk_core,-8.2,-8.2,1,10.0,,,24688,4303,58.4,"func at 813.8 ps; NEURON_REGIONS=1, result registers, activations, parameters and copies of each layer in a column round its copies; repair stage +25.6 ps; hold at FF after the repair stage"
-r26h,792dfe6,placement,func,SS,clk_core,-39.7,-936.0,56,10.1,,,24643,4300,58.4,"func at 813.8 ps; FAB_ENABLE_LEAVES=1, clk_fab scan enables on 12-pin leaves on the root: shift bound -50.0 to +16.7 ps after the repair stage; routed: sign-off setup +29.5 ps func, +52.6 ps shift; hold at FF after the repair stage"
-r26i,792dfe6,placement,func,SS,clk_core,-18.3,-46.7,5,10.0,,,24917,4315,58.5,"func at 813.8 ps; first combination: first regions, SLVT cones, clk_fab leaves of 24 pins; repair stage +23.1 ps, shift bound +25.0 ps; hold at FF after the repair stage"
-r26j,792dfe6,placement,func,SS,clk_core,-18.3,-46.7,5,10.0,,,24917,4315,58.5,"func at 813.8 ps; r26i with LAUNCH_FLAVOUR=SL; repair stage +25.3 ps, shift bound +28.6 ps; hold at FF after the repair stage"
-r26k,792dfe6,placement,func,SS,clk_core,26.9,0,0,8.9,,,24706,4305,58.4,"func at 813.8 ps; best: regions, SLVT cones and clk_fab leaves, the GRADE=1228 defaults (build/trial_best2/place.def); SLVT 12.3% at placement, 7.4% after repair; repair stage +23.6 ps, shift bound +8.7 ps; routed: sign-off setup +27.7 ps func, +48.1 ps shift, hold +9.8 ps; hold at FF after the repair stage"
-r26l,792dfe6,placement,func,SS,clk_core,-35.8,-303.3,82,10.0,,,24440,4301,58.4,"func at 813.8 ps; baseline with PLACE_SEED=2; repair stage +21.0 ps, shift bound -58.1 ps; hold at FF after the repair stage"
-r26m,792dfe6,placement,func,SS,clk_core,-52.2,-1390.1,92,10.0,,,24473,4294,58.3,"func at 813.8 ps; baseline with PLACE_SEED=3; repair stage +22.4 ps, shift bound -69.5 ps; hold at FF after the repair stage"
-r26n,792dfe6,placement,func,SS,clk_core,-23.6,-23.6,1,10.0,,,24587,4310,58.5,"func at 813.8 ps; best with PLACE_SEED=2, worst end a dac_i port path, datapath +25.1 ps; repair stage +21.2 ps, shift bound -7.0 ps; hold at FF after the repair stage"
-r26o,792dfe6,placement,func,SS,clk_core,13.7,0,0,9.0,,,24543,4296,58.4,"func at 813.8 ps; best with PLACE_SEED=3; repair stage +24.3 ps, shift bound +7.7 ps; hold at FF after the repair stage"
+r26a,a836cb5,placement,func,SS,clk_core,-39.7,-936.0,56,9.9,,,24625,4299,58.4,"func at 813.8 ps; baseline, no lever (build/trial_base); worst ends stage 6 and 10; repair stage +19.1 ps setup at SS, shift crossing bound -50.0 ps at 194 ends; SLVT 4.3%; routed: sign-off setup +27.7 ps func, -21.5 ps shift; hold at FF after the repair stage"
+r26b,a836cb5,placement,func,SS,clk_core,-14.3,-92.0,9,10.0,,,24347,4275,58.2,"func at 889 ps; the same flow at 1.125 GS/s for reference (build/trial_1125); repair stage +29.4 ps setup at SS, shift bound +24.1 ps; SLVT 4.0%; hold at FF after the repair stage"
+r26c,a836cb5,placement,func,SS,clk_core,-63.3,-2339.3,115,10.1,,,24625,4299,58.4,"func at 813.8 ps; LAUNCH_FLAVOUR=L, 66 result registers SLVT to LVT; repair stage +26.0 ps and all 80 back on SLVT; scan links at FF -5.6 ps before hold repair, +10.2 ps after; hold at FF after the repair stage"
+r26d,a836cb5,placement,func,SS,clk_core,-39.7,-689.5,48,10.0,,,24625,4299,58.4,"func at 813.8 ps; LAUNCH_FLAVOUR=SL, 14 result registers LVT to SLVT; repair stage +19.5 ps; scan links at FF -4.4 ps before hold repair, +10.5 ps after; hold at FF after the repair stage"
+r26e,a836cb5,placement,func,SS,clk_core,2.7,0,0,10.0,,,24625,4299,58.4,"func at 813.8 ps; SLVT_CONES=1, 1938 cells of the stage 5, 6, 9 and 10 cones to SLVT, SLVT 12.1% at placement, 6.0% after repair; repair stage +22.6 ps; hold at FF after the repair stage"
+r26f,a836cb5,placement,func,SS,clk_core,-18.3,-112.2,26,10.0,,,24907,4314,58.5,"func at 813.8 ps; first form of the regions, with the sum registers and adders: misses move to stage 4 (-18.3 ps); repair stage +26.4 ps; hold at FF after the repair stage"
+r26g,a836cb5,placement,func,SS,clk_core,-8.2,-8.2,1,10.0,,,24688,4303,58.4,"func at 813.8 ps; NEURON_REGIONS=1, result registers, activations, parameters and copies of each layer in a column round its copies; repair stage +25.6 ps; hold at FF after the repair stage"
+r26h,a836cb5,placement,func,SS,clk_core,-39.7,-936.0,56,10.1,,,24643,4300,58.4,"func at 813.8 ps; FAB_ENABLE_LEAVES=1, clk_fab scan enables on 12-pin leaves on the root: shift bound -50.0 to +16.7 ps after the repair stage; routed: sign-off setup +29.5 ps func, +52.6 ps shift; hold at FF after the repair stage"
+r26i,a836cb5,placement,func,SS,clk_core,-18.3,-46.7,5,10.0,,,24917,4315,58.5,"func at 813.8 ps; first combination: first regions, SLVT cones, clk_fab leaves of 24 pins; repair stage +23.1 ps, shift bound +25.0 ps; hold at FF after the repair stage"
+r26j,a836cb5,placement,func,SS,clk_core,-18.3,-46.7,5,10.0,,,24917,4315,58.5,"func at 813.8 ps; r26i with LAUNCH_FLAVOUR=SL; repair stage +25.3 ps, shift bound +28.6 ps; hold at FF after the repair stage"
+r26k,a836cb5,placement,func,SS,clk_core,26.9,0,0,8.9,,,24706,4305,58.4,"func at 813.8 ps; best: regions, SLVT cones and clk_fab leaves, the GRADE=1228 defaults (build/trial_best2/place.def); SLVT 12.3% at placement, 7.4% after repair; repair stage +23.6 ps, shift bound +8.7 ps; routed: sign-off setup +27.7 ps func, +48.1 ps shift, hold +9.8 ps; hold at FF after the repair stage"
+r26l,a836cb5,placement,func,SS,clk_core,-35.8,-303.3,82,10.0,,,24440,4301,58.4,"func at 813.8 ps; baseline with PLACE_SEED=2; repair stage +21.0 ps, shift bound -58.1 ps; hold at FF after the repair stage"
+r26m,a836cb5,placement,func,SS,clk_core,-52.2,-1390.1,92,10.0,,,24473,4294,58.3,"func at 813.8 ps; baseline with PLACE_SEED=3; repair stage +22.4 ps, shift bound -69.5 ps; hold at FF after the repair stage"
+r26n,a836cb5,placement,func,SS,clk_core,-23.6,-23.6,1,10.0,,,24587,4310,58.5,"func at 813.8 ps; best with PLACE_SEED=2, worst end a dac_i port path, datapath +25.1 ps; repair stage +21.2 ps, shift bound -7.0 ps; hold at FF after the repair stage"
+r26o,a836cb5,placement,func,SS,clk_core,13.7,0,0,9.0,,,24543,4296,58.4,"func at 813.8 ps; best with PLACE_SEED=3; repair stage +24.3 ps, shift bound +7.7 ps; hold at FF after the repair stage"
