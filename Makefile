@@ -312,6 +312,24 @@ drc-windows-fault:
 	grep -q "seed 99: cannot read" $(DRC_SEED_RUNS)/fault.log
 	@echo "drc-windows-fault: the summary failed on a folder without a report, as it must"
 
+# Static drop of a sign-off run by region (SRAM pins, band, logic, north rows) and as a coarse map. IR_RUN names
+# the run folder, whose layout must be the one in $(BUILD).
+IR_RUN ?= build/signoff/dpd
+.PHONY: ir-map ir-map-fault
+ir-map:
+	python3 scripts/ir_map.py --ir $(IR_RUN)/ir --def $(BUILD)/final/dpd.def | tee $(IR_RUN)/ir_map.txt
+
+# Show the map failing on a run folder whose ground voltage file lost a line's voltage
+ir-map-fault:
+	rm -rf $(BUILD)/fault/ir_map
+	mkdir -p $(BUILD)/fault/ir_map/ir
+	cp $(IR_RUN)/ir/VDD.log $(IR_RUN)/ir/VSS.log $(IR_RUN)/ir/VDD.voltage.csv $(BUILD)/fault/ir_map/ir/
+	sed '2s/,[^,]*$$/,/' $(IR_RUN)/ir/VSS.voltage.csv > $(BUILD)/fault/ir_map/ir/VSS.voltage.csv
+	rc=0; python3 scripts/ir_map.py --ir $(BUILD)/fault/ir_map/ir --def $(BUILD)/final/dpd.def \
+		> $(BUILD)/fault/ir_map/map.log || rc=$$?; cat $(BUILD)/fault/ir_map/map.log; test $$rc -eq 1
+	grep -q "ir_map: FAIL, unparsed line 2 in" $(BUILD)/fault/ir_map/map.log
+	@echo "ir-map-fault: the map failed on a voltage file with an unparsed line, as it must"
+
 # Slack and electrical checks of the final layout, between layouts
 quick-signoff: $(BUILD)/final/dpd.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 8 --out build/signoff/quick

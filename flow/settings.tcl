@@ -28,7 +28,8 @@ set clock_layers M5-M7
 # Power grid
 set rail_width 0.018
 set logic_strap_pitch 10.8
-set sram_strap_pitch 5.4
+set logic_m6_north_inset 2.24
+set sram_strap_pitch 2.7
 set mesh_pitch 21.6
 set supply_pin_layer M9
 
