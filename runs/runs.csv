@@ -39,8 +39,8 @@ r26l,a836cb5,placement,func,SS,clk_core,-35.8,-303.3,82,10.0,,,24440,4301,58.4,"
 r26m,a836cb5,placement,func,SS,clk_core,-52.2,-1390.1,92,10.0,,,24473,4294,58.3,"func at 813.8 ps; baseline with PLACE_SEED=3; repair stage +22.4 ps, shift bound -69.5 ps; hold at FF after the repair stage"
 r26n,a836cb5,placement,func,SS,clk_core,-23.6,-23.6,1,10.0,,,24587,4310,58.5,"func at 813.8 ps; best with PLACE_SEED=2, worst end a dac_i port path, datapath +25.1 ps; repair stage +21.2 ps, shift bound -7.0 ps; hold at FF after the repair stage"
 r26o,a836cb5,placement,func,SS,clk_core,13.7,0,0,9.0,,,24543,4296,58.4,"func at 813.8 ps; best with PLACE_SEED=3; repair stage +24.3 ps, shift bound +7.7 ps; hold at FF after the repair stage"
-r27a,uncommitted,final layout,func,SS,clk_core,36.3,0,0,9.7,0,,25380,4431,59.8,"mainline 1.125 GHz layout before the strap change, power, IR, slack and routing only: 44.52 mW, IR drop 1.84% on VSS in the north rows, worst SRAM 1.68%; release 1.1 rebuilt by make start-1.1 gives 1.995% as in r21; estimates; hold at FF"
-r27b,uncommitted,final layout,func,SS,clk_core,27.7,0,0,9.9,0,,25608,4454,59.9,"grade trial layout before the strap change, setup at 813.8 ps: 48.85 mW and IR drop 2.02% on VSS in the north rows at 813.8 ps (worst SRAM 1.84%), 1.85% at 889 ps; shift setup -21.5 ps at SS; estimates; hold at FF"
-r27c,uncommitted,final layout,func,SS,clk_core,,,,,0,,,,,"four grid trials at the grade: SRAM M5 and M6 at 2.7 um with logic M6 at 5.4 um 1.39%; with SRAM M7 at 2.7 um too 1.14% but frozen M8 fails on new V7 cuts; SRAM M5 and M6 at 2.7 um with the logic M6 pairs moved north 1.52% (taken); SRAM M6 alone 1.58%; estimates"
-r27d,uncommitted,final layout,func,SS,clk_core,22.4,0,0,9.9,0,0,25621,4451,59.9,"grade layout with the strap change, setup at 813.8 ps: 48.82 mW, IR drop 1.52% at 813.8 ps and 1.39% at 889 ps; frozen M8, V8, M9 0 changes; M5 -2.3%, M6 -4.6% routing resources, no overflow; DRC and LVS pass; shift setup -22.4 ps at SS; estimates; hold at FF"
-r27e,uncommitted,final layout,func,SS,clk_core,23.7,0,0,9.8,0,,25389,4426,59.7,"mainline 1.125 GHz layout with the strap change: 44.48 mW, IR drop 1.39%; frozen 0 changes; setup 12.6 ps below r27a; estimates; hold at FF"
+r27a,a8468dd,final layout,func,SS,clk_core,36.3,0,0,9.7,0,,25380,4431,59.8,"mainline 1.125 GHz layout before the strap change, power, IR, slack and routing only: 44.52 mW, IR drop 1.84% on VSS in the north rows, worst SRAM 1.68%; release 1.1 rebuilt by make start-1.1 gives 1.995% as in r21; estimates; hold at FF"
+r27b,a8468dd,final layout,func,SS,clk_core,27.7,0,0,9.9,0,,25608,4454,59.9,"grade trial layout before the strap change, setup at 813.8 ps: 48.85 mW and IR drop 2.02% on VSS in the north rows at 813.8 ps (worst SRAM 1.84%), 1.85% at 889 ps; shift setup -21.5 ps at SS; estimates; hold at FF"
+r27c,a8468dd,final layout,func,SS,clk_core,,,,,0,,,,,"four grid trials at the grade: SRAM M5 and M6 at 2.7 um with logic M6 at 5.4 um 1.39%; with SRAM M7 at 2.7 um too 1.14% but frozen M8 fails on new V7 cuts; SRAM M5 and M6 at 2.7 um with the logic M6 pairs moved north 1.52% (taken); SRAM M6 alone 1.58%; estimates"
+r27d,a8468dd,final layout,func,SS,clk_core,22.4,0,0,9.9,0,0,25621,4451,59.9,"grade layout with the strap change, setup at 813.8 ps: 48.82 mW, IR drop 1.52% at 813.8 ps and 1.39% at 889 ps; frozen M8, V8, M9 0 changes; M5 -2.3%, M6 -4.6% routing resources, no overflow; DRC and LVS pass; shift setup -22.4 ps at SS; estimates; hold at FF"
+r27e,a8468dd,final layout,func,SS,clk_core,23.7,0,0,9.8,0,,25389,4426,59.7,"mainline 1.125 GHz layout with the strap change: 44.48 mW, IR drop 1.39%; frozen 0 changes; setup 12.6 ps below r27a; estimates; hold at FF"
