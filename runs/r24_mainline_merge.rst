@@ -34,6 +34,11 @@ On the merged mainline, at 889 ps:
      - 0 of 7,991 cycles differ, 24 samples blanked of which 2 by the guard
    * - ``make bench-guard-fault``
      - ``test=blank`` fails, as it must, on a copy of the output stage without the guard (``guard_cycles 0``)
+   * - ``make own-checks`` on the mainline's final layout at 1.125 GHz (commit 765196a)
+     - latency 15 on the RTL and both netlists, scan shift and capture (770,256 bits, 0 differ), four-state
+       reset, spares, views, fanout 24, SLVT 4.7%, and the spare-use copy with ``u_output_stage.blanked_late``,
+       each with its bad inputs; the view check first failed on the grade file's indirection and was fixed in
+       that commit
    * - ``make ci-flow``
      - synthesis, floorplan and global placement with scan at 1.125 GHz; equivalence of the stitched netlist with
        the RTL, ``signoff run --early`` and the placed-design check pass

@@ -7,8 +7,8 @@ The integration notes (*Power*) hold the block to 2.0% of the specification's 3%
 measures the grade's power and drop, locates the worst drop, and changes the M5 and M6 straps so that one layout
 stays within 2.0% at both clocks.
 
-Every layout was built from commit 76fddba with this record's changes uncommitted, with ``THREADS=4``, and judged
-with ``-j 4``. The grade's layouts come from ``make final GRADE=1228 BUILD=build/NAME`` and are judged by
+Every layout was built in a working copy of commit 76fddba with the grid changes that the commit of this record
+adds, with ``THREADS=4``, and judged with ``-j 4``. The grade's layouts come from ``make final GRADE=1228 BUILD=build/NAME`` and are judged by
 ``signoff/dpd_1228.toml -D flow=build/NAME`` at 813.8 ps and by ``signoff/dpd.toml -D flow=build/NAME`` at
 889 ps. The layouts are trials: the timing levers of the grade are not in them.
 

@@ -44,3 +44,4 @@ r27b,a8468dd,final layout,func,SS,clk_core,27.7,0,0,9.9,0,,25608,4454,59.9,"grad
 r27c,a8468dd,final layout,func,SS,clk_core,,,,,0,,,,,"four grid trials at the grade: SRAM M5 and M6 at 2.7 um with logic M6 at 5.4 um 1.39%; with SRAM M7 at 2.7 um too 1.14% but frozen M8 fails on new V7 cuts; SRAM M5 and M6 at 2.7 um with the logic M6 pairs moved north 1.52% (taken); SRAM M6 alone 1.58%; estimates"
 r27d,a8468dd,final layout,func,SS,clk_core,22.4,0,0,9.9,0,0,25621,4451,59.9,"grade layout with the strap change, setup at 813.8 ps: 48.82 mW, IR drop 1.52% at 813.8 ps and 1.39% at 889 ps; frozen M8, V8, M9 0 changes; M5 -2.3%, M6 -4.6% routing resources, no overflow; DRC and LVS pass; shift setup -22.4 ps at SS; estimates; hold at FF"
 r27e,a8468dd,final layout,func,SS,clk_core,23.7,0,0,9.8,0,,25389,4426,59.7,"mainline 1.125 GHz layout with the strap change: 44.48 mW, IR drop 1.39%; frozen 0 changes; setup 12.6 ps below r27a; estimates; hold at FF"
+r28,169f509,final layout,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,,,"grade layout with levers and straps, partial sign-off at 813.8 ps: slack, electrical, power 48.7 mW, IR 1.55%, frozen against 1.1 pass; same layout at 889 ps +78.1 ps, IR 1.41%; 1.125 GS/s layout +23.7 ps, IR 1.39%, frozen pass"
