@@ -226,3 +226,44 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        the bound alone.
      - passes (run r25): 12 of 12 runs at each period, window reads 6 wait states at 889 ps and 5 to 6 at
        813.8 ps, every kind within its bound; the fault target fails as it must
+   * - R23
+     - serious
+     - The integration notes leave the chip 1.0% of the 3% and so hold the block to 2.0%. The block's 1.995% at
+       1.125 GHz scales with the clock to about 2.19% at 1.2288 GHz, where each SRAM counts 3.3 mW, so a chip
+       built to the notes reaches about 3.2% at the grade. M8, V8 and M9 are frozen and cannot be strengthened.
+     - The grade's power and drop come from the workload at 813.8 ps. The layout showed the worst drop in the
+       north rows of the logic, above the last M6 pair, with SRAM 5 next. The M5 and M6 straps over the SRAMs go
+       from 5.4 to 2.7 um and the logic's M6 pairs move so that the last lies 2.24 um inside the north edge; M7
+       over the SRAMs stays at 5.4 um, because a denser M7 adds V7 cuts to the frozen M8.
+     - Sign-off's power and IR checks at both periods on trial layouts, with the frozen check against release
+       1.1, and ``make ir-map`` for the place of the drop (run records r27 and r28).
+     - passes as an estimate: 1.55% at 813.8 ps and 1.41% at 889 ps on the grade's layout (48.7 and 44.5 mW),
+       from 2.02% before the change; M8, V8 and M9 unchanged. The signed-off layout of release 2.0 is still to
+       come.
+   * - R24
+     - serious
+     - The lock holds release 1.1's ``rtl/`` and ``tb/``, so merging the release 1.2 change order fails the lock
+       check on its first landing. A grade configuration that includes the block's limits file cannot hold the
+       grade's 813.8 ps period or its 529 ps east budgets, because an included file cannot be overridden.
+     - ``rtl/`` and ``tb/`` leave the lock for the merge, and the grade gets its own locked limits file. Each
+       configuration includes its own limits and the common ``signoff/dpd.implementation.toml``, and each
+       grade's period, east budget and crossing bound stand in one constraints file of their own. The testbench is
+       locked once R22 has landed. Releases 1.1 and 1.2 stay buildable from their commits (``make start-1.1``,
+       ``make start-1.2``).
+     - ``signoff lock`` and ``signoff run`` of both configurations with ``--only lock,design,bench``, in
+       ``make test``; ``make start-1.2`` rebuilds release 1.2's final DEF with the SHA-256 of its release run.
+     - passes (run records r24 and r25)
+   * - R25
+     - minor
+     - The worst FF hold, +10.0 ps, is a scan link from a neuron result register, and the same registers launch
+       the worst setup paths, about -47 ps at 813.8 ps. If they are RVT and move to SLVT, their scan-link hold at
+       FF goes to about -1.8 ps.
+     - The launching flops' threshold is a flow setting (``LAUNCH_FLAVOUR``), LVT first, and a swap is followed
+       by hold repair on the scan inputs alone. SLVT flops count against the 28% cap, which the placement stage
+       checks. The layout showed that synthesis and repair already make 66 to 80 of the 80 result registers SLVT,
+       in release 1.1 too, so the lever has little left to give.
+     - Trials at placement with the flops as synthesized, as LVT and as SLVT, with the scan links from the
+       result registers listed at FF after the clock tree and after the repair stage (run record r26).
+     - done: LVT lost 23.6 ps at placement, SLVT gained nothing on the worst path; after the repair stage every
+       scan link had +10.1 to +10.5 ps at FF (before hold repair -5.6 ps as LVT, -4.4 ps as SLVT). The grade's
+       best trial leaves the flops as synthesized.

@@ -263,6 +263,12 @@ gated clocks and the budget of 3 mW for each. That figure is an estimate, becaus
 timing and power view. Static IR drop inside the block is 1.99% (14.0 mV) with the supplies held ideal at its M9
 pins, so leave at least 1.0% of the 3% budget for the grid above it.
 
+Release 2.0 will run at 1.2288 GHz as well. On its trial layout the block draws 48.7 mW on the workload run at
+813.8 ps, of which 34.4 mW is the SRAMs at a budget of 3.3 mW each, and the static drop is 1.55% (10.8 mV) at
+1.2288 GHz and 1.41% at 1.125 GHz, after denser M5 and M6 straps over the SRAM band (run record r28). The block
+therefore keeps within its 2.0% share at both clocks, and the 1.0% for the grid above it stands whichever clock
+the chip runs. These figures are estimates from a trial layout, not from the signed-off layout of release 2.0.
+
 Test
 ----
 

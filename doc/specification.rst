@@ -359,8 +359,9 @@ The outline is computed by the floorplan script from the synthesized netlist:
      - 18.8, 18.8 and 19.0 um
      - what the core width leaves after five stacks, long enough for tapped rows
    * - Grid pitches
-     - M5 straps 10.8 um over the logic and 5.4 um over the SRAMs, M6 to M8 straps over the SRAMs, M8 and M9
-       mesh 21.6 um
+     - M5 and M6 straps 10.8 um over the logic, the last M6 pair 2.24 um inside the north edge, M5 and M6 2.7 um
+       and M7 5.4 um over the SRAMs, M8 and M9 mesh 21.6 um (from run r27; release 1.1 had 5.4 um on M5 and M6
+       over the SRAMs)
      - the SRAM band draws about 8 W/mm2 at the 3 mW budget of each SRAM
 
 At the floorplan the utilization is 53.9%, and 59.7% in the final layout with scan, taps, spare cells, clock
@@ -591,7 +592,15 @@ period:
 bound of each grade, and the mode files (``func.sdc``, ``shift.sdc`` and their ``_1228`` twins) read them. The
 flow closes to one grade (``make GRADE=1228``), and sign-off times the same layout against both
 (``signoff/dpd.toml`` and ``signoff/dpd_1228.toml``). Scan shift runs at 100 MHz in both grades. The AHB wait
-states of a core access follow the ratio of the two clocks (interface document, section *AHB-Lite slave*).
+states of a core access follow the ratio of the two clocks (interface document, section *Wait states*).
+
+The grade's layout takes three flow settings that the 1.125 GS/s flow leaves off (run record r26): the logic
+cones of both hidden layers' result registers and activation copies in SLVT (stages 5, 6, 9 and 10), a placement
+region that holds each hidden layer's back end round its activation copies, and leaves of their own for the
+clk_fab scan enables, which the crossing bound of ``scan_en`` in shift needs at 813.8 ps. ``make GRADE=1228``
+turns them on, and ``LAUNCH_FLAVOUR``, ``SLVT_CONES``, ``NEURON_REGIONS``, ``FAB_ENABLE_LEAVES`` and
+``PLACE_SEED`` set them one by one. Stages 6 and 10 hold the most logic, and run r26 gives the retime that would
+move the breakpoint comparison into stages 5 and 9 if a later layout needs it.
 
 Releases
 --------

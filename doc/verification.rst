@@ -289,28 +289,26 @@ after FLOP`` for each spare flip-flop that the change joins to a chain.
        record joins it to none
      - fails on a chain
    * - Scan capture
-     - compared with the flip-flop of its register in the reference, the resynthesized patched RTL
+     - compared with the flip-flop of its register in the reference, the change's resynthesized RTL
      - not compared, and a reference flip-flop that no chain holds fails
    * - Spare cells
      - its pins connected exactly as listed, master and place unchanged since the floorplan, clock pin on a tree
      - inputs on the island's tie net, outputs open, master and place unchanged
 
 The shift check also compares the traced chains (clock, length and whether the chain inverts) with a committed
-chain table when it is given one. Release 1.2 gives ``eco/scan_chains.txt``, which the integration notes carry.
+chain table when it is given one. Release 1.2's commit gives ``eco/scan_chains.txt``, which the integration notes
+carry, and its ``make eco1-checks`` and ``make eco1-checks-fault`` run these checks and their bad inputs on its
+changed layout: a list without the flip-flop, a list with the flip-flop's SE on another net, a record that joins
+the flip-flop at another place, a chain table with chain 0 changed and a netlist whose flip-flop in use has its D
+input tied low must each fail, and the unlisted spare spliced into a chain by ``make scan-fault`` must still fail.
 
-``make eco1-checks`` runs the latency, scan shift and capture, four-state, spare-cell, register fanout, SLVT and
-view checks on the change's layout under ``build/eco1``, with its record, list and netlists, the patched RTL and
-that chain table. ``make eco1-checks-fault`` runs each check's bad inputs on the same layout (the view check's
-broken copies of the change's views, the SLVT check at a 1% limit and the fanout check's committed bad netlist
-among them), and the bad inputs of the change itself: a list without its flip-flop, a list with the flip-flop's SE on another net, a record that
-joins the flip-flop at another place, a chain table with chain 0 changed and a netlist whose flip-flop in use has
-its D input tied low. Each must fail, and the unlisted spare spliced into a chain by ``make scan-fault`` must
-still fail. ``make spare-use`` and ``make spare-use-fault`` do the same on the release 1.1 layout for a copy of
-the routed netlist in which ``tests/scan/use_spare.py`` takes a spare flip-flop of island 26 into use for a
-register ``u_output_stage.blanked_late`` (a copy of ``guard``) and joins it to the nearest chain that may grow, so that the list-reading parts
-of the checks are tested without a change. ``make own-checks`` includes both.
+On the mainline, ``make spare-use`` and ``make spare-use-fault`` do the same on the final layout for a copy of the
+routed netlist in which ``tests/scan/use_spare.py`` takes a spare flip-flop of island 26 into use for a register
+``u_output_stage.blanked_late``, a copy of ``guard``, and joins it to the nearest chain that may grow, so that the
+list-reading parts of the checks are tested without a change. ``make own-checks`` includes both, and both passed
+on the mainline's 1.125 GS/s layout (run record r24).
 
-On the layout of the change order (``guard`` on ``spare_island35_flop0``, joined to chain 5 after
+On the layout of release 1.2 (``guard`` on ``spare_island35_flop0``, joined to chain 5 after
 ``u_output_stage.held_q[15]``, and five spare gates) every check passed in run record r21:
 
 .. list-table::
@@ -504,15 +502,13 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
        state and the first swap after it needs a lead of 16 from index 0, so it lands on sample 16 at the
        earliest. The tap port carries the samples, not the network inputs.
 
-Release 1.2 change order
-------------------------
+Release guard
+-------------
 
-The change order of release 1.2 is verified on the patched copy that ``make eco1-source`` builds (specification,
-*Release 1.2 change order*), under its own sign-off configuration ``signoff/dpd_eco1.toml``. The testbench patch
-changes the scoreboard's reference of blank: a sample is expected to be zero on ``dac_*`` and ``tap_out_*``, with
-``tap_valid`` low, when blank was sampled high at either of the two edges before its launch. It also adds the
-cases below to ``test=blank``. The other eleven runs are those of release 1.1, and the scoreboard still compares
-every DAC and tap sample of every run with the patched reference.
+The testbench's scoreboard expects a sample to be zero on ``dac_*`` and ``tap_out_*``, with ``tap_valid`` low,
+when blank was sampled high at either of the two edges before its launch (interface document, *Blank*), and
+``test=blank`` adds the cases below. Release 1.2 brought these into the testbench as a patch, and the mainline
+holds them.
 
 Each added case keeps the blank input and the ports of every clk_core edge, and checks every launch in its window
 against the rule of the interface document on its own, apart from the scoreboard. A valid sample must be zero
@@ -559,15 +555,18 @@ window is a valid sample.
 
 ``test=blank`` prints ``FIGURE guard_cycles``, the number of zero samples that follow the one zeroed by the last
 blanked edge, from the assertion and release case. The change's goal reads it as ``bench_guard_cycles`` and asks
-for exactly 1. Release 1.1 gives 0. ``make bench-eco1-fault`` runs the patched ``test=blank`` on the output stage
-of release 1.1, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
+for exactly 1. Release 1.1 gives 0. ``make bench-guard-fault`` runs ``test=blank`` on a copy of the output stage
+without the guard terms, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
 
-Results of the change order
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off figures come from ``signoff run signoff/dpd_eco1.toml --only design,bench,mutants,coverage -j 4``,
-once for each draw (``--seed 1`` and ``--seed 2`` for the further draws), which ``make function-eco1`` runs too
-(``MUTANT_SEED=1`` or ``2``). The own checks are ``make checks-eco1``.
+Release 1.2 was verified on the patched copy of release 1.1's sources that its commit builds, under its own
+sign-off configuration. The figures come from ``signoff run signoff/dpd_eco1.toml --only
+design,bench,mutants,coverage -j 4`` in that commit, once for each draw (``--seed 1`` and ``--seed 2`` for the
+further draws), and the own checks from its ``make checks-eco1``. The make targets in the table are those of
+that commit. On the mainline the same files stand in ``rtl/``, ``tb/`` and ``model/``, and ``make model-agreement``,
+``make bench-guard-fault`` and ``make function`` give the figures of run records r24 and r25.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +608,7 @@ Every mutant drawn in the output stage was caught. In seed 0 they were ``blanked
 select of ``dac_i`` (by ``test=blank``) and ``blanked`` stuck at 1 (by ``test=rejects``). In seed 1 they were
 ``~guard`` stuck at 0 in the tap term (by ``test=rejects``), ``dac_valid`` inverted, and ``blanked`` stuck at 0
 (by ``test=blank``). In seed 2 they were ``dac_valid`` inverted and its reset constant inverted. No draw took the
-``guard`` register itself, which ``make bench-eco1-fault`` covers instead. Every survivor is one that the release
+``guard`` register itself, which ``make bench-eco1-fault`` covered instead. Every survivor is one that the release
 1.1 tables above already show to be unreachable from the ports:
 
 .. list-table::
@@ -629,9 +628,9 @@ select of ``dac_i`` (by ``test=blank``) and ``blanked`` stuck at 1 (by ``test=re
        proved equivalent
      - 32 of seed 2, in the run that proved mutant 8
 
-The change's layout stage finds the three pins that its terms take over by their nets and stops if a net has
-other than the one load that it expects. ``make eco1-stage-fault`` shows it stopping, and writing no layout, on
-a copy of the base in which a spare inverter of island 34 also loads the ``dac_q`` select.
+The change's layout stage finds the three pins that its terms take over by their nets and stops if a net has other
+than the one load that it expects. ``make eco1-stage-fault`` of its commit shows it stopping, and writing no
+layout, on a copy of the base in which a spare inverter of island 34 also loads the ``dac_q`` select.
 
 The netlist-level checks of the change ran in run record r21: sign-off's gate-level simulation of every
 testbench run on the resynthesized and the changed netlists, its equivalence of the changed netlist with the
