@@ -382,13 +382,15 @@ $(START_1_2)/build/eco1/final/dpd.gds:
 # Rebuild from clean to GDS, run the whole sign-off at both grades and then the project's own checks on the final
 # layout. SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OPTIONS ?=
-# The one layout is judged against the limits of each grade, frozen against release 1.1.
+# The one layout is closed to the 1.2288 GS/s grade and judged against the limits of each grade, frozen against
+# release 1.1. The grade is passed to every make below, so that none of them rebuilds the flow at the other one.
+SIGNOFF_GRADE := 1228
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds start-1.1
+	$(MAKE) gds start-1.1 GRADE=$(SIGNOFF_GRADE)
 	rc=0; signoff run signoff/dpd.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd || rc=$$?; \
 		signoff run signoff/dpd_1228.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/dpd_1228 || rc=$$?; \
-		$(MAKE) own-checks || rc=1; \
+		$(MAKE) own-checks GRADE=$(SIGNOFF_GRADE) || rc=1; \
 		exit $$rc
 
 # Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each

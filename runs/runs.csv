@@ -45,3 +45,4 @@ r27c,a8468dd,final layout,func,SS,clk_core,,,,,0,,,,,"four grid trials at the gr
 r27d,a8468dd,final layout,func,SS,clk_core,22.4,0,0,9.9,0,0,25621,4451,59.9,"grade layout with the strap change, setup at 813.8 ps: 48.82 mW, IR drop 1.52% at 813.8 ps and 1.39% at 889 ps; frozen M8, V8, M9 0 changes; M5 -2.3%, M6 -4.6% routing resources, no overflow; DRC and LVS pass; shift setup -22.4 ps at SS; estimates; hold at FF"
 r27e,a8468dd,final layout,func,SS,clk_core,23.7,0,0,9.8,0,,25389,4426,59.7,"mainline 1.125 GHz layout with the strap change: 44.48 mW, IR drop 1.39%; frozen 0 changes; setup 12.6 ps below r27a; estimates; hold at FF"
 r28,169f509,final layout,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,,,"grade layout with levers and straps, partial sign-off at 813.8 ps: slack, electrical, power 48.7 mW, IR 1.55%, frozen against 1.1 pass; same layout at 889 ps +78.1 ps, IR 1.41%; 1.125 GS/s layout +23.7 ps, IR 1.39%, frozen pass"
+r29,2471da5,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"make signoff GRADE=1228 on the mainline: dpd (889 ps) and dpd_1228 (813.8 ps) each 29 checks pass, record fails (no recorded figures for the new layout; pending until release 2.0 runs --record); own checks pass; 889 ps setup +78.1 ps, IR 1.41%; 813.8 ps power 48.7 mW, IR 1.55%"
