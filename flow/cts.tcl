@@ -51,14 +51,50 @@ detailed_placement
 check_placement
 source flow/check_supplies.tcl
 
-write_db $build_dir/cts.odb
-write_def $build_dir/cts.def
-
 # Time the tree against the port budgets that follow the mean arrival
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# Upsize the driver of each clock net with a pin over the slew limit at SS. The builder can leave a cluster of
+# clock gates 30 um across on a BUFx8 (placement seed 2 at the grade: 69 ps).
+set stronger_clock_buffer {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    with_output_to_variable text [list report_slews -corner slow -digits 2 $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "clock: no slew read at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $rise, $fall)}]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$worst <= $clock_slew_limit || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  if {![dict exists $stronger_clock_buffer $master]} {
+    error "clock: [$net getName] reaches [format %.1f $worst] ps at SS, and its driver $master has no stronger clock buffer"
+  }
+  replace_cell [$driver getName] [dict get $stronger_clock_buffer $master]
+  puts "clock: [$driver getName] from $master to [dict get $stronger_clock_buffer $master], [$net getName] at [format %.1f $worst] ps"
+  incr upsized
+}
+if {$upsized} {
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+puts "clock: $upsized clock drivers upsized for slew"
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
 source flow/report_clocks.tcl
 source flow/report_slack.tcl
 report_slack_summary cts
