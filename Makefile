@@ -183,35 +183,42 @@ gds: $(BUILD)/final/dpd.gds
 $(BUILD)/final/dpd.gds: $(BUILD)/final/dpd.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/dpd.def --platform $(PLATFORM_DIR) --out $@
 
-# Hand-off views of the final layout: abstract, timing models at SS and FF in both modes, netlist, parasitics
-# and the constraints of both modes
+# Hand-off views of the final layout: GDS, abstract, netlist and parasitics, and for each grade the timing models
+# at SS and FF in both modes and the constraints of both modes. Both grades' views are always written from the one
+# layout in $(VIEW_BUILD), whatever GRADE the flow closed it at. The 1.125 GS/s set keeps the names of release 1.2
+# and the 1.2288 GS/s set takes the prefix dpd_1228_.
 VIEW_BUILD ?= $(BUILD)
 VIEW_CLOCK_REPORT ?= $(VIEW_BUILD)/final.log
 VIEWS := $(VIEW_BUILD)/views
 VIEW_INPUTS := $(VIEW_BUILD)/final/dpd.def flow/views.tcl flow/settings.tcl flow/read_constraints.tcl \
-	constraints/views.sdc constraints/views_shift.sdc constraints/dpd.sdc
-VIEW_FILES := $(addprefix $(VIEWS)/,dpd.lef dpd_ss.lib dpd_ff.lib dpd_shift_ss.lib dpd_shift_ff.lib dpd.v dpd.spef \
-	dpd_func.sdc dpd_shift.sdc)
+	$(wildcard constraints/views*.sdc) constraints/grade_1125.sdc constraints/grade_1228.sdc constraints/dpd.sdc
+VIEW_PREFIX_1125 := dpd_
+VIEW_PREFIX_1228 := dpd_1228_
+VIEW_SUFFIX_1125 :=
+VIEW_SUFFIX_1228 := _1228
+VIEW_GRADE_FILES = $(addprefix $(VIEWS)/$(VIEW_PREFIX_$(1)),ss.lib ff.lib shift_ss.lib shift_ff.lib func.sdc shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,dpd.gds dpd.lef dpd.v dpd.spef) $(call VIEW_GRADE_FILES,1125) \
+	$(call VIEW_GRADE_FILES,1228)
 views: $(VIEW_FILES)
 
-# Write each corner's model in a session of its own, the slow ones with the constraints, and the functional slow
-# one with the abstract
-$(VIEWS)/dpd_ss.lib $(VIEW_BUILD)/abstract/dpd.lef $(VIEWS)/dpd_func.sdc &: $(VIEW_INPUTS)
+# Write each grade, mode and corner's model in a session of its own, the slow ones with the constraints, and the
+# functional slow one of 1.125 GS/s with the abstract. Arguments: grade, mode, corner, log name, files written.
+define view_session
+$(5) &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS)
-	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=func VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -20 $(VIEWS)/slow.log; exit 1; }
-	@grep "^views:" $(VIEWS)/slow.log
-$(VIEWS)/dpd_ff.lib: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS)
-	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=func VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -20 $(VIEWS)/fast.log; exit 1; }
-	@grep "^views:" $(VIEWS)/fast.log
-$(VIEWS)/dpd_shift_ss.lib $(VIEWS)/dpd_shift.sdc &: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS)
-	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=shift VIEW_CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_slow.log 2>&1 || { tail -20 $(VIEWS)/shift_slow.log; exit 1; }
-	@grep "^views:" $(VIEWS)/shift_slow.log
-$(VIEWS)/dpd_shift_ff.lib: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS)
-	VIEW_BUILD=$(VIEW_BUILD) VIEW_MODE=shift VIEW_CORNER=fast $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEWS)/shift_fast.log 2>&1 || { tail -20 $(VIEWS)/shift_fast.log; exit 1; }
-	@grep "^views:" $(VIEWS)/shift_fast.log
+	VIEW_BUILD=$(VIEW_BUILD) VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(PLACE_AND_ROUTE) flow/views.tcl \
+		> $(VIEWS)/$(4).log 2>&1 || { tail -20 $(VIEWS)/$(4).log; exit 1; }
+	@grep "^views:" $(VIEWS)/$(4).log
+endef
+$(eval $(call view_session,1125,func,slow,slow,$(VIEWS)/dpd_ss.lib $(VIEWS)/dpd_func.sdc $(VIEW_BUILD)/abstract/dpd.lef))
+$(eval $(call view_session,1125,func,fast,fast,$(VIEWS)/dpd_ff.lib))
+$(eval $(call view_session,1125,shift,slow,shift_slow,$(VIEWS)/dpd_shift_ss.lib $(VIEWS)/dpd_shift.sdc))
+$(eval $(call view_session,1125,shift,fast,shift_fast,$(VIEWS)/dpd_shift_ff.lib))
+$(eval $(call view_session,1228,func,slow,1228_slow,$(VIEWS)/dpd_1228_ss.lib $(VIEWS)/dpd_1228_func.sdc))
+$(eval $(call view_session,1228,func,fast,1228_fast,$(VIEWS)/dpd_1228_ff.lib))
+$(eval $(call view_session,1228,shift,slow,1228_shift_slow,$(VIEWS)/dpd_1228_shift_ss.lib $(VIEWS)/dpd_1228_shift.sdc))
+$(eval $(call view_session,1228,shift,fast,1228_shift_fast,$(VIEWS)/dpd_1228_shift_ff.lib))
+
 # Open the abstract's obstructions round its signal pins, where the router's abstract covers the wire on the pin
 $(VIEWS)/dpd.lef: $(VIEW_BUILD)/abstract/dpd.lef $(VIEW_BUILD)/final/dpd.def scripts/clear_pin_obstructions.py
 	python3 scripts/clear_pin_obstructions.py --lef $< --def $(VIEW_BUILD)/final/dpd.def \
@@ -219,59 +226,108 @@ $(VIEWS)/dpd.lef: $(VIEW_BUILD)/abstract/dpd.lef $(VIEW_BUILD)/final/dpd.def scr
 $(VIEWS)/dpd.v $(VIEWS)/dpd.spef: $(VIEWS)/%: $(VIEW_BUILD)/final/dpd.def
 	mkdir -p $(VIEWS)
 	cp $(VIEW_BUILD)/final/$* $@
+$(VIEWS)/dpd.gds: $(VIEW_BUILD)/final/dpd.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
 
-# Each view against the others: the abstract against the DEF and the GDS, the models of both modes against the
-# netlist and each other, and the constraints of both modes against the netlist and the sign-off constraints
-VIEW_CHECK_OPTIONS = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --gds $(FINAL_GDS) \
-	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --cell-lef $(CELL_LEFS) $(MACRO_LEF) \
-	--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --constraints constraints
-VIEW_CHECK_FILES = --lef $(1)/dpd.lef --slow $(1)/dpd_ss.lib --fast $(1)/dpd_ff.lib \
-	--shift-slow $(1)/dpd_shift_ss.lib --shift-fast $(1)/dpd_shift_ff.lib --func-sdc $(1)/dpd_func.sdc \
-	--shift-sdc $(1)/dpd_shift.sdc
-VIEW_CHECK_NEEDS := views $(VIEW_BUILD)/final/dpd.gds
-views-check: $(VIEW_CHECK_NEEDS)
-	python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS)) $(VIEW_CHECK_OPTIONS)
+# Each view against the others and against the layout: the abstract against the DEF and the GDS, the netlist
+# against the DEF, the parasitics against the netlist, and for each grade the models of both modes against the
+# netlist, each other and the grade's periods, and the constraints of both modes against the netlist and the
+# grade's sign-off constraints, with their periods, port budgets and crossing bounds
+VIEW_CHECK_OPTIONS = --def $(VIEW_BUILD)/final/dpd.def --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	--cell-lef $(CELL_LEFS) $(MACRO_LEF) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+# One grade's set of views in a folder: folder, grade
+VIEW_CHECK_FILES = --lef $(1)/dpd.lef --gds $(1)/dpd.gds --netlist $(1)/dpd.v --spef $(1)/dpd.spef \
+	--slow $(1)/$(VIEW_PREFIX_$(2))ss.lib --fast $(1)/$(VIEW_PREFIX_$(2))ff.lib \
+	--shift-slow $(1)/$(VIEW_PREFIX_$(2))shift_ss.lib --shift-fast $(1)/$(VIEW_PREFIX_$(2))shift_ff.lib \
+	--func-sdc $(1)/$(VIEW_PREFIX_$(2))func.sdc --shift-sdc $(1)/$(VIEW_PREFIX_$(2))shift.sdc \
+	--func-constraints constraints/func$(VIEW_SUFFIX_$(2)).sdc --shift-constraints constraints/shift$(VIEW_SUFFIX_$(2)).sdc
+VIEW_CHECK_NEEDS := views
+.PHONY: views-check-1125 views-check-1228
+views-check: views-check-1125 views-check-1228
+views-check-1125 views-check-1228: views-check-%: $(VIEW_CHECK_NEEDS)
+	python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS),$*) $(VIEW_CHECK_OPTIONS) | tee $(VIEWS)/check_$*.log
 
-# Show the view check failing on a broken copy: a pin cut from the abstract and its outline widened, the router's
-# abstract with the pins under its obstructions, an SS model that is the FF one with a port renamed, a shift
-# model without scan_in[3], and shift constraints without the scan enable's delays
+# Show each grade's view check failing on broken copies: a pin cut from the abstract and its outline widened, the
+# router's abstract with the pins under its obstructions, an SS model that is the FF one with a port renamed, a
+# shift model without scan_in[3], shift constraints without the scan enable's delays, a netlist with one spare of
+# another size and parasitics without the port tap_valid
 VIEWS_FAULT := $(VIEW_BUILD)/views_fault
-views-check-fault: $(VIEW_CHECK_NEEDS)
-	rm -rf $(VIEWS_FAULT)
-	mkdir -p $(VIEWS_FAULT)
-	cp $(VIEWS)/dpd_ff.lib $(VIEWS)/dpd_shift_ff.lib $(VIEWS)/dpd_func.sdc $(VIEWS_FAULT)/
+FAULT_VIEWS = $(VIEWS_FAULT)/$*
+FAULT_PREFIX = $(VIEW_PREFIX_$*)
+.PHONY: views-check-fault-1125 views-check-fault-1228 views-check-fault-grade
+views-check-fault: views-check-fault-1125 views-check-fault-1228 views-check-fault-grade
+views-check-fault-1125 views-check-fault-1228: views-check-fault-%: $(VIEW_CHECK_NEEDS)
+	rm -rf $(FAULT_VIEWS)
+	mkdir -p $(FAULT_VIEWS)
+	cp $(addprefix $(VIEWS)/$(FAULT_PREFIX),ff.lib shift_ff.lib func.sdc) $(FAULT_VIEWS)/
+	ln -s $(abspath $(VIEWS)/dpd.gds) $(FAULT_VIEWS)/dpd.gds
 	sed -e '/^  PIN dac_valid$$/,/^  END dac_valid$$/d' -e 's/^  SIZE 144.72 BY /  SIZE 145.2 BY /' \
-		$(VIEWS)/dpd.lef > $(VIEWS_FAULT)/dpd.lef
-	sed -e 's/^library (dpd_ff)/library (dpd_ss)/' -e 's/pin("cfr_valid")/pin("cfr_ready")/' $(VIEWS)/dpd_ff.lib \
-		> $(VIEWS_FAULT)/dpd_ss.lib
-	sed '/^    pin("scan_in\[3\]") {$$/,/^    }$$/d' $(VIEWS)/dpd_shift_ss.lib > $(VIEWS_FAULT)/dpd_shift_ss.lib
-	grep -v 'get_ports {scan_en}\]$$' $(VIEWS)/dpd_shift.sdc > $(VIEWS_FAULT)/dpd_shift.sdc
-	for view in dpd.lef dpd_ss.lib dpd_shift_ss.lib dpd_shift.sdc; do \
-		if cmp -s $(VIEWS)/$$view $(VIEWS_FAULT)/$$view; then echo "views-check-fault: $$view is unchanged"; exit 1; fi; \
+		$(VIEWS)/dpd.lef > $(FAULT_VIEWS)/dpd.lef
+	sed -e 's/^library ($(FAULT_PREFIX)ff)/library ($(FAULT_PREFIX)ss)/' -e 's/pin("cfr_valid")/pin("cfr_ready")/' \
+		$(VIEWS)/$(FAULT_PREFIX)ff.lib > $(FAULT_VIEWS)/$(FAULT_PREFIX)ss.lib
+	sed '/^    pin("scan_in\[3\]") {$$/,/^    }$$/d' $(VIEWS)/$(FAULT_PREFIX)shift_ss.lib > $(FAULT_VIEWS)/$(FAULT_PREFIX)shift_ss.lib
+	grep -v 'get_ports {scan_en}\]$$' $(VIEWS)/$(FAULT_PREFIX)shift.sdc > $(FAULT_VIEWS)/$(FAULT_PREFIX)shift.sdc
+	sed 's/^ INVx2_ASAP7_75t_L spare_island00_inv0 / INVx3_ASAP7_75t_L spare_island00_inv0 /' $(VIEWS)/dpd.v > $(FAULT_VIEWS)/dpd.v
+	sed '/^tap_valid O$$/d' $(VIEWS)/dpd.spef > $(FAULT_VIEWS)/dpd.spef
+	for view in dpd.lef $(FAULT_PREFIX)ss.lib $(FAULT_PREFIX)shift_ss.lib $(FAULT_PREFIX)shift.sdc dpd.v dpd.spef; do \
+		if cmp -s $(VIEWS)/$$view $(FAULT_VIEWS)/$$view; then echo "views-check-fault: $$view is unchanged"; exit 1; fi; \
 	done
-	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS_FAULT)) $(VIEW_CHECK_OPTIONS) \
-		> $(VIEWS_FAULT)/check.log || rc=$$?; grep FAIL $(VIEWS_FAULT)/check.log; test $$rc -eq 1
-	grep -q "ports missing from the LEF (1): dac_valid" $(VIEWS_FAULT)/check.log
-	grep -q "LEF size 145.2 x 97.2 um is not the die of the layout" $(VIEWS_FAULT)/check.log
-	grep -q "GDS extent .* is not the LEF outline" $(VIEWS_FAULT)/check.log
-	grep -q "ports missing from dpd_ss (1): cfr_valid" $(VIEWS_FAULT)/check.log
-	grep -q "outputs whose SS clock-to-output is not larger than FF" $(VIEWS_FAULT)/check.log
-	grep -q "ports missing from dpd_shift_ss (1): scan_in\[3\]" $(VIEWS_FAULT)/check.log
-	grep -q "1 scan ports without their arcs in dpd_shift_ss: scan_in\[3\]" $(VIEWS_FAULT)/check.log
-	grep -q "ports without both port delays in $(VIEWS_FAULT)/dpd_shift.sdc: scan_en" $(VIEWS_FAULT)/check.log
-	cp $(VIEW_BUILD)/abstract/dpd.lef $(VIEWS_FAULT)/dpd.lef
-	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(VIEWS_FAULT)) $(VIEW_CHECK_OPTIONS) \
-		> $(VIEWS_FAULT)/router_abstract.log || rc=$$?; grep FAIL $(VIEWS_FAULT)/router_abstract.log; test $$rc -eq 1
-	grep -q "M5: 173 signal pins with an obstruction within one pitch" $(VIEWS_FAULT)/router_abstract.log
-	@echo "views-check-fault: the check failed on the broken copies, as it must"
+	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(FAULT_VIEWS),$*) $(VIEW_CHECK_OPTIONS) \
+		> $(FAULT_VIEWS)/check.log || rc=$$?; grep FAIL $(FAULT_VIEWS)/check.log; test $$rc -eq 1
+	grep -q "ports missing from the LEF (1): dac_valid" $(FAULT_VIEWS)/check.log
+	grep -q "LEF size 145.2 x 97.2 um is not the die of the layout" $(FAULT_VIEWS)/check.log
+	grep -q "GDS extent .* is not the LEF outline" $(FAULT_VIEWS)/check.log
+	grep -q "ports missing from $(FAULT_PREFIX)ss (1): cfr_valid" $(FAULT_VIEWS)/check.log
+	grep -q "outputs whose SS clock-to-output is not larger than FF" $(FAULT_VIEWS)/check.log
+	grep -q "ports missing from $(FAULT_PREFIX)shift_ss (1): scan_in\[3\]" $(FAULT_VIEWS)/check.log
+	grep -q "1 scan ports without their arcs in $(FAULT_PREFIX)shift_ss: scan_in\[3\]" $(FAULT_VIEWS)/check.log
+	grep -q "ports without both port delays in $(FAULT_VIEWS)/$(FAULT_PREFIX)shift.sdc: scan_en" $(FAULT_VIEWS)/check.log
+	grep -q "1 instances of $(FAULT_VIEWS)/dpd.v that are not the layout's, such as spare_island00_inv0" $(FAULT_VIEWS)/check.log
+	grep -q "1 ports of $(FAULT_VIEWS)/dpd.spef differ from the netlist's, such as tap_valid" $(FAULT_VIEWS)/check.log
+	cp $(VIEW_BUILD)/abstract/dpd.lef $(FAULT_VIEWS)/dpd.lef
+	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(FAULT_VIEWS),$*) $(VIEW_CHECK_OPTIONS) \
+		> $(FAULT_VIEWS)/router_abstract.log || rc=$$?; grep FAIL $(FAULT_VIEWS)/router_abstract.log; test $$rc -eq 1
+	grep -q "M5: 173 signal pins with an obstruction within one pitch" $(FAULT_VIEWS)/router_abstract.log
+	@echo "views-check-fault-$*: the check failed on the broken copies, as it must"
 
-# Worst port timing of both modes' models by port group, set against the port delays of the constraints
-.PHONY: port-timing picture-abstract
-port-timing: views
-	python3 scripts/port_timing.py --slow $(VIEWS)/dpd_ss.lib --fast $(VIEWS)/dpd_ff.lib \
-		--shift-slow $(VIEWS)/dpd_shift_ss.lib --shift-fast $(VIEWS)/dpd_shift_ff.lib --func-sdc $(VIEWS)/dpd_func.sdc \
-		--shift-sdc $(VIEWS)/dpd_shift.sdc --netlist $(VIEW_BUILD)/final/dpd.v --clock-report $(VIEW_CLOCK_REPORT) \
-		| tee $(VIEWS)/port_timing.txt
+# Show the check of the 1.2288 GS/s set failing on views of the other grade: its SS model and both constraint
+# files taken from the 1.125 GS/s set, and an FF model whose minimum clk_core period is over the grade's
+GRADE_FAULT := $(VIEWS_FAULT)/grade
+views-check-fault-grade: $(VIEW_CHECK_NEEDS)
+	rm -rf $(GRADE_FAULT)
+	mkdir -p $(GRADE_FAULT)
+	for view in dpd.lef dpd.gds dpd.v dpd.spef dpd_1228_shift_ss.lib dpd_1228_shift_ff.lib; do \
+		ln -s $(abspath $(VIEWS))/$$view $(GRADE_FAULT)/$$view; \
+	done
+	cp $(VIEWS)/dpd_ss.lib $(GRADE_FAULT)/dpd_1228_ss.lib
+	cp $(VIEWS)/dpd_func.sdc $(GRADE_FAULT)/dpd_1228_func.sdc
+	cp $(VIEWS)/dpd_shift.sdc $(GRADE_FAULT)/dpd_1228_shift.sdc
+	sed '/timing_type : minimum_period;/,/}/s/values("[0-9.]*")/values("830.0")/' $(VIEWS)/dpd_1228_ff.lib \
+		> $(GRADE_FAULT)/dpd_1228_ff.lib
+	! cmp -s $(VIEWS)/dpd_1228_ff.lib $(GRADE_FAULT)/dpd_1228_ff.lib
+	rc=0; python3 scripts/check_views.py $(call VIEW_CHECK_FILES,$(GRADE_FAULT),1228) $(VIEW_CHECK_OPTIONS) \
+		> $(GRADE_FAULT)/check.log || rc=$$?; grep FAIL $(GRADE_FAULT)/check.log; test $$rc -eq 1
+	grep -q "$(GRADE_FAULT)/dpd_1228_ss.lib holds library dpd_ss, not dpd_1228_ss" $(GRADE_FAULT)/check.log
+	grep -q "dpd_1228_ff needs a clk_core period of 830.0 ps, over the 813.8 ps of constraints/func_1228.sdc" \
+		$(GRADE_FAULT)/check.log
+	grep -q "$(GRADE_FAULT)/dpd_1228_func.sdc has the clocks {'clk_core': 889.0" $(GRADE_FAULT)/check.log
+	grep -q "dpd_1228_func.sdc differ from constraints/func_1228.sdc, such as the max delay of dac_blank .*: 578 ps" \
+		$(GRADE_FAULT)/check.log
+	grep -q "dpd_1228_shift.sdc differ from constraints/shift_1228.sdc, such as the max delay of dac_blank .*: 578 ps" \
+		$(GRADE_FAULT)/check.log
+	grep -q "$(GRADE_FAULT)/dpd_1228_func.sdc bounds the crossings to .*889" $(GRADE_FAULT)/check.log
+	@echo "views-check-fault-grade: the check of the 1.2288 GS/s set failed on views of the other grade, as it must"
+
+# Worst port timing of both modes' models by port group, set against the port delays of the constraints, for each
+# grade. This is a report: it fails only on a view that it cannot read, not on a margin.
+.PHONY: port-timing port-timing-1125 port-timing-1228 picture-abstract
+port-timing: port-timing-1125 port-timing-1228
+port-timing-1125 port-timing-1228: port-timing-%: views
+	python3 scripts/port_timing.py --slow $(VIEWS)/$(VIEW_PREFIX_$*)ss.lib --fast $(VIEWS)/$(VIEW_PREFIX_$*)ff.lib \
+		--shift-slow $(VIEWS)/$(VIEW_PREFIX_$*)shift_ss.lib --shift-fast $(VIEWS)/$(VIEW_PREFIX_$*)shift_ff.lib \
+		--func-sdc $(VIEWS)/$(VIEW_PREFIX_$*)func.sdc --shift-sdc $(VIEWS)/$(VIEW_PREFIX_$*)shift.sdc \
+		--netlist $(VIEWS)/dpd.v --clock-report $(VIEW_CLOCK_REPORT) | tee $(VIEWS)/port_timing$(VIEW_SUFFIX_$*).txt
 
 # Picture of the abstract, committed as doc/images/dpd_abstract.png
 picture-abstract: $(VIEWS)/dpd.lef
@@ -563,7 +619,6 @@ FROZEN_LATENCY := 15
 SYNTH_NETLIST := $(BUILD)/synth/dpd.v
 FINAL_NETLIST := $(BUILD)/final/dpd.v
 FINAL_DEF := $(BUILD)/final/dpd.def
-FINAL_GDS := $(BUILD)/final/dpd.gds
 SCAN_RECORD := $(BUILD)/place_global.log
 # A change that takes spares into use lists them, with its own stitching record and the chain table it must give
 SPARES_USED :=

@@ -1,15 +1,8 @@
-# Functional mode for the timing views
+# Functional mode for the timing views, 1.125 GS/s
 
 source [file join [file dirname [info script]] grade_1125.sdc]
 set clk_core_period $grade_core_period
 set clk_fab_period 2500
 set timing_mode func
 
-# Run dpd.sdc without its set_driving_cell lines. A timing model can count a port's driving cell into every
-# arc, and the top would then add its own driver on top of that.
-# The lines are kept in views_port_drivers, so that the written constraints can have them back.
-set views_source [open [file join [file dirname [info script]] dpd.sdc]]
-set views_text [read $views_source]
-close $views_source
-set views_port_drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} $views_text]
-eval [regsub -all -line {^\s*set_driving_cell\s.*$} $views_text ""]
+source [file join [file dirname [info script]] views_dpd.sdc]

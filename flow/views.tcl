@@ -12,14 +12,21 @@ if {![dict exists {slow SS fast FF} $corner]} {
 }
 set tag [dict get {slow SS fast FF} $corner]
 
-# Choose the mode, functional unless VIEW_MODE names shift
+# Choose the grade, whose files take its prefix, and the mode, functional unless VIEW_MODE names shift
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : ""}]
+set grade_prefixes {1125 dpd_ 1228 dpd_1228_}
+if {![dict exists $grade_prefixes $grade]} {
+  error "views: VIEW_GRADE must be 1125 or 1228, not $grade"
+}
+set prefix [dict get $grade_prefixes $grade]
+set grade_suffix [expr {$grade eq "1125" ? "" : "_$grade"}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-set mode_constraints {func constraints/views.sdc shift constraints/views_shift.sdc}
+set mode_constraints [dict create func constraints/views$grade_suffix.sdc shift constraints/views_shift$grade_suffix.sdc]
 if {![dict exists $mode_constraints $mode]} {
   error "views: VIEW_MODE must be func or shift, not $mode"
 }
-set suffix [expr {$mode eq "func" ? "" : "shift_"}][string tolower $tag]
-puts "views: $mode mode, $corner corner ($tag)"
+set model ${prefix}[expr {$mode eq "func" ? "" : "shift_"}][string tolower $tag]
+puts "views: grade $grade, $mode mode, $corner corner ($tag)"
 
 # Read the kit at this corner alone
 # A session with both corners loaded gives the fast model the slow clock-to-output, so each corner has its own.
@@ -48,15 +55,15 @@ source flow/read_constraints.tcl
 # Report the slack that the model is taken from
 set views_dir $build_dir/views
 file mkdir $views_dir
-puts "views: $mode $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
+puts "views: $grade $mode $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 
-# Write the timing model
-write_timing_model -library_name dpd_$suffix -cell_name dpd $views_dir/dpd_$suffix.lib
-puts "views: wrote $views_dir/dpd_$suffix.lib"
+# Write the timing model, its library named after the file
+write_timing_model -library_name $model -cell_name dpd $views_dir/$model.lib
+puts "views: wrote $views_dir/$model.lib"
 
-# Write the abstract once, from the functional slow session. Its obstructions still cover the pins, and make
-# opens them before it joins the views.
-if {$mode eq "func" && $corner eq "slow"} {
+# Write the abstract once, from the functional slow session of 1.125 GS/s. Its obstructions still cover the pins,
+# and make opens them before it joins the views.
+if {$grade eq "1125" && $mode eq "func" && $corner eq "slow"} {
   file mkdir $build_dir/abstract
   write_abstract_lef $build_dir/abstract/dpd.lef
   puts "views: wrote $build_dir/abstract/dpd.lef"
@@ -72,7 +79,7 @@ if {$corner eq "slow"} {
   }
 
   # Name the units after current_design, because write_sdc leaves them out
-  set sdc_path $views_dir/dpd_$mode.sdc
+  set sdc_path $views_dir/$prefix$mode.sdc
   write_sdc -digits 3 $sdc_path
   set channel [open $sdc_path]
   set text [read $channel]

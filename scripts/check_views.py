@@ -292,6 +292,7 @@ def cell_view(path, slew, load, input_slew=None):
             delays = []
             output_clocks = set()
             checks = {}
+            periods = []
             # The load axis is the whole net, so the pin's own capacitance joins the external load
             point = {"related_pin_transition": slew, "input_net_transition": slew,
                      "constrained_pin_transition": slew if input_slew is None else input_slew,
@@ -306,6 +307,9 @@ def cell_view(path, slew, load, input_slew=None):
                               if table[0] in ("rise_constraint", "fall_constraint")]
                     key = (kind.split("_")[0], related)
                     checks[key] = max(values + [checks.get(key, float("-inf"))])
+                if kind == "minimum_period":
+                    periods += [lookup(table, templates, point) for table in tables
+                                if table[0] in ("rise_constraint", "fall_constraint")]
                 if kind in ("rising_edge", "falling_edge") and related in CLOCKS:
                     output_clocks.add(related)
                     for table in tables:
@@ -314,7 +318,8 @@ def cell_view(path, slew, load, input_slew=None):
             pins[arguments[0]] = {"clock": attributes.get("clock") == "true",
                                   "late": max(delays) if delays else None,
                                   "early": min(delays) if delays else None,
-                                  "output_clocks": output_clocks, "checks": checks}
+                                  "output_clocks": output_clocks, "checks": checks,
+                                  "minimum_period": max(periods) if periods else None}
 
     visit(cell_children)
     return library_name, cell_arguments[0], pins
@@ -556,6 +561,123 @@ def check_obstructions(pins, obstructions, size, def_layout, gds_layout, layers,
                 f"GDS{clear}")
 
 
+def unescape(name):
+    """Instance or net name without the escapes of Verilog, DEF or SPEF"""
+    return name[1:] if name.startswith("\\") else name.replace("\\", "")
+
+
+def netlist_cells(path):
+    """{instance: cell} and the set of wires and ports of the top module"""
+    text = Path(path).read_text()
+    instances = {unescape(name): cell for cell, name in
+                 re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M) if cell != "module"}
+    nets = set()
+    for high, low, name in re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;",
+                                      text, re.M):
+        if high == "":
+            nets.add(unescape(name))
+            continue
+        step = 1 if int(high) >= int(low) else -1
+        nets.update(f"{unescape(name)}[{bit}]" for bit in range(int(low), int(high) + step, step))
+    return instances, nets
+
+
+def check_netlist(path, instances, def_file):
+    """Every instance of the netlist is a component of the layout with the same cell, and every other component
+    is a filler"""
+    say(f"reading the components of {def_file}")
+    components = {}
+    with open(def_file) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+                if found:
+                    components[unescape(found.group(1))] = found.group(2)
+    if not components or not instances:
+        fail(f"no components in {def_file} or no instances in {path}")
+        return
+    differing = sorted(name for name, cell in instances.items() if components.get(name) != cell)
+    if differing:
+        name = differing[0]
+        fail(f"{len(differing)} instances of {path} that are not the layout's, such as {name}: "
+             f"{instances[name]} in the netlist, {components.get(name, 'none')} in the layout")
+    others = sorted(name for name in components if name not in instances)
+    unfilled = [name for name in others if not components[name].startswith("FILLER")]
+    if unfilled:
+        fail(f"{len(unfilled)} components of {def_file} that the netlist lacks, such as {unfilled[0]} "
+             f"({components[unfilled[0]]})")
+    if not differing and not unfilled:
+        say(f"netlist instances equal the layout's {len(instances)} components in name and cell, and its "
+            f"{len(others)} other components are fillers")
+
+
+def check_spef(path, ports, instances, nets):
+    """Design, ports and nets of the parasitics against the netlist"""
+    say(f"reading {path}")
+    names = {}
+    spef_ports = {}
+    spef_nets = set()
+    connections = {}
+    design = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif words[0] in ("*NAME_MAP", "*PORTS", "*CONN", "*CAP", "*RES", "*END"):
+                section = words[0]
+            elif words[0] == "*D_NET":
+                section = "*D_NET"
+                spef_nets.add(unescape(names.get(words[1], words[1])))
+            elif section == "*NAME_MAP" and len(words) == 2:
+                names[words[0]] = words[1]
+            elif section == "*PORTS" and len(words) >= 2:
+                spef_ports[unescape(names.get(words[0], words[0]))] = {"I": "input", "O": "output",
+                                                                      "B": "inout"}.get(words[1])
+            elif section == "*CONN" and words[0] == "*I" and "*D" in words:
+                instance = unescape(names.get(words[1].rsplit(":", 1)[0], words[1].rsplit(":", 1)[0]))
+                connections[instance] = words[words.index("*D") + 1]
+    if design != "dpd":
+        fail(f"{path} is the parasitics of {design}, not dpd")
+    if spef_ports != ports:
+        wrong = sorted(name for name in set(ports) | set(spef_ports) if spef_ports.get(name) != ports.get(name))
+        fail(f"{len(wrong)} ports of {path} differ from the netlist's, such as {wrong[0]}")
+    unknown_nets = sorted(spef_nets - nets)
+    if unknown_nets:
+        fail(f"{len(unknown_nets)} nets of {path} that the netlist lacks, such as {unknown_nets[0]}")
+    unknown = sorted(name for name, cell in connections.items() if instances.get(name) != cell)
+    if unknown:
+        fail(f"{len(unknown)} instances of {path} that are not the netlist's, such as {unknown[0]} "
+             f"({connections[unknown[0]]})")
+    if not spef_nets:
+        fail(f"{path} has no nets")
+    elif design == "dpd" and spef_ports == ports and not unknown_nets and not unknown:
+        say(f"{path}: design dpd, the netlist's {len(ports)} ports, {len(spef_nets)} nets and {len(connections)} "
+            f"instances, all of them the netlist's")
+
+
+def check_minimum_period(library, pins, source, ports):
+    """The model's minimum period on each clock fits the period of the grade's constraints in its mode"""
+    periods = mode_constraints(source, ports)["values"]
+    for clock in CLOCKS:
+        needed = pins.get(clock, {}).get("minimum_period")
+        period = periods.get(f"{clock}_period")
+        if needed is None or period is None:
+            fail(f"no minimum period of {clock} in {library} or no period in {source}")
+        elif needed > period:
+            fail(f"{library} needs a {clock} period of {needed:.1f} ps, over the {period:g} ps of {source}")
+        else:
+            say(f"{library} needs a {clock} period of {needed:.1f} ps, within the {period:g} ps of {source}")
+
+
 def check_liberty(path, ports, slew, load):
     say(f"reading {path}")
     try:
@@ -567,6 +689,9 @@ def check_liberty(path, ports, slew, load):
     say(f"library {library}, cell {cell}, {len(read_ports)} pins and buses in OpenSTA")
     if cell != "dpd":
         fail(f"the cell is {cell}, not dpd")
+    if library != Path(path).stem:
+        fail(f"{path} holds library {library}, not {Path(path).stem}, so it is the model of another grade, mode "
+             f"or corner")
 
     missing = sorted(name for name in ports if name not in read_ports or name not in pins)
     if missing:
@@ -657,39 +782,90 @@ KNOWN_SDC = {"current_design", "set_units", "create_clock", "set_clock_uncertain
              "set_output_delay", "set_load", "set_driving_cell"}
 
 
-def sdc_variables(path):
-    """Numbers that a mode's constraints set, with those of the grade file that it sources from its own folder"""
-    values = {}
+def port_set(text, ports):
+    """Ports that a get_ports call of the sign-off constraints names, with its direction filter"""
+    found = re.fullmatch(r'\[get_ports (?:-filter "direction == (input|output)" )?(?:\{([^}]*)\}|(\S+))\]', text)
+    if not found:
+        return None
+    direction, patterns = found.group(1), (found.group(2) or found.group(3)).split()
+    expressions = [re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")) for pattern in patterns]
+    return {port for port in ports if any(expression.fullmatch(port) for expression in expressions)
+            and direction in (None, ports[port])}
+
+
+def mode_constraints(path, ports, resolved=None):
+    """Numbers, clocks and port sets that a mode's sign-off constraints set, following the files that they source
+    from their own folder, with their port delays {(port, clock, min or max): ps} and crossing bounds
+    {(from clock, to clock): ps}"""
+    if resolved is None:
+        resolved = {"values": {}, "edges": {}, "sets": {}, "delays": {}, "bounds": {}, "unparsed": []}
+    values, edges, sets = resolved["values"], resolved["edges"], resolved["sets"]
     for line in Path(path).read_text().splitlines():
-        sourced = re.match(r"^source \[file join \[file dirname \[info script\]\] (grade_\w+\.sdc)\]$", line.strip())
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        sourced = re.fullmatch(r"source \[file join \[file dirname \[info script\]\] (\w+\.sdc)\]", line)
         if sourced:
-            values.update(sdc_variables(Path(path).parent / sourced.group(1)))
-        assigned = re.match(r"^set (\w+) (\$?[\w.]+)$", line.strip())
-        if not assigned:
+            mode_constraints(Path(path).parent / sourced.group(1), ports, resolved)
             continue
-        name, value = assigned.groups()
-        if value.startswith("$"):
-            if value[1:] in values:
+        assigned = re.fullmatch(r"set (\w+) (.+)", line)
+        if assigned:
+            name, value = assigned.groups()
+            edge = re.fullmatch(r"\[at_mean_arrival (\w+)\]", value)
+            if edge:
+                edges[name] = edge.group(1)
+            elif value.startswith("[get_ports"):
+                sets[name] = port_set(value, ports)
+            elif value.startswith("$") and value[1:] in values:
                 values[name] = values[value[1:]]
+            elif re.fullmatch(r"[\d.]+", value):
+                values[name] = float(value)
             continue
-        try:
-            values[name] = float(value)
-        except ValueError:
-            pass
-    return values
+        delay = re.fullmatch(r"set_(?:input|output)_delay \{\*\}\$(\w+) -(min|max) (\$?[\w.]+)(?: -add_delay)? (.+)",
+                             line)
+        if delay:
+            edge, kind, value, target = delay.groups()
+            amount = values.get(value[1:]) if value.startswith("$") else float(value)
+            members = sets.get(target[1:]) if target.startswith("$") else port_set(target, ports)
+            if edge not in edges or amount is None or members is None:
+                resolved["unparsed"].append(line)
+                continue
+            for port in members:
+                resolved["delays"][(port, edges[edge], kind)] = amount
+            continue
+        bound = re.fullmatch(r"set_max_delay (\$?[\w.]+) -ignore_clock_latency -from \[get_clocks (\w+)\] "
+                             r"-to \[get_clocks (\w+)\]", line)
+        if bound:
+            value = bound.group(1)
+            amount = values.get(value[1:]) if value.startswith("$") else float(value)
+            if amount is None:
+                resolved["unparsed"].append(line)
+            else:
+                resolved["bounds"][(bound.group(2), bound.group(3))] = amount
+            continue
+        if line.startswith(("set_input_delay", "set_output_delay", "set_max_delay")):
+            resolved["unparsed"].append(line)
+    return resolved
 
 
 def check_sdc(path, mode, source, ports):
     """Clocks, port delays, drivers and loads of a hand-off SDC against the netlist and the mode's constraints"""
     say(f"reading {path}")
     before = len(failures)
-    variables = sdc_variables(source)
+    resolved = mode_constraints(source, ports)
+    if resolved["unparsed"]:
+        fail(f"{len(resolved['unparsed'])} unparsed lines in {source} and the files that it sources, such as "
+             f"{resolved['unparsed'][0][:80]}")
+        return
+    variables = resolved["values"]
     periods = {clock: variables[f"{clock}_period"] for clock in CLOCKS if f"{clock}_period" in variables}
     if set(periods) != set(CLOCKS):
         fail(f"{source} does not set the periods of {' '.join(CLOCKS)}")
         return
     clocks = {}
     delays = {}
+    values = {}
+    bounds = {}
     drivers = set()
     loads = set()
     held = set()
@@ -711,12 +887,20 @@ def check_sdc(path, mode, source, ports):
             else:
                 clocks[found.group(1)] = float(found.group(2))
         elif name in ("set_input_delay", "set_output_delay"):
-            found = re.search(r"-clock \[get_clocks \{(\S+)\}\] -(min|max)", command)
+            found = re.search(r"^\S+ ([\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max)", command)
             if not found:
                 fail(f"unparsed port delay in {path}: {command[:80]}")
                 continue
             for port in named:
-                delays.setdefault(port, set()).add((found.group(1), found.group(2)))
+                delays.setdefault(port, set()).add((found.group(2), found.group(3)))
+                values[(port, found.group(2), found.group(3))] = float(found.group(1))
+        elif name == "set_max_delay":
+            found = re.fullmatch(r"set_max_delay -ignore_clock_latency -from \[get_clocks \{(\w+)\}\] "
+                                 r"-to \[get_clocks \{(\w+)\}\] ([\d.]+)", command)
+            if not found:
+                fail(f"unparsed delay bound in {path}: {command[:80]}")
+                continue
+            bounds[(found.group(1), found.group(2))] = float(found.group(3))
         elif name == "set_driving_cell":
             drivers.update(named)
         elif name == "set_load":
@@ -729,7 +913,22 @@ def check_sdc(path, mode, source, ports):
             derates += 1
 
     if clocks != periods:
-        fail(f"{path} has the clocks {clocks}, and the {mode} constraints {periods}")
+        fail(f"{path} has the clocks {clocks}, and the {mode} constraints {periods} in {source}")
+
+    # Hold every port delay and crossing bound to the value that the sign-off constraints resolve to
+    expected = resolved["delays"]
+    differing = sorted(key for key in set(values) | set(expected)
+                       if key not in values or key not in expected or abs(values[key] - expected[key]) > 0.001)
+    if differing:
+        port, clock, kind = differing[0]
+        written, wanted = values.get(differing[0]), expected.get(differing[0])
+        fail(f"{len(differing)} port delays in {path} differ from {source}, such as the {kind} delay of {port} "
+             f"against {clock}: {'none' if written is None else f'{written:g} ps'}, and "
+             f"{'none' if wanted is None else f'{wanted:g} ps'} in the constraints")
+    if not resolved["bounds"] or ("dac_blank", "clk_core", "max") not in expected:
+        fail(f"{source} sets no crossing bound or no east budget")
+    elif bounds != resolved["bounds"]:
+        fail(f"{path} bounds the crossings to {bounds}, and {source} to {resolved['bounds']}")
     if uncertain != set(CLOCKS) or derates < 2:
         fail(f"{path} lacks clock uncertainty or the derate: uncertainty on {sorted(uncertain)}, {derates} derates")
     undriven = sorted(port for port in ports if ports[port] == "input" and port not in drivers)
@@ -751,7 +950,9 @@ def check_sdc(path, mode, source, ports):
         say(f"{path}: {mode} clocks "
             + ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(clocks.items()))
             + f", both port delays on {len(delays)} ports, drivers and loads on every port, case analysis on "
-            + (" ".join(sorted(held)) or "none"))
+            + (" ".join(sorted(held)) or "none")
+            + f"; port delays (dac_blank {expected[('dac_blank', 'clk_core', 'max')]:g} ps) and crossing bounds ("
+            + ", ".join(f"{bound:g} ps" for bound in resolved["bounds"].values()) + f") as in {source}")
 
 
 def main():
@@ -765,19 +966,21 @@ def main():
     parser.add_argument("--shift-fast", required=True, help="shift FF timing model")
     parser.add_argument("--func-sdc", required=True, help="functional constraints of the hand-off")
     parser.add_argument("--shift-sdc", required=True, help="shift constraints of the hand-off")
-    parser.add_argument("--constraints", required=True, help="folder of the sign-off constraints, MODE.sdc")
-    parser.add_argument("--netlist", required=True, help="netlist whose top ports the views must have")
+    parser.add_argument("--func-constraints", required=True, help="functional sign-off constraints of the grade")
+    parser.add_argument("--shift-constraints", required=True, help="shift sign-off constraints of the grade")
+    parser.add_argument("--netlist", required=True, help="netlist view, whose top ports the views must have")
+    parser.add_argument("--spef", required=True, help="parasitics view")
     parser.add_argument("--def", dest="def_file", required=True, help="final layout")
-    parser.add_argument("--gds", required=True, help="final GDS")
+    parser.add_argument("--gds", required=True, help="GDS view")
     parser.add_argument("--layer-map", required=True, help="KLayout technology file with the GDS layer map")
     parser.add_argument("--slew", type=float, default=20.0, help="clock slew in ps for the table look-up")
     parser.add_argument("--load", type=float, default=3.0, help="external output load in fF for the table look-up")
     args = parser.parse_args()
 
     # Read the ports and the layout
-    sources = {mode: Path(args.constraints) / f"{mode}.sdc" for mode in ("func", "shift")}
+    sources = {"func": args.func_constraints, "shift": args.shift_constraints}
     for path in [args.lef, args.tech_lef, args.slow, args.fast, args.shift_slow, args.shift_fast, args.func_sdc,
-                 args.shift_sdc, args.netlist, args.def_file, args.gds, args.layer_map] + args.cell_lef \
+                 args.shift_sdc, args.netlist, args.spef, args.def_file, args.gds, args.layer_map] + args.cell_lef \
             + list(sources.values()):
         if not Path(path).is_file():
             fail(f"{path} is missing")
@@ -794,6 +997,11 @@ def main():
     except ValueError as error:
         fail(f"{args.def_file} does not read: {error}")
         die, layout_pins = None, {}
+
+    # Judge the netlist against the layout and the parasitics against the netlist
+    instances, nets = netlist_cells(args.netlist)
+    check_netlist(args.netlist, instances, args.def_file)
+    check_spef(args.spef, ports, instances, nets)
 
     # Judge the abstract against the DEF and the GDS
     size, lef_pins, obstructions = check_lef(args.lef, ports, die, layout_pins, args.tech_lef)
@@ -817,6 +1025,8 @@ def main():
     for key in ("shift_slow", "shift_fast"):
         if key in models:
             check_scan_arcs(ports, models[key])
+    for key, (library, pins) in models.items():
+        check_minimum_period(library, pins, sources["shift" if key.startswith("shift") else "func"], ports)
 
     # Judge the constraints of both modes
     check_sdc(args.func_sdc, "func", sources["func"], ports)

@@ -173,7 +173,7 @@ def main():
             hold_slack, hold, hold_allowed = min(
                 (early + latency[(at, clock)] - hold_margin - value, value, early + latency[(at, clock)] - hold_margin)
                 for at, value in figures["hold"])
-            print(f"{name:11} {mode:5} {clock:8} {period:7.0f} {late:6.0f} {setup:13.1f} {setup_allowed:8.1f} "
+            print(f"{name:11} {mode:5} {clock:8} {period:7.1f} {late:6.0f} {setup:13.1f} {setup_allowed:8.1f} "
                   f"{setup_allowed - setup:7.1f} {hold:12.1f} {hold_allowed:8.1f} {hold_slack:7.1f}")
         else:
             # The output must leave in time for its delay before the next mean arrival, and not before the hold
@@ -181,7 +181,7 @@ def main():
             early_output = min(figures["early"])
             late_allowed = period - setup_margin - late + slow_latency
             early_needed = hold_margin - early + fast_latency
-            print(f"{name:11} {mode:5} {clock:8} {period:7.0f} {late:6.0f} {late_output:13.1f} {late_allowed:8.1f} "
+            print(f"{name:11} {mode:5} {clock:8} {period:7.1f} {late:6.0f} {late_output:13.1f} {late_allowed:8.1f} "
                   f"{late_allowed - late_output:7.1f} {early_output:12.1f} {early_needed:8.1f} "
                   f"{early_output - early_needed:7.1f}")
     print()
