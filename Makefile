@@ -70,7 +70,7 @@ define record_inputs
 endef
 
 .PHONY: own-checks views views-check views-check-fault
-.PHONY: all synth floorplan place cts repair route_global route eco final gds quick-signoff signoff clock-slew-fault ci-flow equivalence early check-placed check-placed-fault clean FORCE
+.PHONY: all synth floorplan place cts repair route_global route eco final gds quick-signoff signoff ci-flow equivalence early check-placed check-placed-fault clean FORCE
 all: place
 
 # Synthesis
@@ -333,14 +333,6 @@ port-timing-1125 port-timing-1228: port-timing-%: views
 picture-abstract: $(VIEWS)/dpd.lef
 	$(PYTHON_EXE) scripts/picture_abstract.py --lef $(VIEWS)/dpd.lef --png doc/images/dpd_abstract.png --width 800
 
-# Show that the clock slew check fails under a limit below the worst pin
-clock-slew-fault: $(BUILD)/final/dpd.def
-	mkdir -p $(BUILD)/fault
-	rc=0; CLOCK_SLEW_LIMIT=40 $(PLACE_AND_ROUTE) flow/check_clock_slew.tcl > $(BUILD)/fault/clock_slew.log 2>&1 || rc=$$?; \
-		test $$rc -ne 0
-	grep -q "clock pins over 40 ps at the slow corner" $(BUILD)/fault/clock_slew.log
-	@echo "clock-slew-fault: the check failed at a 40 ps limit, as it must"
-
 # Sign-off's DRC under further seeds, each of which draws another 36 of the die's 150 windows, and the windows that
 # the seeds drew together with the default draw of the last make signoff. This takes about 6 minutes a seed on
 # 4 cores and runs outside make signoff.
@@ -449,10 +441,11 @@ signoff:
 		$(MAKE) own-checks GRADE=$(SIGNOFF_GRADE) || rc=1; \
 		exit $$rc
 
-# Own checks on the final layout: latency, scan, four-state reset, hand-off views, register fanout, SLVT share, each
-# with its bad input, and the scan and spare checks on a copy with a spare flop in use
-own-checks: checks checks-fault views-check views-check-fault fanout-final vt-share-final vt-share-final-fault \
-	spare-use spare-use-fault
+# Own checks on the final layout: latency, scan, four-state reset, clock slew and port registers, hand-off views,
+# register fanout, SLVT share, each with its bad input, and the scan and spare checks on a copy with a spare flop in
+# use. The checks that read constraints take those of both grades, whatever grade the flow closed to.
+own-checks: checks checks-fault clock-checks clock-checks-fault views-check views-check-fault fanout-final \
+	vt-share-final vt-share-final-fault spare-use spare-use-fault
 
 # Register fanout and SLVT share of the final layout
 .PHONY: fanout-final vt-share-final vt-share-final-fault
@@ -616,6 +609,17 @@ clean:
 # rebuilt by another make at the same time. Run them after make final.
 CHECKS := build/checks
 FROZEN_LATENCY := 15
+
+# Grades whose constraints the checks read, both unless asked otherwise and whatever grade the flow closed to, and
+# each grade's latency in ns as the specification gives it (section Speed grades)
+CHECK_GRADES ?= 1125 1228
+ifneq ($(filter-out 1125 1228,$(CHECK_GRADES)),)
+$(error CHECK_GRADES holds 1125 or 1228 or both, not $(CHECK_GRADES))
+endif
+LATENCY_NS_1125 := 13.3
+LATENCY_NS_1228 := 12.2
+LATENCY_GRADES := $(foreach grade,$(CHECK_GRADES),--grade constraints/grade_$(grade).sdc=$(LATENCY_NS_$(grade)))
+
 SYNTH_NETLIST := $(BUILD)/synth/dpd.v
 FINAL_NETLIST := $(BUILD)/final/dpd.v
 FINAL_DEF := $(BUILD)/final/dpd.def
@@ -639,7 +643,7 @@ CAPTURE_OPTIONS := --record $(SCAN_RECORD) $(SPARES_USED_OPTION) $(CAPTURE_CONDI
 
 .PHONY: spares-placed
 .PHONY: checks checks-fault cell-models latency latency-fault scan scan-fault scan-capture scan-capture-fault
-.PHONY: xprop xprop-fault spares spares-fault
+.PHONY: xprop xprop-fault spares spares-fault clock-checks clock-checks-fault
 checks: latency scan scan-capture xprop spares
 checks-fault: latency-fault scan-fault scan-capture-fault xprop-fault spares-fault
 
@@ -654,21 +658,72 @@ cell-models:
 
 # Measure the latency on the RTL, the synthesized and the routed netlist
 latency: cell-models
-	python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_OPTIONS) \
+	python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_GRADES) $(LATENCY_OPTIONS) \
 		--netlist synth=$(SYNTH_NETLIST) --netlist final=$(FINAL_NETLIST) --work $(CHECKS)/latency
 
-# Show the latency check failing on a routed netlist with one more DAC register stage, and on a frozen value of 16
+# Show the latency check failing on a routed netlist with one more DAC register stage, which is also off each grade's
+# figure in ns, on a frozen value of 16, and on the RTL against each grade's figure in ns given to the other grade
+LATENCY_SWAPPED := $(foreach grade,$(CHECK_GRADES),--grade constraints/grade_$(grade).sdc=$(LATENCY_NS_$(filter-out $(grade),1125 1228)))
 latency-fault: cell-models
 	mkdir -p $(CHECKS)/latency_fault
 	sed 's/^module dpd (/module dpd_routed (/' $(FINAL_NETLIST) > $(CHECKS)/latency_fault/dpd_routed.v
-	rc=0; python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_OPTIONS) \
+	rc=0; python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_GRADES) $(LATENCY_OPTIONS) \
 		--netlist extra_stage=$(CHECKS)/latency_fault/dpd_routed.v,tests/cases/dac_extra_stage.sv \
 		--work $(CHECKS)/latency_fault/extra_stage > $(CHECKS)/latency_fault/extra_stage.log || rc=$$?; \
 		cat $(CHECKS)/latency_fault/extra_stage.log; test $$rc -eq 1
 	grep -q "extra_stage measured 16" $(CHECKS)/latency_fault/extra_stage.log
-	rc=0; python3 scripts/check_latency.py --frozen 16 $(LATENCY_OPTIONS) --work $(CHECKS)/latency_fault/frozen_16 \
+	$(foreach grade,$(CHECK_GRADES),grep -q "^latency: extra_stage 16 cycles at .* specification $(LATENCY_NS_$(grade)) ns: FAIL$$" \
+		$(CHECKS)/latency_fault/extra_stage.log;)
+	rc=0; python3 scripts/check_latency.py --frozen 16 $(LATENCY_GRADES) $(LATENCY_OPTIONS) --work $(CHECKS)/latency_fault/frozen_16 \
 		> $(CHECKS)/latency_fault/frozen_16.log || rc=$$?; cat $(CHECKS)/latency_fault/frozen_16.log; test $$rc -eq 1
-	@echo "latency-fault: the check failed on both bad inputs, as it must"
+	rc=0; python3 scripts/check_latency.py --frozen $(FROZEN_LATENCY) $(LATENCY_SWAPPED) $(LATENCY_OPTIONS) \
+		--work $(CHECKS)/latency_fault/swapped > $(CHECKS)/latency_fault/swapped.log || rc=$$?; \
+		cat $(CHECKS)/latency_fault/swapped.log; test $$rc -eq 1
+	$(foreach grade,$(CHECK_GRADES),grep -q "^latency: rtl 15 cycles at .* specification $(LATENCY_NS_$(filter-out $(grade),1125 1228)) ns: FAIL$$" \
+		$(CHECKS)/latency_fault/swapped.log;)
+	@echo "latency-fault: the check failed on all three bad inputs, at each grade's period in ns too, as it must"
+
+# Clock slew at every clock pin and the port registers' distance from their clock's mean arrival, on the final
+# layout in both modes of each grade, each mode file in a session of its own
+CLOCK_CHECKS := $(CHECKS)/clocks
+CLOCK_CHECK_LAYOUT := $(BUILD)/final/dpd.odb $(BUILD)/final/dpd.spef
+grade_suffix = $(if $(filter 1228,$(1)),_1228)
+clock-checks:
+	for file in $(CLOCK_CHECK_LAYOUT); do test -e $$file || { echo "clock-checks: no $$file"; exit 1; }; done
+	rm -rf $(CLOCK_CHECKS)
+	mkdir -p $(CLOCK_CHECKS)
+	rc=0; for sdc in $(foreach grade,$(CHECK_GRADES),$(grade):constraints/func$(call grade_suffix,$(grade)).sdc \
+			$(grade):constraints/shift$(call grade_suffix,$(grade)).sdc); do \
+		grade=$${sdc%%:*}; sdc=$${sdc#*:}; mode=$$(basename $$sdc .sdc); \
+		echo "clock-checks: grade $$grade, $$sdc"; \
+		mkdir -p $(CLOCK_CHECKS)/$$mode; \
+		CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_REPORTS=$(CLOCK_CHECKS)/$$mode $(PLACE_AND_ROUTE) flow/check_clock_slew.tcl \
+			> $(CLOCK_CHECKS)/$$mode/check.log 2>&1 || { rc=1; grep -E "^(Error|clock: .* port register .* over)" \
+			$(CLOCK_CHECKS)/$$mode/check.log || tail -5 $(CLOCK_CHECKS)/$$mode/check.log; }; \
+		grep "^clock: summary " $(CLOCK_CHECKS)/$$mode/check.log | sed "s/^clock: summary /grade $$grade /" \
+			>> $(CLOCK_CHECKS)/summary.txt || { echo "clock-checks: $$mode gave no summary"; rc=1; }; \
+	done; cat $(CLOCK_CHECKS)/summary.txt; exit $$rc
+	@echo "clock-checks: every mode at grades $(CHECK_GRADES) passes"
+
+# Show the clock check failing in the func mode of each grade, once at a slew limit of 40 ps and once at a port
+# register bound of 5 ps, both below the layout's worst
+CLOCK_CHECKS_FAULT := $(CHECKS)/clocks_fault
+clock-checks-fault:
+	for file in $(CLOCK_CHECK_LAYOUT); do test -e $$file || { echo "clock-checks-fault: no $$file"; exit 1; }; done
+	rm -rf $(CLOCK_CHECKS_FAULT)
+	for sdc in $(foreach grade,$(CHECK_GRADES),constraints/func$(call grade_suffix,$(grade)).sdc); do \
+		mode=$$(basename $$sdc .sdc); mkdir -p $(CLOCK_CHECKS_FAULT)/$$mode; \
+		rc=0; CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_REPORTS=$(CLOCK_CHECKS_FAULT)/$$mode/slew CLOCK_SLEW_LIMIT=40 \
+			$(PLACE_AND_ROUTE) flow/check_clock_slew.tcl > $(CLOCK_CHECKS_FAULT)/$$mode/slew.log 2>&1 || rc=$$?; \
+		grep "^clock: summary\|^Error" $(CLOCK_CHECKS_FAULT)/$$mode/slew.log; test $$rc -ne 0; \
+		grep -q "has [1-9][0-9]* clock pins over 40 ps at the slow corner and 0 port registers" $(CLOCK_CHECKS_FAULT)/$$mode/slew.log; \
+		rc=0; CLOCK_CHECK_SDC=$$sdc CLOCK_CHECK_REPORTS=$(CLOCK_CHECKS_FAULT)/$$mode/bound CLOCK_PORT_BOUND=5 \
+			$(PLACE_AND_ROUTE) flow/check_clock_slew.tcl > $(CLOCK_CHECKS_FAULT)/$$mode/bound.log 2>&1 || rc=$$?; \
+		grep "^clock: summary\|^Error" $(CLOCK_CHECKS_FAULT)/$$mode/bound.log; test $$rc -ne 0; \
+		grep -q "has 0 clock pins over 60 ps at the slow corner and [1-9][0-9]* port registers over 5 ps" $(CLOCK_CHECKS_FAULT)/$$mode/bound.log; \
+		grep -q "^clock: slow clk_core port register .* ps from the mean, over 5 ps" $(CLOCK_CHECKS_FAULT)/$$mode/bound.log; \
+	done
+	@echo "clock-checks-fault: the check failed at both grades on a 40 ps slew limit and on a 5 ps port register bound, as it must"
 
 # Trace every scan chain of the routed netlist and shift a pattern through all of them
 scan: cell-models

@@ -296,6 +296,11 @@ a synchronous reset only. Clock gates are ``ICGx1`` cells behind the wrapper ``d
 enable on ``scan_en``. Each SRAM clock is gated on its own, because the SRAMs are idle except at a swap or an AHB
 access.
 
+Every register on a port path must be clocked within 10.5 ps of its clock's mean arrival, at both corners, in
+both modes and at both grades. The port budgets count from that mean, and the integration notes (section
+*Clocks*) give the chip this figure to balance its own tree against, so a register further off would move the
+interface timing by an amount that the chip does not see.
+
 No clk_core register drives more than 24 loads, counted through buffers and inverters. The broadcast operands,
 the input valid, the swap mark, the loader strobes, the reset and the blank mask are therefore replicated as
 registers of their own and kept through synthesis.

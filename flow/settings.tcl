@@ -97,6 +97,10 @@ set clock_cluster_diameter 30
 set sram_clock_driver BUFx12f_ASAP7_75t_L
 set clock_slew_limit 60
 
+# Furthest a register on a port path may be clocked from its clock's mean arrival, at every corner and in every
+# mode (specification, Clocking and test)
+set port_register_bound 10.5
+
 # Timing repair. After a swap of the launching flops, hold on their scan links is padded first at the scan inputs
 # alone, which have the shift period to spare.
 set setup_margin 5
