@@ -549,6 +549,17 @@ or a failing test, and its run record says which.
      - 4
      - first synthesis, run record r01
 
+Release 2.0 freezes the RTL of commit ``aa90ca2``, which merged release 1.2's release guard into the mainline.
+The RTL is unchanged since then (``rtl/`` is git tree ``4605f25`` at ``aa90ca2`` and at the release), so
+release 2.0 has the function, widths, rounding and 15-cycle latency of release 1.2.
+
+The retime that run record r26 gives for the grade, which would register the breakpoint comparison and segment
+count in stages 5 and 9 and take about 200 ps out of stages 6 and 10, is not made. The layout closes without
+it at both clocks on three placement seeds (run records r29 and r30): functional setup at SS is +28.9 to
++31.1 ps at 813.8 ps and +78.1 to +106.3 ps at 889 ps, with the worst paths in stages 6 and 10. The retime would
+change both hidden layers' netlists, their equivalence and the gate-level runs for margin that neither grade
+needs, and it stays available if a later layout or a slower SRAM view takes the margin away.
+
 Speed grades
 ------------
 

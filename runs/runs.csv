@@ -46,3 +46,5 @@ r27d,a8468dd,final layout,func,SS,clk_core,22.4,0,0,9.9,0,0,25621,4451,59.9,"gra
 r27e,a8468dd,final layout,func,SS,clk_core,23.7,0,0,9.8,0,,25389,4426,59.7,"mainline 1.125 GHz layout with the strap change: 44.48 mW, IR drop 1.39%; frozen 0 changes; setup 12.6 ps below r27a; estimates; hold at FF"
 r28,169f509,final layout,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,,,"grade layout with levers and straps, partial sign-off at 813.8 ps: slack, electrical, power 48.7 mW, IR 1.55%, frozen against 1.1 pass; same layout at 889 ps +78.1 ps, IR 1.41%; 1.125 GS/s layout +23.7 ps, IR 1.39%, frozen pass"
 r29,2471da5,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"make signoff GRADE=1228 on the mainline: dpd (889 ps) and dpd_1228 (813.8 ps) each 29 checks pass, record fails (no recorded figures for the new layout; pending until release 2.0 runs --record); own checks pass; 889 ps setup +78.1 ps, IR 1.41%; 813.8 ps power 48.7 mW, IR 1.55%"
+r30a,e550a90,sign-off timing,func,SS,clk_core,31.1,0,0,9.9,0,,,,60,"grade flow with placement seed 2, sign-off timing, clocks, routing and frozen at 813.8 ps and 889 ps (+106.3 ps); shift +52.2 ps at 813.8 ps; before the clock-driver upsizing the finishing stage stopped at 67.2 ps clock slew on two leaf clusters of clock gates; hold at FF"
+r30b,e550a90,sign-off timing,func,SS,clk_core,28.9,0,0,9.8,0,,,,60,"grade flow with placement seed 3, sign-off timing, clocks, routing and frozen at 813.8 ps and 889 ps (+104.1 ps); shift +43.5 ps at 813.8 ps; no clock driver upsized; hold at FF"
