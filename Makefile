@@ -9,8 +9,9 @@ SHELL := /bin/bash
 H ?= 4
 
 # Grade whose constraints the flow closes to (1125 or 1228), and the flow's build folder, which a trial at the
-# other grade or with other settings moves aside
-GRADE ?= 1125
+# other grade or with other settings moves aside. Release 2.0's one layout is closed to the 1.2288 GS/s grade, so
+# that is the default, and every target that reads build/flow (views, pictures, own checks) sees the released layout.
+GRADE ?= 1228
 ifeq ($(filter 1125 1228,$(GRADE)),)
 $(error GRADE is 1125 or 1228, not $(GRADE))
 endif
