@@ -7,6 +7,8 @@ something has a record ``rNN_name.rst`` beside it, with the report lines, the ca
 before and after.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_OPTIONS=--record``, which runs
-``signoff/dpd.toml`` and ``signoff/dpd_eco1.toml`` with ``--record``) from the whole runs of the latest release,
-with the rows of each configuration under its name (``dpd`` for release 1.1's base, ``dpd_eco1`` for release
-1.2's change order). It must not be edited by hand. Every later sign-off run compares its main figures with it.
+``signoff/dpd.toml`` and ``signoff/dpd_1228.toml`` with ``--record``) from the whole runs of the latest release,
+with the rows of each configuration under its name: ``dpd`` for release 2.0 at 1.125 GS/s and ``dpd_1228`` for
+the same layout at 1.2288 GS/s, both from the release run r31. The ``dpd_eco1`` rows are those of release 1.2's
+change order (run r23), which the mainline no longer signs off. The file must not be edited by hand. Every later
+sign-off run compares its main figures with it.
