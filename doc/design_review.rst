@@ -224,8 +224,8 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        with ``--only lock,design,bench``), which prints the wait states of each kind; ``make bench-wait-fault``,
        in which an RTL copy that acknowledges every access one clk_core edge early must fail at both periods on
        the bound alone.
-     - passes (run r25): 12 of 12 runs at each period, window reads 6 wait states at 889 ps and 5 to 6 at
-       813.8 ps, every kind within its bound; the fault target fails as it must
+     - passes (runs r25 and r31): 12 of 12 runs at each period, window reads 6 wait states at 889 ps and 5 to 6
+       at 813.8 ps, every kind within its bound; the fault target fails as it must. The testbench is locked.
    * - R23
      - serious
      - The integration notes leave the chip 1.0% of the 3% and so hold the block to 2.0%. The block's 1.995% at
@@ -237,9 +237,9 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        over the SRAMs stays at 5.4 um, because a denser M7 adds V7 cuts to the frozen M8.
      - Sign-off's power and IR checks at both periods on trial layouts, with the frozen check against release
        1.1, and ``make ir-map`` for the place of the drop (run records r27 and r28).
-     - passes as an estimate: 1.55% at 813.8 ps and 1.41% at 889 ps on the grade's layout (48.7 and 44.5 mW),
-       from 2.02% before the change; M8, V8 and M9 unchanged. The signed-off layout of release 2.0 is still to
-       come.
+     - passes as an estimate on release 2.0's signed-off layout (run r31): 1.55% at 813.8 ps and 1.41% at
+       889 ps (48.7 and 44.5 mW), from 2.02% before the change, within the notes' 2.0% at both clocks; M8, V8
+       and M9 unchanged
    * - R24
      - serious
      - The lock holds release 1.1's ``rtl/`` and ``tb/``, so merging the release 1.2 change order fails the lock
@@ -252,7 +252,8 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        ``make start-1.2``).
      - ``signoff lock`` and ``signoff run`` of both configurations with ``--only lock,design,bench``, in
        ``make test``; ``make start-1.2`` rebuilds release 1.2's final DEF with the SHA-256 of its release run.
-     - passes (run records r24 and r25)
+     - passes (run records r24, r25 and r31): the lock holds the testbench and both limits files, and
+       ``make start-1.2`` gave release 1.2's final DEF with the SHA-256 of r23 in r31
    * - R25
      - minor
      - The worst FF hold, +10.0 ps, is a scan link from a neuron result register, and the same registers launch
@@ -266,4 +267,6 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        result registers listed at FF after the clock tree and after the repair stage (run record r26).
      - done: LVT lost 23.6 ps at placement, SLVT gained nothing on the worst path; after the repair stage every
        scan link had +10.1 to +10.5 ps at FF (before hold repair -5.6 ps as LVT, -4.4 ps as SLVT). The grade's
-       best trial leaves the flops as synthesized.
+       best trial leaves the flops as synthesized. Release 2.0 (r31): worst hold at FF +9.9 ps in both modes at
+       both clocks, a scan link (``u_layer1.breakpoints[15]`` to ``breakpoints[17]``/SI), and +9.8 to +9.9 ps
+       over placement seeds 1 to 3 (r30)

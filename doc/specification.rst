@@ -606,17 +606,59 @@ period:
 
 ``constraints/grade_1125.sdc`` and ``constraints/grade_1228.sdc`` hold the period, the east budget and the crossing
 bound of each grade, and the mode files (``func.sdc``, ``shift.sdc`` and their ``_1228`` twins) read them. The
-flow closes to one grade (``make GRADE=1228``), and sign-off times the same layout against both
-(``signoff/dpd.toml`` and ``signoff/dpd_1228.toml``). Scan shift runs at 100 MHz in both grades. The AHB wait
+flow closes to one grade, by default the 1.2288 GS/s one (``GRADE=1228``, ``GRADE=1125`` for the other), and
+sign-off times the same layout against both (``signoff/dpd.toml`` and ``signoff/dpd_1228.toml``). Scan shift runs at 100 MHz in both grades. The AHB wait
 states of a core access follow the ratio of the two clocks (interface document, section *Wait states*).
 
 The grade's layout takes three flow settings that the 1.125 GS/s flow leaves off (run record r26): the logic
 cones of both hidden layers' result registers and activation copies in SLVT (stages 5, 6, 9 and 10), a placement
 region that holds each hidden layer's back end round its activation copies, and leaves of their own for the
-clk_fab scan enables, which the crossing bound of ``scan_en`` in shift needs at 813.8 ps. ``make GRADE=1228``
-turns them on, and ``LAUNCH_FLAVOUR``, ``SLVT_CONES``, ``NEURON_REGIONS``, ``FAB_ENABLE_LEAVES`` and
-``PLACE_SEED`` set them one by one. Stages 6 and 10 hold the most logic, and run r26 gives the retime that would
-move the breakpoint comparison into stages 5 and 9 if a later layout needs it.
+clk_fab scan enables, which the crossing bound of ``scan_en`` in shift needs at 813.8 ps. ``GRADE=1228`` turns
+them on, and ``LAUNCH_FLAVOUR``, ``SLVT_CONES``, ``NEURON_REGIONS``, ``FAB_ENABLE_LEAVES`` and ``PLACE_SEED`` set
+them one by one. Stages 6 and 10 hold the most logic, and run r26 gives the retime that would move the
+breakpoint comparison into stages 5 and 9 if a later layout needs it (see *RTL freeze* for why it is not made).
+
+Release 2.0's layout, closed to the grade, measured at both clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 889 ps
+     - 813.8 ps
+     - Run
+   * - Setup slack at SS, functional mode
+     - +78.1 ps
+     - +30.2 ps
+     - r29
+   * - Setup slack at SS, shift mode (the ``scan_en`` crossing bound)
+     - +135.8 ps
+     - +60.6 ps
+     - r29
+   * - Hold slack at FF
+     - +9.9 ps
+     - +9.9 ps
+     - r29
+   * - Functional setup at SS over placement seeds 1 to 3
+     - +78.1 to +106.3 ps
+     - +28.9 to +31.1 ps
+     - r29, r30
+   * - Power at TT on the workload, SRAMs, estimate
+     - 44.5 mW, 31.3 mW
+     - 48.7 mW, 34.4 mW
+     - r29
+   * - Static IR drop, worst rail, estimate
+     - 1.41%
+     - 1.55%
+     - r29
+   * - Latency
+     - 15 cycles, 13.335 ns
+     - 15 cycles, 12.207 ns
+     - own checks of r31
+   * - Cells placed, utilization, SLVT share
+     - 25,746, 60.0%, 7.9%
+     - the same layout
+     - r29
 
 Releases
 --------

@@ -418,8 +418,8 @@ Seed 0
 ~~~~~~
 
 Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
-and 109, ``make function`` and the release run r20 as 9, 98 and 110, and the run with the wait-state bounds
-(r25) as 9, 97 and 109 again. Each behaves exactly like the design in every state that an input sequence
+and 109, ``make function`` and the release run r20 as 9, 98 and 110, the run with the wait-state bounds (r25) as
+9, 97 and 109 again, and the release run of release 2.0 (r31) as 9, 98 and 110, at both periods. Each behaves exactly like the design in every state that an input sequence
 reaches, so no test through the ports can catch it, and each stays listed here.
 
 .. list-table::
@@ -485,11 +485,13 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
        request that it has seen low since its reset, so the next core access stalls.
    * - 1, 94, ``rtl/dpd_core_access.sv``
      - read address copy loaded in every cycle, not only when the request is taken
-     - cannot be reached. The copy is read only in the SRAM cycle of a window read, at most five clk_core edges
-       (4.4 ns) after the request rises. The slave changes the held address only for a new transfer, which it
-       takes after the acknowledge (later than that cycle), after a core reset (which restarts the core's
-       sequence) or after a clk_fab reset. Even a one-cycle clk_fab reset, below the minimum of 4, puts the next
-       address phase 5 ns after the last request that can rise, and the minimum puts it 12.5 ns after.
+     - cannot be reached at the specified clock periods. The copy is read only in the SRAM cycle of a window
+       read, at most five clk_core edges (4.4 ns at 889 ps, 4.1 ns at 813.8 ps) after the request rises. The
+       slave changes the held address only for a new transfer, which it takes after the acknowledge (later than
+       that cycle), after a core reset (which restarts the core's sequence) or after a clk_fab reset. Even a
+       one-cycle clk_fab reset, below the minimum of 4, puts the next address phase 5 ns after the last request
+       that can rise, and the minimum puts it 12.5 ns after. The argument rests on the ratio of the two
+       periods: the prover, whose model lets the clocks run at any ratio, does not show the mutant equivalent.
    * - 2, 8, ``rtl/dpd_dense_neuron.sv``
      - bit 1 of the sum row inverted at the final adder of layer-2 neuron 2
      - cannot be reached. Bits 0 and 1 of the carry row are constant zero, so the register leaves them out, and
@@ -557,6 +559,60 @@ window is a valid sample.
 blanked edge, from the assertion and release case. The change's goal reads it as ``bench_guard_cycles`` and asks
 for exactly 1. Release 1.1 gives 0. ``make bench-guard-fault`` runs ``test=blank`` on a copy of the output stage
 without the guard terms, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
+
+Results of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 was verified on the mainline's sources with the locked testbench, under both configurations, in the
+release run r31: ``make signoff SIGNOFF_OPTIONS=--record`` from a clean clone, then ``make signoff`` from
+another, both giving the same figures. The further mutant draws come from ``signoff run CONFIG --only mutants
+--seed N -j 2`` on the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff/dpd.toml``, 889 ps
+     - ``signoff/dpd_1228.toml``, 813.8 ps
+   * - Bench on the RTL
+     - 12 of 12 runs pass; 1.0 samples per cycle, latency 15, blank 2 edges, guard 1 sample
+     - the same
+   * - Bench on the synthesized and routed netlists
+     - 24 of 24 pass, from three random starts and from all ones
+     - the same
+   * - Coverage
+     - 98.9% of lines (533 of 539), 99.0% of branches (200 of 202)
+     - the same
+   * - Mutants, seed 0
+     - 29 of 30, 18 of 20; survivors 9, 98 and 110
+     - the same
+   * - Mutants, seed 1
+     - 30 of 30, 19 of 20; survivor 94
+     - 29 of 30, 18 of 20; survivors 94 and 1 (below)
+   * - Mutants, seed 2
+     - 29 of 30, 20 of 20; survivor 32, after mutant 8 and two others were proved equivalent
+     - the same
+   * - Equivalence and comparison with the RTL
+     - 5,359 registers, 132 outputs and 740 SRAM inputs proved equal, with ``scan_en`` at 0
+     - the same
+   * - Latency (``make latency``)
+     - 15 cycles, 13.335 ns, on the RTL and both netlists
+     - 15 cycles, 12.207 ns
+   * - Clock slew and port registers (``make clock-checks``)
+     - 48.2 ps at SS; port registers within 8.9 ps of the mean; func and shift
+     - the same
+
+Survivors 9, 98, 110, 94 and 32 are the unreachable mutants of the tables under *Mutants*. Mutant 1 of seed 1
+is new and reachable: it inverts ``~recode[2*digit+1]`` in the Booth recoding of output neuron 0's weights
+(``rtl/dpd_pkg.sv``, line 43), so a weight digit of -2 is recoded as -1 and one of -1 as -2. At 889 ps
+``test=saturation`` (seed 18) catches it by wrong DAC samples from index 586 on, under its large negative set. At
+813.8 ps the same run passes, so the testbench does not catch it at the grade's period. The testbench is locked in
+this release, and the miss stays listed under *Known limits*.
+
+The own checks of the run passed on the layout, each failing on its bad inputs (at both grades where it reads
+constraints): scan shift through 8 chains of 5,349 flip-flops with the 72 spare flip-flops off the chains, scan
+capture (770,256 bits over 144 patterns, 0 differ), four-state reset on the RTL and the routed netlist, spare
+cells, register fanout (24 at most), SLVT 7.9%, the spare-use copy, and the views of both grades.
 
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -657,6 +713,11 @@ Known limits
   70% input the time from the end of the first swap to the last index that still gives the second one its lead
   of 16 can be shorter. A refusal then falls just before the first swap ends, and the next command is refused for
   its lead. The seeds of the design file pass at both periods.
+* Mutant 1 of seed 1 (an inverted term of the Booth recoding of output neuron 0) survives at 813.8 ps, while
+  ``test=saturation`` catches it at 889 ps, from index 586 under its large negative set. Why the same run shows
+  no wrong sample at 813.8 ps was not traced. A directed output-layer case with full-scale inputs against weights whose digits
+  are -2 and -1, run at both periods, would catch it. It is not added, because the testbench is locked for
+  release 2.0.
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of
