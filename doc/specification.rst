@@ -682,15 +682,20 @@ Releases
      - ``ff08407``
      - the release guard, in metal alone on the base layers of 1.1
      - ``make start-1.2``
+   * - 2.0
+     - ``c760edc``
+     - the 1.2288 GS/s grade on new base layers with the function of 1.2 and the pins, outline and M8, V8 and M9
+       of 1.1, signed off at both grades
+     - ``make gds`` or ``make signoff`` at its commit
 
 Each target checks out its commit under ``build/`` and runs that commit's own flow, so the released layouts are
 rebuilt exactly (``make start-1.2`` gives the final DEF of release 1.2's release run with the same SHA-256). The
 sign-off records of releases 1.1 and 1.2 stand in their run records, because their RTL and testbench differ from
 the mainline's.
 
-The mainline holds the function of release 1.2 in its RTL, testbench and model, and it is the base of release
-2.0, which adds the 1.2288 GS/s grade on a new layout with the pins, pin order, outline and M8, V8 and M9 of
-release 1.1.
+Release 2.0 holds the function of release 1.2 in its RTL, testbench and model, and adds the 1.2288 GS/s grade on
+a new layout with the pins, pin order, outline and M8, V8 and M9 of release 1.1. Its release run is run record
+r31.
 
 Release guard
 ~~~~~~~~~~~~~
