@@ -3,54 +3,103 @@ Integration notes
 
 ``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
 per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
-an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 1.2, a change order made in the
-metal layers alone on the base layers of release 1.1, built from its commit ``ff08407`` by ``make start-1.2``.
-All figures below come from run record r21 (the sign-off run of both layouts) unless another run is named. The
-mainline holds the same function and prepares release 2.0, which adds the 1.2288 GS/s grade on a new layout with
-the same outline, pins and power pins.
+an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 2.0: one layout that serves two
+speed grades, 1.125 GS/s (clk_core at 889 ps) and 1.2288 GS/s (clk_core at 813.8 ps), with the function of
+release 1.2 and the outline, pins, pin order and M8 and M9 power mesh of release 1.1. It drops into either chip's
+floorplan in place of release 1.2. All figures below come from run record r29 (the sign-off run of this layout at
+both clocks) unless another run is named. Power and IR figures are estimates, because the SRAM has only a
+typical view.
 
-Release 1.2
------------
+Speed grades
+------------
 
-Release 1.2 adds a release guard to blank, because the PA's protection switch closes one sample late after a
-blank. The first sample after the last one that blank zeroes is now zeroed too, so a blank of *n* cycles zeroes
-*n* + 1 consecutive samples, and the output returns three edges after blank is sampled low instead of two.
-Assertion is unchanged, with the output zero two edges after blank is sampled high. The tap shows every sample
-zeroed by the guard with ``tap_valid`` low, its input on ``tap_in_*`` and zero on ``tap_out_*``, as for a
-blanked sample. The interface document, section *Blank*, gives the rule.
-
-Nothing else changes for the chip:
+Choose the grade by the clk_core period that your chip runs, and take that grade's timing views and constraints.
+Everything not in the table is the same in both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 against release 1.1
-   * - Outline, pins, pin layers and order, power grid
-     - unchanged (sign-off's frozen check against release 1.1's final layout)
-   * - Cells and their places, fill included
-     - unchanged; one spare flip-flop and five spare gates of island 35 are now in use
-   * - Latency, swaps, AHB-Lite register map, resets
-     - unchanged
-   * - Port timing, clock insertion and skew, power, IR drop
-     - unchanged within the figures given below
-   * - Scan
-     - chain 5 has one more flip-flop (737) and now inverts, see *Test*
-   * - Model
-     - the patched model, which adds the guard (see *Model*)
+     - 1.125 GS/s
+     - 1.2288 GS/s
+   * - clk_core period at SS
+     - 889 ps
+     - 813.8 ps
+   * - Setup slack at SS, functional and shift mode
+     - +78.1 and +135.8 ps
+     - +30.2 and +60.6 ps
+   * - Hold slack at FF
+     - +9.9 ps
+     - +9.9 ps
+   * - West input delay (``cfr_*``, ``rst_core_n``)
+     - 356 ps
+     - 356 ps
+   * - East budget (``dac_*``, ``dac_blank``)
+     - 578 ps
+     - 529 ps
+   * - Tap output delay
+     - 400 ps
+     - 400 ps
+   * - AHB-Lite input and output delay, clk_fab at 2.5 ns
+     - 1,125 ps
+     - 1,125 ps
+   * - Latency, ``cfr_*`` capture to ``dac_*`` launch
+     - 15 cycles, 13.335 ns
+     - 15 cycles, 12.207 ns
+   * - Wait states of an access that needs the core (see *AHB-Lite*)
+     - 5 to 8
+     - 5 to 7
+   * - Power at TT on the workload, SRAMs included (estimate)
+     - 44.5 mW (SRAMs 31.3 mW)
+     - 48.7 mW (SRAMs 34.4 mW)
+   * - Static IR drop inside the block (estimate)
+     - 1.41% (9.9 mV)
+     - 1.55% (10.8 mV)
+   * - Timing views
+     - ``dpd_ss.lib``, ``dpd_ff.lib``, ``dpd_shift_ss.lib``, ``dpd_shift_ff.lib``
+     - ``dpd_1228_ss.lib``, ``dpd_1228_ff.lib``, ``dpd_1228_shift_ss.lib``, ``dpd_1228_shift_ff.lib``
+   * - Constraints
+     - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - ``dpd_1228_func.sdc``, ``dpd_1228_shift.sdc``
 
-The change takes the spare flip-flop ``spare_island35_flop0`` for the new register and the island's two
-inverters, NAND2, NOR2 and AO21 for its terms, and routes 13 nets again on M2 to M5. The specification, sections
-*Release guard* and *Layout of release 1.2*, describes it.
+The block keeps its static drop within the 2.0% of the 3% budget that these notes leave it at both clocks, so
+leave at least 1.0% for the grid above it whichever grade you run.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against release 1.2
+   * - Outline, pins, pin layers and order, M8 and M9 power mesh
+     - unchanged (sign-off's frozen check against release 1.1's final layout)
+   * - Function, latency, swaps, AHB-Lite register map, resets, blank and its release guard
+     - unchanged
+   * - Cells and their places, M1 to M7
+     - new: the base layers are built anew from the mainline RTL, which holds release 1.2's guard
+   * - Power straps under M8
+     - M5 and M6 at 2.7 um over the SRAM band, and the logic's last M6 pair 2.24 um inside the north edge
+   * - Port timing, clock insertion, power, IR drop
+     - the figures below
+   * - Scan
+     - new chains, see *Test*; the guard register is an ordinary scan flip-flop
+   * - Spare cells
+     - 576, all unused
+   * - Model
+     - ``model/dpd_model.py``, which equals release 1.2's patched model
+
+Release 1.2 stays buildable from its commit ``ff08407`` by ``make start-1.2``, which writes its views to
+``build/release_1.2/build/eco1/views/``.
 
 Views
 -----
 
-You build every view of release 1.2 from a clean checkout with ``make start-1.2``, which checks out its commit
-under ``build/release_1.2/``, rebuilds release 1.1's layout there, makes the change order on it and writes the
-views. They are written to ``build/release_1.2/build/eco1/views/`` and the GDS to
-``build/release_1.2/build/eco1/final/``. In that commit ``make eco1-checks`` compares each view with the others and
-with its layout, and ``make signoff`` signs both layouts off.
+``make views`` writes every view of the release into ``build/flow/views/`` from the layout that ``make signoff``
+builds. The layout, abstract, netlist and parasitics serve both grades. The timing models and constraints come
+in one set for each grade, and each model was written in a session of its own, one corner loaded, so that the
+fast model carries the fast clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -59,33 +108,42 @@ with its layout, and ``make signoff`` signs both layouts off.
      - File
      - Notes
    * - Layout
-     - ``build/release_1.2/build/eco1/final/dpd.gds``
+     - ``dpd.gds``
      - merged with the kit's cell layouts; the SRAMs are drawn as their LEF pins, because the kit ships no SRAM
        layout
    * - Abstract
      - ``dpd.lef``
      - 243 signal pins on M4 and M5, VDD and VSS on M9, obstructions on M1 to M9 with one routing pitch kept clear
        round each signal pin
-   * - Timing, functional mode
-     - ``dpd_ss.lib``, ``dpd_ff.lib``
-     - written one corner at a time, with ``scan_en`` at 0, without the port driving cell
-   * - Timing, shift mode
-     - ``dpd_shift_ss.lib``, ``dpd_shift_ff.lib``
-     - arcs of ``scan_in``, ``scan_out`` and ``scan_en`` at the 10 ns shift clocks
    * - Netlist and parasitics
      - ``dpd.v``, ``dpd.spef``
      - final routed netlist with scan stitched
-   * - Constraints
+   * - Timing, functional mode, 1.125 GS/s
+     - ``dpd_ss.lib``, ``dpd_ff.lib``
+     - ``scan_en`` at 0, written without the port driving cell
+   * - Timing, shift mode, 1.125 GS/s
+     - ``dpd_shift_ss.lib``, ``dpd_shift_ff.lib``
+     - arcs of ``scan_in``, ``scan_out`` and ``scan_en`` at the 10 ns shift clocks
+   * - Constraints, 1.125 GS/s
      - ``dpd_func.sdc``, ``dpd_shift.sdc``
-     - both modes as the block was signed off
+     - both modes as the block was signed off at 889 ps
+   * - Timing, 1.2288 GS/s
+     - ``dpd_1228_ss.lib``, ``dpd_1228_ff.lib``, ``dpd_1228_shift_ss.lib``, ``dpd_1228_shift_ff.lib``
+     - as above, timed against the grade's constraints
+   * - Constraints, 1.2288 GS/s
+     - ``dpd_1228_func.sdc``, ``dpd_1228_shift.sdc``
+     - both modes as the block was signed off at 813.8 ps
    * - Model
-     - ``model/dpd_model.py``, the same file as release 1.2's patched model
+     - ``model/dpd_model.py``
      - bit-exact model of samples, swaps, blank with its guard and the AHB write responses
 
-The view check confirms that the abstract's outline, pins and obstructions agree with the DEF and the GDS, that
-both modes' models carry every port of the netlist with SS slower than FF, that the shift models have arcs on
-every scan port, and that both constraint files carry every port's delays. ``make views-check-fault`` shows it
-failing on broken copies.
+Both grades' models have the same arcs and delays, because they describe one netlist. They differ in their
+library names, and the grade shows in the constraints: the period, the east budget and the crossing bound.
+``make views-check`` confirms, for each grade, that the abstract's outline, pins and obstructions agree with the
+DEF and the GDS, that the netlist and parasitics are the layout's, that both modes' models carry every port with
+SS slower than FF and a minimum period within the grade's, and that both constraint files carry the grade's
+periods, port delays and crossing bounds. ``make views-check-fault`` shows it failing on broken copies at each
+grade and on a 1.2288 GS/s set given the views of the other grade.
 
 Outline and pins
 ----------------
@@ -129,9 +187,9 @@ Clocks
 
 The clocks are asynchronous, and no port's timing crosses from one to the other. Drive each clock pin with a
 slew near 20 ps: the block was signed off with a ``BUFx4_ASAP7_75t_L`` on every port (about 16 ps at the pin),
-and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (46.6 ps worst).
+and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (48.2 ps worst).
 
-.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of r21
+.. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of the release layout
    :header-rows: 1
 
    * - Clock
@@ -141,29 +199,29 @@ and the models were read at 20 ps. Inside the block the clock slew stays under 6
      - Register skew
    * - clk_core
      - SS
-     - 180.7 ps
-     - 169.8 to 206.1 ps
-     - 19.8 ps
+     - 168.3 ps
+     - 159.4 to 194.6 ps
+     - 20.1 ps
    * - clk_core
      - FF
-     - 107.0 ps
-     - 98.8 to 121.4 ps
-     - 12.5 ps
+     - 99.5 ps
+     - 91.4 to 115.1 ps
+     - 15.0 ps
    * - clk_fab
      - SS
-     - 92.8 ps
-     - 91.1 to 94.7 ps
-     - 3.6 ps
+     - 86.4 ps
+     - 80.4 to 91.1 ps
+     - 10.7 ps
    * - clk_fab
      - FF
-     - 55.1 ps
-     - 53.7 to 56.9 ps
-     - 3.2 ps
+     - 51.6 ps
+     - 48.8 to 56.0 ps
+     - 7.2 ps
 
-Sign-off read 19.2 ps of skew between launch and capture registers and 18.9 ps of clock slew at TT. Balance your
-clock tree to the mean insertion delay of the corner that you time, because the port registers sit within
-10.5 ps of it (sign-off's port skew). The clk_fab insertion is 18 ps longer than in release 1.0, because that tree
-now also reaches the spare flip-flops of 12 islands in the middle of the die.
+Sign-off read 19.5 ps of skew between launch and capture registers and 20.2 ps of clock slew at TT. Balance your
+clock tree to the mean insertion delay of the corner that you time. Every register on a port path is clocked
+within 10.5 ps of that mean, at both corners, in both modes and at both grades (8.9 ps at most, ``make
+clock-checks``), and sign-off read 10.9 ps of port skew.
 
 Resets
 ------
@@ -190,12 +248,12 @@ first swap command, and the block passes samples unchanged until the first swap 
 Port timing
 -----------
 
-The block meets the specification's port budgets, counted from the mean clock arrival at its registers: 356 ps
-input delay on the west edge, 578 ps on the east edge, 400 ps output delay on the tap and 1,125 ps on the AHB
-port, at 889 ps and 2.5 ns. ``make port-timing`` reads the models and sets them against those budgets. The
-figures count from the clock edge at the block's clock pin, so they include the insertion delay above.
+The block meets each grade's port budgets, counted from the mean clock arrival at its registers. ``make
+port-timing`` reads each grade's models and sets them against that grade's constraints. The figures count from
+the clock edge at the block's clock pin, so they include the insertion delay above. The models are the same in
+both grades, so only the margins of the clk_core ports differ.
 
-.. list-table:: Worst port timing of the release 1.2 models of r21, in ps
+.. list-table:: Worst port timing of the release 2.0 models, in ps
    :header-rows: 1
 
    * - Ports
@@ -204,70 +262,93 @@ figures count from the clock edge at the block's clock pin, so they include the 
      - Hold at FF
      - Clock-to-output, max at SS
      - Clock-to-output, min at FF
-     - Smallest margin to the budget
+     - Smallest margin, 1.125 GS/s
+     - Smallest margin, 1.2288 GS/s
    * - ``cfr_*``
      - clk_core
-     - 26.5
-     - 67.0
+     - 91.6
+     - 58.7
      -
      -
-     - 32.0 (hold)
+     - 32.8 (hold)
+     - 32.8 (hold)
    * - ``dac_blank``
      - clk_core
-     - -11.2
-     - 63.4
+     - 36.7
+     - 41.8
      -
      -
-     - 35.6 (hold)
+     - 49.7 (hold)
+     - 49.7 (hold)
    * - ``dac_*``
      - clk_core
      -
      -
-     - 345.0
-     - 163.9
-     - 48.9 (hold)
+     - 314.8
+     - 145.2
+     - 37.7 (hold)
+     - 37.7 (hold)
    * - ``tap_*``
      - clk_core
      -
      -
-     - 383.6
-     - 163.5
-     - 48.5 (hold)
+     - 357.7
+     - 159.3
+     - 51.8 (hold)
+     - 51.8 (hold)
    * - ``ahb_*`` inputs
      - clk_fab
-     - 497.4
-     - 18.6
+     - 525.9
+     - 20.4
      -
      -
-     - 28.5 (hold)
+     - 23.2 (hold)
+     - 23.2 (hold)
    * - ``ahb_*`` outputs
      - clk_fab
      -
      -
-     - 488.9
-     - 121.8
-     - 58.7 (hold)
+     - 464.3
+     - 119.5
+     - 59.9 (hold)
+     - 59.9 (hold)
 
-The clock-to-output arcs carry no derate, so apply your own cell derate to them once. The inputs' setup and hold
+The smallest setup margins are on ``dac_blank``: 79.0 ps at 1.125 GS/s and 52.8 ps at 1.2288 GS/s. The
+clock-to-output arcs carry no derate, so apply your own cell derate to them once. The inputs' setup and hold
 checks already carry the block's 5% derate. ``ahb_htrans[0]`` has no check, because the slave does not read it.
 
 The latency from the edge that captures ``cfr_*`` to the edge that launches ``dac_*`` is 15 clk_core cycles in
-every mode and corner, the same in the RTL and both netlists. The tap shows each input sample and the output sent
-for it one cycle after the DAC port (interface document, *Capture tap*).
+every mode and corner, the same in the RTL and both netlists, which is 13.335 ns at 889 ps and 12.207 ns at
+813.8 ps (``make latency``). The tap shows each input sample and the output sent for it one cycle after the DAC
+port (interface document, *Capture tap*).
 
 Power
 -----
 
-The block draws 44.3 mW at the typical corner on the testbench workload, of which 31.3 mW is the SRAMs: their
-gated clocks and the budget of 3 mW for each. That figure is an estimate, because the SRAM has only a typical
-timing and power view. Static IR drop inside the block is 1.99% (14.0 mV) with the supplies held ideal at its M9
-pins, so leave at least 1.0% of the 3% budget for the grid above it.
+On the testbench workload, run at each grade's clk_core period, the block draws at the typical corner:
 
-Release 2.0 will run at 1.2288 GHz as well. On its trial layout the block draws 48.7 mW on the workload run at
-813.8 ps, of which 34.4 mW is the SRAMs at a budget of 3.3 mW each, and the static drop is 1.55% (10.8 mV) at
-1.2288 GHz and 1.41% at 1.125 GHz, after denser M5 and M6 straps over the SRAM band (run record r28). The block
-therefore keeps within its 2.0% share at both clocks, and the 1.0% for the grid above it stands whichever clock
-the chip runs. These figures are estimates from a trial layout, not from the signed-off layout of release 2.0.
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Total
+     - SRAMs
+     - Leakage
+     - Static IR drop, worst rail
+   * - 1.125 GS/s
+     - 44.5 mW
+     - 31.3 mW (3 mW budget each)
+     - 1.32 mW
+     - 1.41% (9.9 mV)
+   * - 1.2288 GS/s
+     - 48.7 mW
+     - 34.4 mW (3.3 mW budget each)
+     - 1.32 mW
+     - 1.55% (10.8 mV)
+
+These figures are estimates, because the SRAM has only a typical timing and power view. The drop is read with the
+supplies held ideal at the block's M9 pins, and its worst point is in the north-west logic rows. The block keeps
+within its 2.0% share at both clocks, so leave at least 1.0% of the 3% budget for the grid above it.
 
 Test
 ----
@@ -281,11 +362,11 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
      - Clock
      - Flip-flops
      - From ``scan_in`` to ``scan_out``
-   * - 0 to 2, 4
+   * - 0, 1, 3, 5
      - clk_core
      - 736 each
      - not inverting
-   * - 3, 5, 6
+   * - 2, 4, 6
      - clk_core
      - 737 each
      - inverting
@@ -294,24 +375,18 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
      - 194
      - not inverting
 
-The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. In release 1.2
-chain 5 holds the new register ``guard`` after ``u_output_stage.held_q[15]``, at position 716 from ``scan_in[5]``,
-so it is one flip-flop longer than in release 1.1 and inverts. Release 1.2's commit holds this table as
-``eco/scan_chains.txt``, and its scan check compares the chains traced in the final netlist with it. ``scan_en``
-reaches 5,483 scan and clock-gate test enables through a buffer tree. It is timed in shift against both clocks
-with a 356 ps input delay: at SS it arrives at most 757.5 ps after the clk_core edge at the pin, with at most
-99.0 ps of slew (flow's shift report). Switch it between the last shift and the capture edge with at least one
-shift period to settle.
+The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. ``make scan``
+traces the chains in the final netlist and shifts a pattern through each. ``scan_en`` reaches 5,483 scan and
+clock-gate test enables through a buffer tree. It is timed in shift against both clocks with a 356 ps input
+delay: at SS it arrives at most 766.8 ps after the clk_core edge at the pin, with at most 98.7 ps of slew (flow's
+shift report). Switch it between the last shift and the capture edge with at least one shift period to settle.
 
 Spare cells
 -----------
 
-From release 1.1 the base layers hold 576 spare cells for changes in the metal layers alone. They stand in 36
-islands of 16 cells, on a grid of 9 columns by 4 rows over the logic north of the SRAM band, 15.84 um apart east
-to west and 12.40 um apart north to south. Every register lies within 7.5 um of an island. None lies in the
-SRAM band or its channels. The outline, the ports and every pin's layer, place and order are those of release
-1.0, which sign-off's frozen check holds against release 1.0's final layout. The timing figures of the models
-follow the new placement.
+The base layers hold 576 spare cells for changes in the metal layers alone. They stand in 36 islands of 16 cells,
+on a grid of 9 columns by 4 rows over the logic north of the SRAM band, 15.84 um apart east to west and 12.40 um
+apart north to south. None lies in the SRAM band or its channels. Release 2.0 uses none of them.
 
 Each island holds two ``SDFHx1_ASAP7_75t_R`` flip-flops, an ``ICGx1`` clock gate, two ``INVx2``, a ``BUFx4``, a
 ``FAx1``, an ``XOR2x2``, an ``XNOR2x2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an
@@ -321,26 +396,48 @@ the outputs are open, and no spare drives a pin of the design. The flip-flops' c
 trees. Both are on clk_core, except that the second one (``flop1``) is on clk_fab in the 12 islands near the AHB
 slave. They are on no scan chain. The clock gates' clock pins are on clk_core, with the enable and the test
 enable tied low. The specification's floorplan section gives the reason for each kind and how a spare is taken
-into use and scanned. The spares draw about 0.10 mW of clock power at TT.
-
-Release 1.2 uses six of them, all in island 35 beside the output stage: ``spare_island35_flop0`` holds the new
-register ``guard`` and sits on chain 5, and ``inv0``, ``inv1``, ``nand2``, ``nor2`` and ``ao21`` of the same island
-build its terms. ``build/eco1/final/spares_used.csv`` of its build lists each with its function and pins. The other
-570 spares are unchanged, tied and open.
+into use and scanned.
 
 AHB-Lite
 --------
 
 The slave is a 32-bit AHB-Lite slave on clk_fab with no HBURST, HPROT or HMASTLOCK. Word transfers to local
-registers complete with no wait state, accesses that need the core add 5 to 8 at either grade, set by the access,
-the two clock periods and their phase (interface document, *Wait states*), and errors take the usual two cycles.
+registers complete with no wait state, and errors take the usual two cycles. Accesses that need the core wait for
+it, and their count follows the two clock periods and their phase (interface document, *Wait states*):
+
+.. list-table:: Wait states with clk_fab at 2.5 ns
+   :header-rows: 1
+
+   * - Access
+     - 1.125 GS/s
+     - 1.2288 GS/s
+   * - Activation register write, OKAY
+     - 5
+     - 5
+   * - ``SWAP_STATUS``, ``SAMPLE_INDEX`` and activation register reads, accepted ``SWAP_CMD``, SRAM window write
+       of the high half
+     - 5 to 6
+     - 5
+   * - SRAM window read
+     - 6
+     - 5 to 6
+   * - ERROR from the core
+     - 6
+     - 6
+   * - Any of these with its address phase in the cycle in which another core access completes
+     - 1 to 2 more, a window read 7 to 8
+     - 1 more, a window read 6 to 7
+   * - ERROR because a core reset is seen while the access waits
+     - 2 to 7
+     - 2 to 7
+
 ``ahb_hreadyout`` and ``ahb_hresp`` come straight from registers. The interface document gives the register map,
 every response and the outcome of every collision.
 
 Model
 -----
 
-The bit-exact model of release 1.2 is ``model/dpd_model.py``, and it predicts the ports from an event file:
+The bit-exact model is ``model/dpd_model.py``, and it predicts the ports from an event file:
 
 .. code-block:: sh
 
@@ -362,12 +459,12 @@ What was not checked
 --------------------
 
 * The SRAM has no layout and only a typical view, so SRAM timing, power and IR drop are estimates, and DRC does
-  not see inside it. The sign-off DRC draws 36 of the die's 150 windows a run. Under 54 seeds it drew 129
-  windows, with no marker outside the stock rule classes, and 21 windows inside the SRAM band were drawn by
-  none (run record r20).
-* The change order of release 1.2 was checked by sign-off's DRC on 91 of the 150 windows under 7 seeds, every
-  window that its rerouted nets cross among them, with no marker outside the stock rule classes (run record r21).
-* The abstract was tried in a trial top only for signal routing. Connecting the supplies at a top was not tried.
+  not see inside it.
+* The sign-off DRC draws 36 of the die's 150 windows a run. Over 61 runs it drew 133 windows of this layout,
+  with no marker outside the stock rule classes, and 17 windows inside the SRAM band were drawn by none, 15 of
+  them with the new M5 and M6 straps over the SRAMs (run record r32).
+* The abstract was tried in a trial top only for signal routing, in release 1.1. Connecting the supplies at a top
+  was not tried.
 * The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.
 * The scan capture test simulates without delays against the synthesized netlist, so it checks the logic of
   the capture edge, not its timing.
