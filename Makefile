@@ -335,19 +335,29 @@ picture-abstract: $(VIEWS)/dpd.lef
 	$(PYTHON_EXE) scripts/picture_abstract.py --lef $(VIEWS)/dpd.lef --png doc/images/dpd_abstract.png --width 800
 
 # Sign-off's DRC under further seeds, each of which draws another 36 of the die's 150 windows, and the windows that
-# the seeds drew together with the default draw of the last make signoff. This takes about 6 minutes a seed on
-# 4 cores and runs outside make signoff.
-DRC_SEEDS ?= $(shell seq 1 40)
+# the seeds drew together with the default draw of the last make signoff. DRC_JOBS seeds run side by side on 4 cores
+# each, and a seed takes about 6 minutes. This runs outside make signoff.
+
+# With the default draw these 20 seeds reach 129 windows of the release 2.0 layout, among them every window of its
+# new straps that any of 60 seeds reached (run r32)
+DRC_SEEDS ?= 2 3 4 6 9 14 15 16 17 18 25 26 34 35 37 40 42 49 53 69
+DRC_JOBS ?= 2
 DRC_SEED_RUNS ?= build/drc_seeds
 DRC_LAYOUT ?= $(BUILD)/final
 DRC_DEFAULT_RUN ?= build/signoff/dpd
 .PHONY: drc-seeds drc-windows drc-windows-fault
-drc-seeds: $(DRC_LAYOUT)/dpd.gds
+
+# Take the GDS as it stands and build nothing, because the layout's prerequisites at another GRADE than the
+# layout's own would rebuild it from synthesis
+drc-seeds:
+	test -s $(DRC_LAYOUT)/dpd.gds -a $(DRC_LAYOUT)/dpd.gds -nt $(DRC_LAYOUT)/dpd.def || \
+		{ echo "drc-seeds: no GDS newer than $(DRC_LAYOUT)/dpd.def; make gds first"; exit 1; }
 	mkdir -p $(DRC_SEED_RUNS)
-	for seed in $(DRC_SEEDS); do \
-		signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j 4 --out $(DRC_SEED_RUNS)/seed$$seed \
-			> $(DRC_SEED_RUNS)/seed$$seed.log 2>&1 || { tail -5 $(DRC_SEED_RUNS)/seed$$seed.log; exit 1; }; \
-	done
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
+		'echo "drc-seeds: seed SEED started $$(date -u +%T)"; \
+		signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED -j 4 --out $(DRC_SEED_RUNS)/seedSEED \
+			> $(DRC_SEED_RUNS)/seedSEED.log 2>&1 || { tail -5 $(DRC_SEED_RUNS)/seedSEED.log; exit 1; }; \
+		echo "drc-seeds: seed SEED finished $$(date -u +%T)"'
 	$(MAKE) drc-windows
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_LAYOUT)/dpd.def 0=$(DRC_DEFAULT_RUN) \
@@ -356,7 +366,7 @@ drc-windows:
 # Show the window summary failing on a run folder without its report
 drc-windows-fault:
 	mkdir -p $(DRC_SEED_RUNS)/empty
-	rc=0; $(PYTHON_EXE) scripts/drc_windows.py --def $(BUILD)/final/dpd.def 0=build/signoff/dpd 99=$(DRC_SEED_RUNS)/empty \
+	rc=0; $(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_LAYOUT)/dpd.def 0=$(DRC_DEFAULT_RUN) 99=$(DRC_SEED_RUNS)/empty \
 		> $(DRC_SEED_RUNS)/fault.log || rc=$$?; cat $(DRC_SEED_RUNS)/fault.log; test $$rc -eq 1
 	grep -q "seed 99: cannot read" $(DRC_SEED_RUNS)/fault.log
 	@echo "drc-windows-fault: the summary failed on a folder without a report, as it must"
