@@ -601,6 +601,9 @@ another, both giving the same figures. The further mutant draws come from ``sign
    * - Clock slew and port registers (``make clock-checks``)
      - 48.2 ps at SS; port registers within 8.9 ps of the mean; func and shift
      - the same
+   * - DRC, default draw and further seeds (``make drc-seeds``)
+     - 0 judged markers on 36 windows in the release run, and on 133 of the 150 windows over 61 runs (r32)
+     - the same layout
 
 Survivors 9, 98, 110, 94 and 32 are the unreachable mutants of the tables under *Mutants*. Mutant 1 of seed 1
 is new and reachable: it inverts ``~recode[2*digit+1]`` in the Booth recoding of output neuron 0's weights
