@@ -31,5 +31,8 @@ export ECO_HOLD_OPTIONS := -skip_cell_moves -hold_missed_only
 SIMULATION_THREADS := 4
 SIMULATE_BENCH = $(SIMULATE) -f {files} --top {top} --seed 1 --threads $(SIMULATION_THREADS)
 
+# Seed sweeps run many single-thread simulations side by side
+SIMULATE_SWEEP = $(SIMULATE) -f {files} --top {top} --seed 1 --threads 1
+
 # Netlists run on zero-delay cell models, so specify blocks are off
 SIMULATE_GATES = $(SIMULATE_BENCH) -nospecify
