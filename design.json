@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=swaps +seed=11",
+      "+test=swaps +seed=115",
       "+test=rejects +seed=12",
       "+test=blank +seed=13",
       "+test=resets +seed=14 +verilator+rand+reset+2 +verilator+seed+14",

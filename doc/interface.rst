@@ -514,12 +514,66 @@ The swap takes effect exactly at the target sample: the sample with index ``SWAP
 are computed entirely with the new set (weights, biases and activation parameters of every layer), and every
 earlier sample entirely with the previous one. The swap stays pending until the target sample has loaded the
 output layer, at most 16 clk_core cycles after the target sample is captured, and the bank then becomes the active
-bank. A retry loop that sends the next command until it gets OKAY can therefore swap back to back, one swap per target.
+bank. A retry loop that sends the next command until it gets OKAY can therefore swap back to back, one swap per
+target, when its targets are spaced as *Swap spacing* gives.
 
 After a core reset the correction of every sample is zero until the first swap takes effect, so the block
 passes samples unchanged. From the target sample on, the full correction applies.
 
 A swap whose target sample never arrives stays pending until a core reset.
+
+Swap spacing
+~~~~~~~~~~~~
+
+A retry loop gets its second swap accepted only if the second target still lies at least 16 samples ahead when
+the core first evaluates a command after the first swap has completed. The smallest spacing of the two targets
+that a loop reaches every time is
+
+    *S* = 17 + *V*\ (13 + ceil(*R* / *Tc*))
+
+samples, where *R* is the longest time from the address phase of one ``SWAP_CMD`` write of the loop to that of the
+next, *Tc* is the clk_core period and *V*\ (*n*) is the largest number of valid samples that the input can send
+in *n* consecutive clk_core cycles. At one sample per cycle *V*\ (*n*) = *n*. For samples evenly spread at a rate
+*r* (no *n* cycles hold more than ceil(*r* *n*)), *V*\ (*n*) = ceil(*r* *n*). A bursty input must use its
+largest count.
+
+The rule follows from the timing of a command. Counting clk_core edges from the request as in *Wait states*, the
+core compares the target with *N* at the fourth edge and reads the pending state at the fifth. Let the first
+target sample be captured at edge *k*. The swap is no longer pending from edge *k* + 16 at the latest, so the
+last command refused for it reaches its fourth edge no later than *k* + 15. The first edge of a command comes
+*Tf* + *p* after its address phase with 0 < *p* <= *Tc*, so the fourth edges of two commands whose address phases
+are at most *R* apart lie less than *R* + *Tc* apart, which is at most ceil(*R* / *Tc*) edges. The next command
+therefore reaches its fourth edge by *k* + 15 + ceil(*R* / *Tc*). The index *N* that it is compared with counts
+the samples captured up to two edges before, which is at most *V*\ (13 + ceil(*R* / *Tc*)) samples after the
+first target, so *N* <= *T1* + 1 + *V*\ (13 + ceil(*R* / *Tc*)). The command is accepted when *T2* - *N* >= 16.
+
+As an example, take a loop that writes ``SWAP_TARGET`` and ``SWAP_CMD`` back to back and, after an ERROR,
+reads ``SWAP_STATUS`` before it writes both again, with one idle clk_fab cycle after each access that the core
+answers. Each core access of the loop then starts three edges after the previous request fell and never waits
+for an earlier acknowledge. The loop repeats in *R* = 5 + *n*\ :sub:`ERROR` + *n*\ :sub:`read` clk_fab cycles,
+where *n*\ :sub:`ERROR` = 5 + floor(5 *Tc* / *Tf*) and *n*\ :sub:`read` = 4 + floor(6 *Tc* / *Tf*) are the
+longest counts of *Wait states*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - *R*
+     - ceil(*R* / *Tc*)
+     - *S* at one sample per cycle
+     - *S* at 70% input, evenly spread
+   * - 889 ps (1.125 GHz)
+     - 17 cycles, 42.5 ns
+     - 48
+     - 78
+     - 60
+   * - 813.8 ps (1.2288 GHz)
+     - 16 cycles, 40 ns
+     - 50
+     - 80
+     - 62
+
+A faster loop, for example one that leaves out the ``SWAP_STATUS`` read, shortens *R* and with it *S*.
 
 Requests that meet
 ------------------

@@ -62,6 +62,8 @@ package dpd_bench_pkg;
 
     logic stream_on;
     int valid_percent;
+    logic valid_spread;
+    int valid_credit;
     int data_mode;
     logic blank_level;
     int core_reset_cycles;
@@ -116,7 +118,16 @@ package dpd_bench_pkg;
       logic [15:0] sample_q;
       forever begin
         @(negedge vif.clk_core);
-        valid = stream_on && (int'($urandom_range(99, 0)) < valid_percent);
+        if (valid_spread) begin
+          valid = 1'b0;
+          if (stream_on) begin
+            valid_credit += valid_percent;
+            valid = valid_credit >= 100;
+            if (valid) valid_credit -= 100;
+          end
+        end else begin
+          valid = stream_on && (int'($urandom_range(99, 0)) < valid_percent);
+        end
         if (data_mode == DATA_VECTORS && vector_position >= vector_count) valid = 1'b0;
         if (valid) begin
           next_sample(sample_i, sample_q);
@@ -1090,10 +1101,10 @@ package dpd_bench_pkg;
       return set;
     endfunction
 
-    function act_params_t random_activation(input int spread);
+    function act_params_t random_activation(input int spread, input int lowest_slope = 0);
       act_params_t params;
       for (int b = 0; b < 3; b++) params[10 * b +: 10] = 10'(random_range(-spread, spread));
-      for (int s = 0; s < 4; s++) params[30 + 3 * s +: 3] = 3'($urandom_range(7, 0));
+      for (int s = 0; s < 4; s++) params[30 + 3 * s +: 3] = 3'($urandom_range(7, lowest_slope));
       for (int s = 0; s < 4; s++) params[42 + 10 * s +: 10] = 10'(random_range(-spread / 2, spread / 2));
       return params;
     endfunction
@@ -1104,7 +1115,11 @@ package dpd_bench_pkg;
         set[256 + 16 * n +: 16] = 16'(signed_field(set[256 + 16 * n +: 16], 16) + random_range(-3000, 3000));
         set[448 + 16 * n +: 16] = 16'(signed_field(set[448 + 16 * n +: 16], 16) + random_range(-1500, 1500));
       end
-      for (int m = 0; m < 2; m++) set[576 + 16 * m +: 16] = 16'(signed_field(set[576 + 16 * m +: 16], 16) + 700);
+
+      // Move the two output biases by about 39 LSB in opposite directions. The hidden-layer bias changes can
+      // cancel a small shift of one output at the samples around the target, but hardly both of these at once.
+      set[576 +: 16] = 16'(signed_field(set[576 +: 16], 16) + 5000);
+      set[592 +: 16] = 16'(signed_field(set[592 +: 16], 16) - 5000);
       return set;
     endfunction
 
@@ -1127,6 +1142,16 @@ package dpd_bench_pkg;
 
     task stream(input int percent, input int mode);
       valid_percent = percent;
+      valid_spread = 1'b0;
+      data_mode = mode;
+      stream_on = 1'b1;
+    endtask
+
+    // Send samples evenly spread at a rate, so that no n cycles in a row hold more than ceil(n * percent / 100)
+    task stream_spread(input int percent, input int mode);
+      valid_credit = random_range(0, 99);
+      valid_percent = percent;
+      valid_spread = 1'b1;
       data_mode = mode;
       stream_on = 1'b1;
     endtask
@@ -1326,6 +1351,25 @@ package dpd_bench_pkg;
 
     // Swaps at exact targets, with gaps, back to back and bias only
 
+    // Longest time in clk_fab cycles from one SWAP_CMD address phase of swap_retry to the next (interface
+    // document, Swap spacing). The loop's ERROR, SWAP_STATUS read, SWAP_TARGET write and SWAP_CMD follow each
+    // other with one idle cycle after each core access, which puts every core access three edges after the
+    // request of the one before fell.
+    function int retry_period_fab();
+      int behind;
+      behind = 2 - 3 + fab_periods_in(3);
+      if (behind < 0) behind = 0;
+      return 5 + (5 + fab_periods_in(5) + behind) + (4 + fab_periods_in(6) + behind);
+    endfunction
+
+    // Smallest spacing of two swap targets that swap_retry reaches at a rate of percent, with at most
+    // ceil(n * percent / 100) samples in any n cycles (interface document, Swap spacing)
+    function int swap_spacing(input int percent);
+      int cycles;
+      cycles = 13 + (retry_period_fab() * fab_period_ps + core_period_ps - 1) / core_period_ps;
+      return MIN_LEAD + 1 + (cycles * percent + 99) / 100;
+    endfunction
+
     // Send the command until it is accepted; every refusal must fall while the last swap is pending
     task swap_retry(input int bank, input int set_number, input logic [31:0] target, input string what);
       logic error;
@@ -1333,10 +1377,17 @@ package dpd_bench_pkg;
       logic [31:0] status;
       longint issue_edge;
       longint done_edge;
+      longint command_fab_edge;
+      longint last_command_fab_edge;
       int refusals;
       refusals = 0;
       forever begin
         swap_command(bank, set_number, target, error, issue_edge, done_edge);
+        command_fab_edge = bus[1].issue_fab_edge;
+        if (refusals > 0 && command_fab_edge - last_command_fab_edge > retry_period_fab())
+          fail($sformatf("%s: retry %0d came %0d clk_fab cycles after the last, the spacing allows %0d", what,
+                         refusals, command_fab_edge - last_command_fab_edge, retry_period_fab()));
+        last_command_fab_edge = command_fab_edge;
         if (!error) break;
         refusals++;
 
@@ -1377,14 +1428,17 @@ package dpd_bench_pkg;
       act_params_t act_c1;
       act_params_t act_c2;
       logic [31:0] target;
+      int spacing;
 
       start_up();
       set_a = random_set(-24, 24, -4000, 4000);
       set_e = rebias(set_a);
       set_b = random_set(-48, 48, -9000, 9000);
       set_c = random_set(-16, 16, -2500, 2500);
-      act_a1 = random_activation(200);
-      act_a2 = random_activation(200);
+      // Swap A follows the pass-through state after reset. A flat segment (slope code 0) in either layer can
+      // hold the correction at zero around the target, which leaves the swap edge unchecked.
+      act_a1 = random_activation(200, 1);
+      act_a2 = random_activation(200, 1);
       act_c1 = random_activation(120);
       act_c2 = random_activation(300);
       $display("[swaps] loading four sets");
@@ -1392,19 +1446,22 @@ package dpd_bench_pkg;
       load_set(set_e, 0, 2);
       load_set(set_b, 1, 5);
       load_set(set_c, 1, 7);
-      stream(70, DATA_REALISTIC);
+      stream_spread(70, DATA_REALISTIC);
 
-      // First set with random gaps
+      // First set at 70% input
       write_activation(act_a1, act_a2, 1'b1, "swap A");
       target = model_index + 150;
       swap_expect(0, 1, target, RESULT_ACCEPTED, "swap A");
 
-      // Bias-only partner in the same bank, back to back
-      swap_retry(0, 2, target + 64, "bias-only swap");
+      // Bias-only partner in the same bank, back to back at the smallest spacing
+      spacing = swap_spacing(70);
+      $display("[swaps] retry period at most %0d clk_fab cycles, spacing %0d samples at 70%% input",
+               retry_period_fab(), spacing);
+      swap_retry(0, 2, target + spacing, "bias-only swap");
       report_swap_edges("swap A", target);
-      wait_index(target + 68);
+      wait_index(target + spacing + 4);
       wait_swap_done();
-      report_swap_edges("bias-only swap", target + 64);
+      report_swap_edges("bias-only swap", target + spacing);
       check_swap_status("after bias-only swap");
 
       // Set C with long gaps just before and after its target
@@ -1418,18 +1475,20 @@ package dpd_bench_pkg;
       wait_swap_done();
       report_swap_edges("swap C", target);
 
-      // Set B, then set A right behind it with C's activation
+      // Set B, then set A right behind it at full rate with C's activation
+      stream(100, DATA_REALISTIC);
       target = model_index + 100;
       swap_expect(1, 5, target, RESULT_ACCEPTED, "swap B");
-      swap_retry(0, 1, target + 64, "swap A behind B");
+      spacing = swap_spacing(100);
+      $display("[swaps] spacing %0d samples at full rate", spacing);
+      swap_retry(0, 1, target + spacing, "swap A behind B");
       report_swap_edges("swap B", target);
-      wait_index(target + 68);
+      wait_index(target + spacing + 4);
       wait_swap_done();
-      report_swap_edges("swap A behind B", target + 64);
+      report_swap_edges("swap A behind B", target + spacing);
 
-      // Set E again at full rate with its own activation, then sparse traffic
+      // Set E again with its own activation, then sparse traffic
       write_activation(act_a1, act_a2, 1'b1, "swap E again");
-      stream(100, DATA_REALISTIC);
       target = model_index + 110;
       swap_expect(0, 2, target, RESULT_ACCEPTED, "swap E again");
       wait_index(target + 4);
@@ -2563,6 +2622,8 @@ package dpd_bench_pkg;
       // Power-up: both resets at their minimum length, stimulus random
       stream_on = 1'b1;
       valid_percent = 50;
+      valid_spread = 1'b0;
+      valid_credit = 0;
       data_mode = DATA_RANDOM;
       blank_level = 1'($urandom);
       vif.rst_core_n = 1'b0;
