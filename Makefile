@@ -903,7 +903,7 @@ bench-wait-fault: $(BENCH_WAIT_FAULT)/cells.v
 		cat $(BENCH_WAIT_FAULT)/$$name.log; test $$rc -eq 1; \
 		grep -q "run_bench: FAIL, 2 of 2 runs" $(BENCH_WAIT_FAULT)/$$name.log; \
 		grep -q "^  ERROR at .* completed after [0-9]* wait states, the bound is" $(BENCH_WAIT_FAULT)/$$name.log; \
-		test -z "$$(grep '^  ERROR' $(BENCH_WAIT_FAULT)/$$name.log | grep -v 'wait states, the bound is')"; \
+		test -z "$$(grep '^  ERROR' $(BENCH_WAIT_FAULT)/$$name.log | grep -vE 'wait states, (the bound is|at phase p = )')"; \
 	done
 	@echo "bench-wait-fault: the runs failed on the early acknowledge at both periods, on the wait states alone, as they must"
 

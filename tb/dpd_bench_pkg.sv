@@ -464,8 +464,62 @@ package dpd_bench_pkg;
       end
     endtask
 
+    // Read the time in ps through a realtime variable, because Verilator gives $realtime in whole ns when it is
+    // cast to an integer directly
+    function longint time_ps();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    // Record the time of each clk_fab rising edge under the count of the monitor's tick 20 ps before it
+    task record_fab_rises();
+      longint now_ps;
+      longint last_ps;
+      longint tick_ps;
+      int slot;
+      last_ps = -1;
+      forever begin
+        @(posedge vif.clk_fab);
+        now_ps = time_ps();
+        if (now_ps != last_ps) begin
+          slot = int'(fab_edge % EDGE_HISTORY);
+          fab_rise_ps[slot] = now_ps;
+          fab_rise_number[slot] = fab_edge;
+          tick_ps = longint'(fab_tick_time * 1000.0);
+          if (fab_edge > 0 && now_ps - tick_ps != 20)
+            fail($sformatf("bench: clk_fab rose %0d ps after tick %0d of the monitor, not 20 ps", now_ps - tick_ps,
+                           fab_edge));
+          last_ps = now_ps;
+        end
+      end
+    endtask
+
+    // Record the time of each clk_core rising edge
+    task record_core_rises();
+      longint now_ps;
+      longint last_ps;
+      last_ps = -1;
+      forever begin
+        @(posedge vif.clk_core);
+        now_ps = time_ps();
+        if (now_ps != last_ps) begin
+          if (last_ps >= 0 && now_ps - last_ps != core_period_ps)
+            fail($sformatf("bench: clk_core rose %0d ps after its previous edge, the run's period is %0d ps",
+                           now_ps - last_ps, core_period_ps));
+          core_rise_ps[int'(core_rise_count % EDGE_HISTORY)] = now_ps;
+          core_rise_count++;
+          last_ps = now_ps;
+        end
+      end
+    endtask
+
     task fab_monitor();
       logic fab_effective;
+      fork
+        record_fab_rises();
+        record_core_rises();
+      join_none
       forever begin
         @(negedge vif.clk_fab);
         #(1.23);
@@ -560,6 +614,15 @@ package dpd_bench_pkg;
     int bound_low [2][WAIT_KINDS];
     int bound_high [2][WAIT_KINDS];
 
+    // Rising-edge times of both clocks in ps, clk_fab edges by the monitor's count
+    localparam int EDGE_HISTORY = 128;
+    longint fab_rise_ps [EDGE_HISTORY];
+    longint fab_rise_number [EDGE_HISTORY];
+    longint core_rise_ps [EDGE_HISTORY];
+    longint core_rise_count = 0;
+    int exact_count = 0;
+    int exact_ties = 0;
+
     task bus_add(input logic write, input logic [15:0] address, input logic [31:0] data,
                            input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ);
       transfer_t transfer;
@@ -641,6 +704,38 @@ package dpd_bench_pkg;
       return core_periods * core_period_ps / fab_period_ps;
     endfunction
 
+    // Time p from a clk_fab rising edge to the first clk_core rising edge after it, or 0 where the histories no
+    // longer reach back to that edge
+    function int request_phase(input longint fab_number);
+      longint start_ps;
+      longint first_ps;
+      longint oldest;
+      int slot;
+      slot = int'(fab_number % EDGE_HISTORY);
+      if (fab_rise_number[slot] != fab_number) return 0;
+      start_ps = fab_rise_ps[slot];
+      first_ps = -1;
+      oldest = core_rise_count > EDGE_HISTORY ? core_rise_count - EDGE_HISTORY : 0;
+      for (longint c = core_rise_count - 1; c >= oldest; c--) begin
+        if (core_rise_ps[int'(c % EDGE_HISTORY)] <= start_ps) return first_ps < 0 ? 0 : int'(first_ps - start_ps);
+        first_ps = core_rise_ps[int'(c % EDGE_HISTORY)];
+      end
+      return 0;
+    endfunction
+
+    // Phase taken back into (0, Tc]
+    function int wrap_phase(input int phase);
+      if (phase <= 0) return phase + core_period_ps;
+      if (phase > core_period_ps) return phase - core_period_ps;
+      return phase;
+    endfunction
+
+    // Wait states at phase p of an access that waits for no earlier acknowledge (interface document, Wait states)
+    function int phase_waits(input int kind, input int edges, input int phase);
+      if (kind == WAIT_CORE_ERROR) return 5 + (4 * core_period_ps + phase) / fab_period_ps;
+      return 4 + ((edges - 1) * core_period_ps + phase) / fab_period_ps;
+    endfunction
+
     // Hold every transfer to the wait states of its kind at the periods of this run (interface document, Wait
     // states). A request that rises g clk_fab edges after the previous one fell waits for that acknowledge to fall
     // first, which adds up to 2 - g + floor(3 Tc / Tf) edges.
@@ -655,6 +750,10 @@ package dpd_bench_pkg;
       int later_low;
       int later_high;
       int behind;
+      int phase;
+      int exact;
+      int early;
+      int late;
       transfer = bus[t];
       if (transfer.other) return;
       waits = int'(transfer.done_fab_edge - transfer.issue_fab_edge) - 1;
@@ -696,6 +795,26 @@ package dpd_bench_pkg;
       if (waits < low || waits > high)
         fail($sformatf("%s %h (%s) completed after %0d wait states, the bound is %0d..%0d", transfer_kind(transfer),
                        transfer.address, wait_kind_name(kind, behind), waits, low, high));
+
+      // Hold a core access that waits for no earlier acknowledge to the count at the phase of its request, raised
+      // at edge A + 1. Where a synchronizer samples within 2 ps of its input changing, event order decides, so the
+      // counts at 2 ps either side are taken too.
+      if (behind == 0 && kind != WAIT_LOCAL && kind != WAIT_REFUSED && kind != WAIT_CORE_RESET) begin
+        phase = request_phase(transfer.issue_fab_edge + 1);
+        if (phase <= 0) begin
+          fail($sformatf("bench: no clk_core edge recorded after clk_fab edge %0d for %s %h",
+                         transfer.issue_fab_edge + 1, transfer_kind(transfer), transfer.address));
+        end else begin
+          exact = phase_waits(kind, edges, phase);
+          early = phase_waits(kind, edges, wrap_phase(phase - 2));
+          late = phase_waits(kind, edges, wrap_phase(phase + 2));
+          exact_count++;
+          if (early != exact || late != exact) exact_ties++;
+          if (waits != exact && waits != early && waits != late)
+            fail($sformatf("%s %h (%s) completed after %0d wait states, at phase p = %0d ps the interface document gives %0d",
+                           transfer_kind(transfer), transfer.address, wait_kind_name(kind, behind), waits, phase, exact));
+        end
+      end
     endtask
 
     // Run every queued transfer, pipelined, until a clk_fab reset aborts the rest
@@ -2694,6 +2813,8 @@ package dpd_bench_pkg;
                      bound_high[behind][kind], wait_count[behind][kind]);
         end
       end
+      $display("wait states: %0d core accesses held to the exact count at their phase, %0d of them within 2 ps of a change",
+               exact_count, exact_ties);
       if (compared_samples == 0) fail("no output sample was compared");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
