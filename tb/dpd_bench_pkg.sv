@@ -2003,6 +2003,254 @@ package dpd_bench_pkg;
                saturation_hits[FLAG_OUTPUT_LAYER], saturation_hits[FLAG_OUTPUT]);
       for (int b = 0; b < 8; b++)
         if (saturation_hits[b] == 0) fail($sformatf("saturation: stage %0d never saturated", b));
+
+      booth_digits_case();
+    endtask
+
+    // Booth digits at full scale
+
+    // Weights W_i with (w3 w2 w1) = i, (w5 w4) = i mod 4, (w7 w6) = (i0, i2) and w0 = i1, so that together they
+    // give every radix-4 digit code in every digit position (digit 0 has only its four even codes). They are kept
+    // in an order whose windows of two and four weights sum to at most 38 and 76 in magnitude, because two
+    // windows set a layer-1 neuron's power terms and four set a layer-2 or output neuron's sum.
+    localparam logic [7:0] BOOTH_WEIGHTS [8] = '{8'h00, 8'hDA, 8'h48, 8'h92, 8'h6D, 8'hB7, 8'h25, 8'hFF};
+    localparam int BOOTH_SETS = 8;
+    localparam int BOOTH_SET_NUMBER = 20;
+    localparam int BOOTH_LEAD = MIN_LEAD + 4;
+    localparam int BOOTH_SAMPLES = 12;
+    localparam logic [15:0] BOOTH_SMALL = 16'd200;
+
+    logic booth_watch;
+    int booth_samples [1:3][4][8][8][2];
+    logic [15:0] booth_history [4];
+
+    // Set s of the case for one layer. That layer takes the weights in a Latin-square order, so that over the
+    // eight sets every weight slot holds every W_i. Ahead of layers 2 and 3, layer 1 and the sign activations
+    // turn the sign of the I tap into full-scale hidden outputs. Behind layers 1 and 2, weights of 64 and
+    // activations of slope 2 or 1 carry a change of one neuron's result to a correction that moves by at least
+    // one LSB, with no accumulator saturated.
+    function weight_set_t booth_set(input int layer, input int s);
+      weight_set_t set;
+      set = '0;
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < 8; k++)
+          set[8 * (8 * n + k) +: 8] = layer == 1 ? BOOTH_WEIGHTS[(s + k + 2 * n) % 8] : (k == 0 ? 8'd127 : 8'd0);
+        for (int k = 0; k < 4; k++) begin
+          if (layer == 2) set[320 + 8 * (4 * n + k) +: 8] = BOOTH_WEIGHTS[(s + 4 * (n % 2) + 2 * (n / 2) + k) % 8];
+          else if (layer == 1) set[320 + 8 * (4 * n + k) +: 8] = k == n ? 8'd64 : 8'd0;
+          else set[320 + 8 * (4 * n + k) +: 8] = k == 0 ? 8'd64 : 8'd0;
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        for (int k = 0; k < 4; k++)
+          set[512 + 8 * (4 * m + k) +: 8] = layer == 3 ? BOOTH_WEIGHTS[(s + 4 * m + k) % 8] : 8'd64;
+        // Keep the layer-1 case's corrections of about 24 LSB against the sign of the full-scale input, so that the
+        // output stays off the rails
+        set[576 + 16 * m +: 16] = layer == 1 ? 16'd1024 : 16'd0;
+      end
+      return set;
+    endfunction
+
+    function string booth_layer_name(input int layer);
+      return layer == 3 ? "the output layer" : $sformatf("layer %0d", layer);
+    endfunction
+
+    // Activation of one slope code in every segment, no offset
+    function act_params_t booth_slope(input int code);
+      return {40'd0, 3'(code), 3'(code), 3'(code), 3'(code), 30'd0};
+    endfunction
+
+    // Full scale with the sign of y: -512 below zero, 511 from zero up
+    function act_params_t booth_sign();
+      return {10'd511, 10'd511, 10'd511, 10'(-512), 12'd0, 10'd511, 10'd511, 10'd0};
+    endfunction
+
+    // Write the words of a set that its address does not hold yet
+    task booth_load(input weight_set_t set, input int bank, input int set_number);
+      int address;
+      int words [$];
+      address = bank * 64 + set_number;
+      if (!bank_writable(bank)) fail($sformatf("bench: load into bank %0d, which is locked", bank));
+      bus.delete();
+      for (int sram = 0; sram < 10; sram++) begin
+        if (!sram_known[sram][address] || sram_mirror[sram][address] != set[64 * sram +: 64]) begin
+          words.push_back(sram);
+          bus_add(1'b1, sram_address(sram, bank, set_number, 0), set[64 * sram +: 32]);
+          bus_add(1'b1, sram_address(sram, bank, set_number, 1), set[64 * sram + 32 +: 32]);
+        end
+      end
+      if (words.size() == 0) return;
+      bus_run();
+      foreach (words[w]) begin
+        if (bus[2 * w].error || bus[2 * w + 1].error)
+          fail($sformatf("load of bank %0d set %0d: SRAM %0d write got ERROR", bank, set_number, words[w]));
+        sram_mirror[words[w]][address] = set[64 * words[w] +: 64];
+        sram_known[words[w]][address] = 1'b1;
+      end
+    endtask
+
+    // Queue the samples of one set. The layer-1 case sends I and Q at full scale in runs of three of one sign, so
+    // that every third sample has all six taps at full scale of one sign and both powers at full scale. The other
+    // cases alternate small I and Q of both signs, which set the sign of every hidden output.
+    task booth_stimulus(input int layer, input int count);
+      logic negative;
+      for (int t = 0; t < count; t++) begin
+        if (layer == 1) begin
+          negative = (vector_count / 3) % 2;
+          vector_samples[vector_count] = '0;
+          vector_samples[vector_count][127:96] = negative ? {16'h8000, 16'h8000} : {16'h7FFF, 16'h7FFF};
+        end else begin
+          negative = vector_count % 2;
+          vector_samples[vector_count] = '0;
+          vector_samples[vector_count][127:96] = negative ? {-BOOTH_SMALL, BOOTH_SMALL} : {BOOTH_SMALL, -BOOTH_SMALL};
+        end
+        vector_count++;
+      end
+    endtask
+
+    // Count, for each sample under a set of the case, the weight slots of the layer under test whose input is at
+    // full scale while no layer and no output saturates, by the weight held and the sign of the input
+    task booth_monitor();
+      logic [31:0] last_index;
+      logic [15:0] out_i;
+      logic [15:0] out_q;
+      logic [7:0] flags;
+      logic [7:0] hidden_flags;
+      int u[8];
+      int hidden1[4];
+      int hidden2[4];
+      int layer;
+      int x;
+      int weight_index;
+      logic [7:0] weight;
+
+      last_index = model_index;
+      while (booth_watch) begin
+        core_step();
+        if (model_index == last_index) continue;
+        last_index = model_index;
+
+        // Find the case's set in force
+        layer = 0;
+        for (int l = 1; l <= 3; l++)
+          for (int s = 0; s < BOOTH_SETS; s++)
+            if (force_loaded && force_set == booth_set(l, s)) layer = l;
+        if (layer != 0) begin
+          reference_sample(force_set, force_act1, force_act2, neurons, 1'b1, vif.cfr_i, vif.cfr_q, booth_history[0],
+                           booth_history[1], booth_history[2], booth_history[3], out_i, out_q, flags);
+          hidden_flags = '0;
+          network_inputs(vif.cfr_i, vif.cfr_q, booth_history[0], booth_history[1], booth_history[2], booth_history[3],
+                         u, hidden_flags);
+          hidden_layers(force_set, force_act1, force_act2, neurons, u, hidden1, hidden2, hidden_flags);
+          if (flags[7:2] == '0 && out_i != 16'h7FFF && out_i != 16'h8000 && out_q != 16'h7FFF &&
+              out_q != 16'h8000) begin
+            for (int n = 0; n < (layer == 3 ? 2 : 4); n++) begin
+              for (int k = 0; k < (layer == 1 ? 8 : 4); k++) begin
+                case (layer)
+                  1: begin weight = force_set[8 * (8 * n + k) +: 8]; x = u[k]; end
+                  2: begin weight = force_set[320 + 8 * (4 * n + k) +: 8]; x = hidden1[k]; end
+                  default: begin weight = force_set[512 + 8 * (4 * n + k) +: 8]; x = hidden2[k]; end
+                endcase
+                weight_index = -1;
+                for (int i = 0; i < 8; i++) if (BOOTH_WEIGHTS[i] == weight) weight_index = i;
+                if (weight_index >= 0 && (x == 511 || x == -512)) booth_samples[layer][n][k][weight_index][x < 0]++;
+              end
+            end
+          end
+        end
+        booth_history[2] = booth_history[0];
+        booth_history[3] = booth_history[1];
+        booth_history[0] = vif.cfr_i;
+        booth_history[1] = vif.cfr_q;
+      end
+    endtask
+
+    // Drive every Booth digit code of every weight of each layer with full-scale inputs of both signs (of the
+    // positive sign alone for the power terms), with no accumulator saturated, so that a wrong digit shows in a
+    // sample. Each layer gets eight sets at one bank address each, rewritten in turn.
+    task booth_digits_case();
+      int bank;
+      int fewest;
+      int missing;
+      int wanted;
+      logic [31:0] target;
+      longint compared_before;
+      logic [31:0] index_before;
+      act_params_t act1;
+      act_params_t act2;
+
+      if (neurons != 4) begin
+        fail($sformatf("Booth digit case: written for H = 4, the design reports %0d", neurons));
+        return;
+      end
+      pause_stream();
+      wait_swap_done();
+      wait_drain();
+      compared_before = compared_samples;
+      index_before = model_index;
+      bank = active_valid ? 1 - active_bank : 0;
+      foreach (booth_samples[l, n, k, i, s]) booth_samples[l][n][k][i][s] = 0;
+      booth_history = '{prev1_i, prev1_q, prev2_i, prev2_q};
+      vector_position = 0;
+      vector_count = 0;
+      booth_watch = 1'b1;
+      fork
+        booth_monitor();
+      join_none
+
+      for (int layer = 1; layer <= 3; layer++) begin
+        $display("[saturation] Booth digits of %s", booth_layer_name(layer));
+        act1 = layer == 1 ? booth_slope(5) : booth_sign();
+        act2 = layer == 1 ? booth_slope(5) : layer == 2 ? booth_slope(4) : booth_sign();
+        write_activation(act1, act2, 1'b1, "Booth digit case");
+        for (int s = 0; s < BOOTH_SETS; s++) begin
+          booth_load(booth_set(layer, s), bank, BOOTH_SET_NUMBER);
+          target = model_index + BOOTH_LEAD;
+          swap_expect(bank, BOOTH_SET_NUMBER, target, RESULT_ACCEPTED,
+                      $sformatf("Booth digit set %0d of %s", s, booth_layer_name(layer)));
+          booth_stimulus(layer, BOOTH_LEAD + BOOTH_SAMPLES);
+          stream(100, DATA_VECTORS);
+          wait_index(target + BOOTH_SAMPLES);
+          pause_stream();
+          wait_swap_done();
+          bank = 1 - bank;
+        end
+      end
+      wait_drain();
+      booth_watch = 1'b0;
+      core_step();
+
+      // Every sample of the case reached the scoreboard
+      if (compared_samples - compared_before != longint'(model_index - index_before))
+        fail($sformatf("Booth digit case: %0d samples sent, %0d compared", model_index - index_before,
+                       compared_samples - compared_before));
+
+      // Every weight in every slot with both signs, the power terms with the positive sign
+      for (int layer = 1; layer <= 3; layer++) begin
+        fewest = -1;
+        missing = 0;
+        wanted = 0;
+        for (int n = 0; n < (layer == 3 ? 2 : 4); n++) begin
+          for (int k = 0; k < (layer == 1 ? 8 : 4); k++) begin
+            for (int i = 0; i < 8; i++) begin
+              for (int sign = 0; sign < 2; sign++) begin
+                if (layer == 1 && k >= 6 && sign == 1) continue;
+                wanted++;
+                if (booth_samples[layer][n][k][i][sign] == 0) begin
+                  missing++;
+                  if (missing <= 5)
+                    fail($sformatf("Booth digit case: %s neuron %0d input %0d never took weight %h at %s full scale",
+                                   booth_layer_name(layer), n, k, BOOTH_WEIGHTS[i], sign ? "negative" : "positive"));
+                end
+                if (fewest < 0 || booth_samples[layer][n][k][i][sign] < fewest)
+                  fewest = booth_samples[layer][n][k][i][sign];
+              end
+            end
+          end
+        end
+        $display("[saturation] Booth digits of %s: %0d of %0d weight, slot and sign combinations, fewest %0d samples",
+                 booth_layer_name(layer), wanted - missing, wanted, fewest);
+      end
     endtask
 
     // Resets alone, together, in traffic, at their minimum length

@@ -86,22 +86,19 @@ package dpd_ref_pkg;
     return sat(term + offset, 10, flags, flag);
   endfunction
 
-  // Correction of one sample for a given set; inputs u0..u7 as in the specification
-  function automatic void network(input weight_set_t set, input act_params_t act1, input act_params_t act2,
-                                  input int neurons, input int u[8], output int correction_i,
-                                  output int correction_q, inout logic [7:0] flags);
+  // Hidden-layer outputs of one sample for a given set; inputs u0..u7 as in the specification
+  function automatic void hidden_layers(input weight_set_t set, input act_params_t act1, input act_params_t act2,
+                                        input int neurons, input int u[8], output int hidden1[4], output int hidden2[4],
+                                        inout logic [7:0] flags);
     logic [319:0] group1;
     logic [191:0] group2;
-    logic [127:0] group3;
-    int hidden1[4];
-    int hidden2[4];
     int acc;
     int y;
-    int result[2];
 
     group1 = set[319:0];
     group2 = set[511:320];
-    group3 = set[639:512];
+    hidden1 = '{0, 0, 0, 0};
+    hidden2 = '{0, 0, 0, 0};
 
     // Layer 1
     for (int n = 0; n < neurons; n++) begin
@@ -118,6 +115,20 @@ package dpd_ref_pkg;
       y = shift_round(acc, 7, flags, FLAG_LAYER2);
       hidden2[n] = activate(y, act2, flags, FLAG_ACT2);
     end
+  endfunction
+
+  // Correction of one sample for a given set
+  function automatic void network(input weight_set_t set, input act_params_t act1, input act_params_t act2,
+                                  input int neurons, input int u[8], output int correction_i,
+                                  output int correction_q, inout logic [7:0] flags);
+    logic [127:0] group3;
+    int hidden1[4];
+    int hidden2[4];
+    int acc;
+    int result[2];
+
+    group3 = set[639:512];
+    hidden_layers(set, act1, act2, neurons, u, hidden1, hidden2, flags);
 
     // Output layer
     for (int m = 0; m < 2; m++) begin
@@ -128,6 +139,21 @@ package dpd_ref_pkg;
 
     correction_i = result[0];
     correction_q = result[1];
+  endfunction
+
+  // Network inputs u0..u7 of x[n] with its two earlier valid samples
+  function automatic void network_inputs(input logic [15:0] in_i, input logic [15:0] in_q,
+                                         input logic [15:0] prev1_i, input logic [15:0] prev1_q,
+                                         input logic [15:0] prev2_i, input logic [15:0] prev2_q, output int u[8],
+                                         inout logic [7:0] flags);
+    u[0] = round_tap(in_i, flags);
+    u[1] = round_tap(in_q, flags);
+    u[2] = round_tap(prev1_i, flags);
+    u[3] = round_tap(prev1_q, flags);
+    u[4] = round_tap(prev2_i, flags);
+    u[5] = round_tap(prev2_q, flags);
+    u[6] = round_power(in_i, in_q, flags);
+    u[7] = round_power(prev1_i, prev1_q, flags);
   endfunction
 
   // Output sample for x[n] with its two earlier valid samples
@@ -143,14 +169,7 @@ package dpd_ref_pkg;
     int correction_q;
 
     flags = '0;
-    u[0] = round_tap(in_i, flags);
-    u[1] = round_tap(in_q, flags);
-    u[2] = round_tap(prev1_i, flags);
-    u[3] = round_tap(prev1_q, flags);
-    u[4] = round_tap(prev2_i, flags);
-    u[5] = round_tap(prev2_q, flags);
-    u[6] = round_power(in_i, in_q, flags);
-    u[7] = round_power(prev1_i, prev1_q, flags);
+    network_inputs(in_i, in_q, prev1_i, prev1_q, prev2_i, prev2_q, u, flags);
 
     if (!loaded) begin
       out_i = in_i;
