@@ -598,51 +598,6 @@ function:
 function-1228:
 	signoff run signoff/dpd_1228.toml --only lock,design,bench --out build/function_1228
 
-# Seed sweep of the testbench at both periods, in the simulator and in the sign-off command's bench
-SWEEP := build/sweep
-SWEEP_RUNS := swaps:100:199 workload:100:131 rejects:100:131 blank:100:131 resets:100:131 crossing:100:131 \
-	directed:100:131 ahb:100:131 saturation:100:131
-SWEEP_JOBS ?= 8
-SWEEP_CONFIGS := dpd:design.json dpd_1228:designs/dpd_1228.json
-.PHONY: bench-sweep bench-sweep-signoff swaps-115-release-2.0
-
-bench-sweep: $(MODEL_AGREEMENT)/cells.v
-	for pair in $(SWEEP_CONFIGS); do \
-		name=$${pair%%:*}; design=$${pair#*:}; \
-		python3 scripts/bench_sweep.py --design $$design --runs $(SWEEP_RUNS) \
-			--models $(MODEL_AGREEMENT)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_SWEEP)' \
-			--jobs $(SWEEP_JOBS) --work $(SWEEP)/$$name --summary $(SWEEP)/$$name.csv || exit 1; \
-	done
-
-bench-sweep-signoff:
-	mkdir -p $(SWEEP)
-	for pair in $(SWEEP_CONFIGS); do \
-		name=$${pair%%:*}; design=$${pair#*:}; \
-		python3 scripts/bench_sweep.py --design $$design --runs $(SWEEP_RUNS) --work $(SWEEP) \
-			--write-design $(SWEEP)/$$name.json || exit 1; \
-		sed -e 's#^design = .*#design = "$(SWEEP)/'$$name'.json"#' -e '/^name = /d' signoff/$$name.toml \
-			> $(SWEEP)/$$name.toml; \
-		signoff run $(SWEEP)/$$name.toml --only bench -j 4 --out $(SWEEP)/signoff_$$name || exit 1; \
-	done
-
-# Run test=swaps, seed 115, with the testbench of release 2.0 in the sign-off command's bench, where it must fail
-# at 889 ps on a refusal for the lead of the second swap
-RELEASE_2_0 := c760edc
-swaps-115-release-2.0:
-	mkdir -p $(SWEEP)/release_2.0
-	git show $(RELEASE_2_0):tb/dpd_bench_pkg.sv > $(SWEEP)/release_2.0/dpd_bench_pkg.sv
-	! cmp -s tb/dpd_bench_pkg.sv $(SWEEP)/release_2.0/dpd_bench_pkg.sv
-	python3 scripts/bench_sweep.py --design design.json --runs swaps:115:115 --work $(SWEEP) \
-		--bench-file tb/dpd_bench_pkg.sv=$(SWEEP)/release_2.0/dpd_bench_pkg.sv \
-		--write-design $(SWEEP)/release_2.0/dpd.json
-	sed -e 's#^design = .*#design = "$(SWEEP)/release_2.0/dpd.json"#' -e '/^name = /d' signoff/dpd.toml \
-		> $(SWEEP)/release_2.0/dpd.toml
-	rc=0; signoff run $(SWEEP)/release_2.0/dpd.toml --only bench --out $(SWEEP)/release_2.0/signoff \
-		> $(SWEEP)/release_2.0/signoff.log || rc=$$?; cat $(SWEEP)/release_2.0/signoff.log; test $$rc -eq 1
-	grep -q "fail run/test=swaps,seed=115: .*bias-only swap: refusal .* has SWAP_STATUS 0001" \
-		$(SWEEP)/release_2.0/signoff.log
-	@echo "swaps-115-release-2.0: release 2.0's testbench failed on seed 115 at 889 ps, as it must"
-
 # Register fanout on the synthesized and the stitched netlists
 fanout: $(BUILD)/place_global.def
 	python3 scripts/check_fanout.py $(BUILD)/synth/dpd.v
@@ -949,6 +904,51 @@ bench-guard-fault: $(MODEL_AGREEMENT)/cells.v
 	grep -q "guard_cycles 0" $(BENCH_GUARD_FAULT)/run.log
 	grep -q "is zeroed by the guard, but dac zero 0, tap_valid 1" $(BENCH_GUARD_FAULT)/run.log
 	@echo "bench-guard-fault: the blank run failed on the output stage without a guard, as it must"
+
+# Seed sweep of the testbench at both periods, in the simulator and in the sign-off command's bench
+SWEEP := build/sweep
+SWEEP_RUNS := swaps:100:199 workload:100:131 rejects:100:131 blank:100:131 resets:100:131 crossing:100:131 \
+	directed:100:131 ahb:100:131 saturation:100:131
+SWEEP_JOBS ?= 8
+SWEEP_CONFIGS := dpd:design.json dpd_1228:designs/dpd_1228.json
+.PHONY: bench-sweep bench-sweep-signoff swaps-115-release-2.0
+
+bench-sweep: $(MODEL_AGREEMENT)/cells.v
+	for pair in $(SWEEP_CONFIGS); do \
+		name=$${pair%%:*}; design=$${pair#*:}; \
+		python3 scripts/bench_sweep.py --design $$design --runs $(SWEEP_RUNS) \
+			--models $(MODEL_AGREEMENT)/cells.v sim/fakeram7_128x64.sv --simulator '$(SIMULATE_SWEEP)' \
+			--jobs $(SWEEP_JOBS) --work $(SWEEP)/$$name --summary $(SWEEP)/$$name.csv || exit 1; \
+	done
+
+bench-sweep-signoff:
+	mkdir -p $(SWEEP)
+	for pair in $(SWEEP_CONFIGS); do \
+		name=$${pair%%:*}; design=$${pair#*:}; \
+		python3 scripts/bench_sweep.py --design $$design --runs $(SWEEP_RUNS) --work $(SWEEP) \
+			--write-design $(SWEEP)/$$name.json || exit 1; \
+		sed -e 's#^design = .*#design = "$(SWEEP)/'$$name'.json"#' -e '/^name = /d' signoff/$$name.toml \
+			> $(SWEEP)/$$name.toml; \
+		signoff run $(SWEEP)/$$name.toml --only bench -j 4 --out $(SWEEP)/signoff_$$name || exit 1; \
+	done
+
+# Run test=swaps, seed 115, with the testbench of release 2.0 in the sign-off command's bench, where it must fail
+# at 889 ps on a refusal for the lead of the second swap
+RELEASE_2_0 := c760edc
+swaps-115-release-2.0:
+	mkdir -p $(SWEEP)/release_2.0
+	git show $(RELEASE_2_0):tb/dpd_bench_pkg.sv > $(SWEEP)/release_2.0/dpd_bench_pkg.sv
+	! cmp -s tb/dpd_bench_pkg.sv $(SWEEP)/release_2.0/dpd_bench_pkg.sv
+	python3 scripts/bench_sweep.py --design design.json --runs swaps:115:115 --work $(SWEEP) \
+		--bench-file tb/dpd_bench_pkg.sv=$(SWEEP)/release_2.0/dpd_bench_pkg.sv \
+		--write-design $(SWEEP)/release_2.0/dpd.json
+	sed -e 's#^design = .*#design = "$(SWEEP)/release_2.0/dpd.json"#' -e '/^name = /d' signoff/dpd.toml \
+		> $(SWEEP)/release_2.0/dpd.toml
+	rc=0; signoff run $(SWEEP)/release_2.0/dpd.toml --only bench --out $(SWEEP)/release_2.0/signoff \
+		> $(SWEEP)/release_2.0/signoff.log || rc=$$?; cat $(SWEEP)/release_2.0/signoff.log; test $$rc -eq 1
+	grep -q "fail run/test=swaps,seed=115: .*bias-only swap: refusal .* has SWAP_STATUS 0001" \
+		$(SWEEP)/release_2.0/signoff.log
+	@echo "swaps-115-release-2.0: release 2.0's testbench failed on seed 115 at 889 ps, as it must"
 
 # Simulate the RTL and the routed netlist from power-up with every register unknown
 xprop: cell-models

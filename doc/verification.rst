@@ -22,8 +22,8 @@ including gaps, blank and the cycles around each reset.
      - the vectors at one sample per cycle with five swaps; prints ``samples_per_cycle`` and ``latency_cycles``,
        and gives the activity for power
    * - ``test=swaps`` (two seeds)
-     - swaps at exact targets with random gaps, back-to-back swaps by a retry loop, a bias-only swap, a swap
-       within the active bank
+     - swaps at exact targets with random gaps, back-to-back swaps by a retry loop at the smallest spacing of the
+       interface document (*Swap spacing*), a bias-only swap, a swap within the active bank
    * - ``test=rejects``
      - short lead, passed target, the 32-bit wrap, a second swap while pending, ERROR while ``CORE_RESET`` is set
    * - ``test=blank``
@@ -120,16 +120,45 @@ The twelve runs reach every bound but these: at 889 ps, 8 wait states for a read
 for an ERROR by a core reset right behind one, and at both periods 2 for an ERROR by a core reset that is not
 behind a core access. Those bounds stay at the values that the interface document derives.
 
+A core access that waits for no earlier acknowledge is also held to its exact count. The testbench records the
+time of every rising edge of both clocks, takes the phase *p* from edge *A* + 1 to the next clk_core edge, and
+checks the count that the interface document gives at that phase. Where a clk_core edge lies within 2 ps of
+edge *A* + 1, or the acknowledge within 2 ps of a clk_fab edge, event order decides, so the counts at *p* - 2 and
+*p* + 2 ps are taken too. Each run prints how many transfers it held to the exact count. The bounds alone let an
+acknowledge that rises two edges early for window accesses pass at 813.8 ps, where the slower and faster counts
+coincide.
+
 ``make bench-wait-fault`` shows the bounds failing. It applies ``tests/cases/early_acknowledge.patch`` to a copy
 of ``rtl/dpd_core_access.sv`` under ``build/``, which takes the request through one flip-flop instead of two, so
 that the core acknowledges every access one clk_core edge early and nothing else changes. The target runs
 ``test=ahb`` (seed 17) and ``test=directed`` (seed 16) in the simulator, first on the RTL, where they pass, and
-then on the copy at both periods, where each run must fail with the wait-state message and no other error. At
+then on the copy at both periods, where each run must fail with wait-state messages and no other error. At
 889 ps window reads complete after 5 wait states against a bound of 6, and at 813.8 ps activation writes after
 4 against 5. The target takes about 8 seconds and is part of ``make test``.
 
 A transfer that has no response for 64 clk_fab cycles ends the run with ``BENCH FAIL`` instead of waiting for the
 watchdog.
+
+Back-to-back swaps
+~~~~~~~~~~~~~~~~~~
+
+``test=swaps`` aims its second swap of each pair at the smallest spacing of the interface document (*Swap
+spacing*). It derives the retry period of its own loop from the longest wait states at the periods of the run,
+17 clk_fab cycles at 889 ps and 16 at 813.8 ps, and fails if one retry comes later than that. The bias-only swap
+runs at 70% input, evenly spread, which gives 60 samples at 889 ps and 62 at 813.8 ps. Swap A behind B runs at
+one sample per cycle, 78 and 80 samples. Every refusal must read ``SWAP_STATUS`` result 2 while the earlier swap
+can still be pending, at least one refusal must come, and both swaps are checked at their exact targets, with
+samples *T* - 1 and *T* told apart from the other set.
+
+Release 2.0 spaced both pairs by 64 samples over a stream that was valid at random in 70% of the cycles. A burst
+of valid samples could then use up the lead before the first retry after the first swap ended, and seed 115
+failed at 889 ps in the sign-off command's bench with a refusal for the lead. The seed replaces seed 11 in both
+design files. ``make swaps-115-release-2.0`` runs it with release 2.0's testbench, where it must fail.
+
+``make bench-sweep`` runs ``test=swaps`` with seeds 100 to 199 and every other test with seeds 100 to 131, at
+both periods, in the simulator, eight runs side by side, and ``make bench-sweep-signoff`` runs the same 356 runs
+of each period in the sign-off command's bench. A seed draws a different case in each, because their random
+generators differ.
 
 Results
 -------
