@@ -538,14 +538,15 @@ in *n* consecutive clk_core cycles. At one sample per cycle *V*\ (*n*) = *n*. Fo
 largest count.
 
 The rule follows from the timing of a command. Counting clk_core edges from the request as in *Wait states*, the
-core compares the target with *N* at the fourth edge and reads the pending state at the fifth. Let the first
-target sample be captured at edge *k*. The swap is no longer pending from edge *k* + 16 at the latest, so the
-last command refused for it reaches its fourth edge no later than *k* + 15. The first edge of a command comes
-*Tf* + *p* after its address phase with 0 < *p* <= *Tc*, so the fourth edges of two commands whose address phases
-are at most *R* apart lie less than *R* + *Tc* apart, which is at most ceil(*R* / *Tc*) edges. The next command
-therefore reaches its fourth edge by *k* + 15 + ceil(*R* / *Tc*). The index *N* that it is compared with counts
-the samples captured up to two edges before, which is at most *V*\ (13 + ceil(*R* / *Tc*)) samples after the
-first target, so *N* <= *T1* + 1 + *V*\ (13 + ceil(*R* / *Tc*)). The command is accepted when *T2* - *N* >= 16.
+core compares the target with *N* at the fourth edge and reads the pending state at the fifth. Let the targets be
+*T1* and *T2* = *T1* + *S*, and let sample *T1* be captured at edge *k*. The swap is no longer pending from edge
+*k* + 16 at the latest, so the last command refused for it reaches its fourth edge no later than *k* + 15. The
+first edge of a command comes *Tf* + *p* after its address phase with 0 < *p* <= *Tc*, so the fourth edges of two
+commands whose address phases are at most *R* apart lie less than *R* + *Tc* apart, which is at most ceil(*R* /
+*Tc*) edges. The next command therefore reaches its fourth edge by *k* + 15 + ceil(*R* / *Tc*). The index *N* that
+it is compared with counts the samples captured up to two edges before that edge, which is at most *V*\ (13 +
+ceil(*R* / *Tc*)) samples after the first target, so *N* <= *T1* + 1 + *V*\ (13 + ceil(*R* / *Tc*)). The command is
+accepted when *T2* - *N* >= 16.
 
 As an example, take a loop that writes ``SWAP_TARGET`` and ``SWAP_CMD`` back to back and, after an ERROR,
 reads ``SWAP_STATUS`` before it writes both again, with one idle clk_fab cycle after each access that the core

@@ -687,6 +687,11 @@ Releases
      - the 1.2288 GS/s grade on new base layers with the function of 1.2 and the pins, outline and M8, V8 and M9
        of 1.1, signed off at both grades
      - ``make gds`` or ``make signoff`` at its commit
+   * - 2.1
+     - ``0682a27``
+     - the testbench alone: the swap spacing of the interface document, exact wait-state counts and every Booth
+       digit at full scale, on the RTL and layout of 2.0
+     - ``make gds`` or ``make signoff`` at its commit, which rebuilds the final DEF of 2.0
 
 Each target checks out its commit under ``build/`` and runs that commit's own flow, so the released layouts are
 rebuilt exactly (``make start-1.2`` gives the final DEF of release 1.2's release run with the same SHA-256). The
@@ -696,6 +701,9 @@ the mainline's.
 Release 2.0 holds the function of release 1.2 in its RTL, testbench and model, and adds the 1.2288 GS/s grade on
 a new layout with the pins, pin order, outline and M8, V8 and M9 of release 1.1. Its release run is run record
 r31.
+
+Release 2.1 changes only the testbench, on the RTL of release 2.0 and its layout, which ``make signoff`` rebuilds
+with the same final DEF. Its release run is run record r34.
 
 Release guard
 ~~~~~~~~~~~~~

@@ -448,8 +448,10 @@ Seed 0
 
 Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
 and 109, ``make function`` and the release run r20 as 9, 98 and 110, the run with the wait-state bounds (r25) as
-9, 97 and 109 again, and the release run of release 2.0 (r31) as 9, 98 and 110, at both periods. Each behaves exactly like the design in every state that an input sequence
-reaches, so no test through the ports can catch it, and each stays listed here.
+9, 97 and 109 again, the release run of release 2.0 (r31) as 9, 98 and 110 at both periods, and the draws of
+release 2.1 (r33) as 9, 98 and 110 at 889 ps and 9, 97 and 109 at 813.8 ps. Each behaves exactly like the design
+in every state that an input sequence reaches, so no test through the ports can catch it, and each stays listed
+here.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +506,10 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
      - caught now, by the wait-state floors (first in ``test=resets``, seed 14), and by the bounds that replace
        them in run r25, where the draw numbered it 96. The slave still takes the right data, because the
        acknowledge crossing lasts longer than the SRAM read and readout, so only the timing changes. At 889 ps a
-       window read that follows no other core access completes after 5 wait states instead of 6.
+       window read that follows no other core access completes after 5 wait states instead of 6. At 813.8 ps it
+       stays inside the bound of 5 to 6 and survived the testbench of release 2.0 (run r31, number 98). The
+       exact count at the phase of the request catches it there since release 2.1 (``test=resets``, seed 14,
+       number 96; run r33).
    * - 1, 107, ``rtl/dpd_ahb_slave.sv``
      - request raised in the slave's wait for the previous acknowledge to fall, instead of after it
      - caught now, by the wait-state floors (first in ``test=resets``, seed 14) and by the sweep over two reads in
@@ -589,6 +594,51 @@ blanked edge, from the assertion and release case. The change's goal reads it as
 for exactly 1. Release 1.1 gives 0. ``make bench-guard-fault`` runs ``test=blank`` on a copy of the output stage
 without the guard terms, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
 
+Results of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes the testbench alone, on the RTL and layout of release 2.0. Its figures come from the release
+run r34 (``make signoff`` from a clean clone, then ``signoff run CONFIG --release``) and from run r33 for the
+further mutant draws (``signoff run CONFIG --only lock,design,bench,mutants,coverage --seed N -j 2``), the sweep
+and the Booth digit phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff/dpd.toml``, 889 ps
+     - ``signoff/dpd_1228.toml``, 813.8 ps
+   * - Bench on the RTL
+     - 12 of 12 runs pass, ``test=swaps`` seed 115 among them; 1.0 samples per cycle, latency 15, blank 2 edges,
+       guard 1 sample
+     - the same
+   * - Bench on the synthesized and routed netlists
+     - 24 of 24 pass, from three random starts and from all ones
+     - the same
+   * - Coverage
+     - 98.9% of lines (533 of 539), 99.0% of branches (200 of 202)
+     - the same
+   * - Mutants, seed 0
+     - 29 of 30, 18 of 20; survivors 9, 98 and 110
+     - 29 of 30, 18 of 20; survivors 9, 97 and 109 (the same mutants)
+   * - Mutants, seed 1
+     - 30 of 30, 19 of 20; survivor 94
+     - 30 of 30, 19 of 20; survivor 93 (the same mutant); mutants 1 and 96 (98 in r31) caught
+   * - Mutants, seed 2
+     - 29 of 30, 20 of 20; survivor 32, after mutants 6, 8 and 31 were proved equivalent
+     - the same
+   * - Booth digit phase of ``test=saturation``
+     - every weight, slot and sign combination driven (448, 256 and 128 in layers 1, 2 and the output layer)
+     - the same
+   * - Seed sweep (``make bench-sweep``, ``make bench-sweep-signoff``)
+     - 356 of 356 runs pass in the simulator and 356 of 356 in the sign-off command's bench
+     - the same
+   * - ``test=swaps`` seed 115 with release 2.0's testbench (``make swaps-115-release-2.0``)
+     - fails, as it must, with a refusal for the lead
+     - passes with release 2.0's testbench as well
+
+The own checks of the release run passed at both grades, as in release 2.0, on the same final DEF.
+
 Results of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -617,7 +667,7 @@ another, both giving the same figures. The further mutant draws come from ``sign
      - the same
    * - Mutants, seed 1
      - 30 of 30, 19 of 20; survivor 94
-     - 29 of 30, 18 of 20; survivors 94 and 1 (below)
+     - 29 of 30, 18 of 20; survivors 1, 94 and 98 (below)
    * - Mutants, seed 2
      - 29 of 30, 20 of 20; survivor 32, after mutant 8 and two others were proved equivalent
      - the same
@@ -634,12 +684,13 @@ another, both giving the same figures. The further mutant draws come from ``sign
      - 0 judged markers on 36 windows in the release run, and on 133 of the 150 windows over 61 runs (r32)
      - the same layout
 
-Survivors 9, 98, 110, 94 and 32 are the unreachable mutants of the tables under *Mutants*. Mutant 1 of seed 1
-is new and reachable: it inverts ``~recode[2*digit+1]`` in the Booth recoding of output neuron 0's weights
-(``rtl/dpd_pkg.sv``, line 43), so a weight digit of -2 is recoded as -1 and one of -1 as -2. At 889 ps
-``test=saturation`` (seed 18) catches it by wrong DAC samples from index 586 on, under its large negative set. At
-813.8 ps the same run passes, so the testbench does not catch it at the grade's period. The testbench is locked in
-this release, and the miss stays listed under *Known limits*.
+Survivors 9, 98, 110, 94 and 32 are the unreachable mutants of the tables under *Mutants*. Two survivors of seed 1
+at 813.8 ps were reachable. Mutant 1 inverts ``~recode[2*digit+1]`` in the ``two`` term of digit 3 of output neuron
+0's weight from input 0 (``rtl/dpd_pkg.sv``, line 43), so a digit code of 100 (-2) becomes -0 and one of 110 (-1)
+selects both multiples. At 889 ps ``test=saturation`` (seed 18) catches it by wrong DAC samples from index 586 on,
+under its large negative set. At 813.8 ps the same run passes. Mutant 98, the acknowledge raised in the decode
+cycle (mutant 97 of the table of seeds 1 and 2), stays inside the wait-state bounds at 813.8 ps. This run's list of
+survivors named mutant 1 and 94 only. Release 2.1 catches both (*Results of release 2.1*).
 
 The own checks of the run passed on the layout, each failing on its bad inputs (at both grades where it reads
 constraints): scan shift through 8 chains of 5,349 flip-flops with the 72 spare flip-flops off the chains, scan
@@ -733,23 +784,18 @@ Known limits
   testbench is therefore built from literal steps (``wait_ps``). The tools notes give the smallest case.
 * The latency check measures the pass-through path after reset. The timing of the correction path rests on the
   bit-exact swap runs of the testbench and on the model comparison.
-* The wait-state bounds hold over every phase of the two clocks, so a fault that moves an acknowledge by one
-  clk_core edge shows only where the count leaves the bound of its kind. One edge early is seen at 889 ps only for
-  window reads and at 813.8 ps only for accesses that the core answers on its fifth edge (activation writes and
-  ERRORs from the core). ``make bench-wait-fault`` is caught at each period through those kinds.
+* The wait-state bounds hold over every phase of the two clocks, so for an access right behind another a fault
+  that moves an acknowledge by one clk_core edge shows only where the count leaves the bound of its kind. One edge
+  early is seen there at 889 ps only for window reads and at 813.8 ps only for accesses that the core answers on
+  its fifth edge (activation writes and ERRORs from the core).
 * An ERROR of a core access is put down to a core reset from the testbench's own drive of ``rst_core_n``, from two
   clk_core edges before the address phase on. The bound of such an ERROR is wide (2 wait states to one more than the
   longest OKAY).
-* ``test=swaps`` fails with seed 115 at 889 ps on correct RTL (found in runs of every test with seeds 100 to
-  122 at both periods, outside sign-off). The retry loop of the bias-only swap sends a command every 40 ns, and at
-  70% input the time from the end of the first swap to the last index that still gives the second one its lead
-  of 16 can be shorter. A refusal then falls just before the first swap ends, and the next command is refused for
-  its lead. The seeds of the design file pass at both periods.
-* Mutant 1 of seed 1 (an inverted term of the Booth recoding of output neuron 0) survives at 813.8 ps, while
-  ``test=saturation`` catches it at 889 ps, from index 586 under its large negative set. Why the same run shows
-  no wrong sample at 813.8 ps was not traced. A directed output-layer case with full-scale inputs against weights whose digits
-  are -2 and -1, run at both periods, would catch it. It is not added, because the testbench is locked for
-  release 2.0.
+* The exact wait-state count is checked only for accesses that wait for no earlier acknowledge. An access right
+  behind another is held to the bounds alone.
+* The Booth digit phase of ``test=saturation`` is written for H = 4 and fails on a design that reports another
+  H. Its fault model covered the ``two`` term of the recoding (run r33); faults of the ``one`` and ``negative``
+  terms were not simulated.
 * The model comparison runs the RTL only, at one phase of the two clocks, and its event format has no resets
   and no reads.
 * The scan capture test runs in zero-delay simulation, so it checks the capture logic and the return of

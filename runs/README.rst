@@ -11,4 +11,5 @@ before and after.
 with the rows of each configuration under its name: ``dpd`` for release 2.0 at 1.125 GS/s and ``dpd_1228`` for
 the same layout at 1.2288 GS/s, both from the release run r31. The ``dpd_eco1`` rows are those of release 1.2's
 change order (run r23), which the mainline no longer signs off. The file must not be edited by hand. Every later
-sign-off run compares its main figures with it.
+sign-off run compares its main figures with it. Release 2.1's release run (r34) changed only the testbench and
+passed that comparison, so the rows of r31 stand.

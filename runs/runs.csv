@@ -50,3 +50,5 @@ r30a,e550a90,sign-off timing,func,SS,clk_core,31.1,0,0,9.9,0,,,,60,"grade flow w
 r30b,e550a90,sign-off timing,func,SS,clk_core,28.9,0,0,9.8,0,,,,60,"grade flow with placement seed 3, sign-off timing, clocks, routing and frozen at 813.8 ps and 889 ps (+104.1 ps); shift +43.5 ps at 813.8 ps; no clock driver upsized; hold at FF"
 r31,c760edc,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"release 2.0 run from clean clones: make signoff --record at 09beee9, then make signoff at c760edc: SIGNOFF PASS for dpd (889 ps, setup +78.1 ps) and dpd_1228 (813.8 ps, setup +30.2 ps, shift +60.6 ps), every own check at both grades; signoff run --release PASS on both; final DEF 3d222b5a as r29; make start-1.2 gives r23's DEFs; power 48.7 mW and IR 1.55% at 813.8 ps, 44.5 mW and 1.41% at 889 ps, estimates; hold at FF"
 r32,31f100d,final layout,,,,,,,,,0,25746,4463,60.0,"sign-off's DRC under 60 further seeds on the release 2.0 layout (dpd_1228.toml --only drc): with the default draw 133 of 150 windows, 0 judged markers, 12,846 to 17,043 stock markers a run; 15 of the 65 windows of the changed straps undrawn, all over SRAMs; the DRC_SEEDS default of 20 seeds reaches 129 and every reached strap window; seed 26 under dpd.toml draws the same"
+r33,0682a27,testbench,,,,,,,,,,,,,"release 2.1 testbench on the RTL of 2.0: swap spacing of the interface document (60/78 samples at 889 ps, 62/80 at 813.8 ps), exact wait-state counts, Booth digit phase in test=saturation; sweep of 356 runs per period in the simulator and in sign-off's bench all pass; seed 115 fails with release 2.0's testbench; mutants seeds 0-2 at both grades: mutant 1 and the early-acknowledge mutant of seed 1 caught at 813.8 ps, survivors unreachable; coverage 98.9/99.0%"
+r34,0682a27,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"release 2.1 run from a clean clone: make signoff gives SIGNOFF PASS for dpd (889 ps, +78.1 ps) and dpd_1228 (813.8 ps, +30.2 ps), record passes without --record, every own check at both grades; final DEF 3d222b5a as r31; signoff run --release on both"
