@@ -43,7 +43,8 @@ including gaps, blank and the cycles around each reset.
        another slave, and a read of every SRAM while a swap is pending, which leaves the complement of the
        staged word on each SRAM's read data until the swap lands
    * - ``test=saturation``
-     - full-scale and most-negative inputs, saturation in every layer and at the output
+     - full-scale and most-negative inputs, saturation in every layer and at the output, then every Booth digit
+       code in every digit position of every weight, against full-scale inputs of both signs (run r33)
 
 Every run holds every transfer to the shortest and longest wait states of its kind that the interface document
 gives (*Wait states*). The testbench computes both bounds for each transfer from the clk_core period of the run

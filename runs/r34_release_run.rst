@@ -18,6 +18,17 @@ everything from a clean clone of commit 0682a27 with its history and an empty bu
    step 1: SIGNOFF PASS for ``dpd`` (30 checks, 10 min 27 s) and ``dpd_1228`` (30 checks, 10 min 34 s), with 4
    checks not applicable in each (antenna, rebuilt, levels, faults).
 
+The verdict lines of step 1:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 240 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dpd: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 256 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dpd_1228: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Results
 -------
 
