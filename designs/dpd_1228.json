@@ -78,7 +78,7 @@
       "+test=saturation +seed=18",
       "+test=resets +seed=19 +verilator+rand+reset+1",
       "+test=swaps +seed=20 +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=crossing +seed=21"
+      "+test=crossing +seed=21 +clk_core_ns=1.52"
     ]
   },
   "spec": "doc/specification.rst",

@@ -583,6 +583,7 @@ package dpd_bench_pkg;
       logic [7:0] other_waits;
       logic error;
       logic aborted;
+      logic at_reset;
       longint issue_edge;
       longint done_edge;
       longint issue_fab_edge;
@@ -591,6 +592,7 @@ package dpd_bench_pkg;
 
     transfer_t bus [$];
     longint transfers_done;
+    logic master_data_clears;
 
     // Wait-state kinds, each seen alone and right behind another core access
     localparam int WAIT_KINDS = 9;
@@ -847,6 +849,11 @@ package dpd_bench_pkg;
         fab_step();
         if (!vif.rst_fab_n) begin
           for (int t = (active >= 0 ? active : next); t < count; t++) bus[t].aborted = 1'b1;
+          if (seen_hready && next < count) begin
+            bus[next].at_reset = 1'b1;
+            bus[next].issue_edge = core_edge;
+            bus[next].issue_fab_edge = fab_edge;
+          end
           if (seen_hready) active = next < count ? next : -1;
           break;
         end
@@ -885,13 +892,14 @@ package dpd_bench_pkg;
           waits_left--;
         end
       end
-      // An aborted master still drives the write data of a transfer that the slave took
+      // Drive the data phase of a transfer that the slave took at the first edge of the reset. One master keeps
+      // its write data, and another clears them in its reset.
       if (!vif.rst_fab_n) begin
         @(negedge vif.clk_fab);
         vif.ahb_hsel = 1'b0;
         vif.ahb_htrans = TRANS_IDLE;
         vif.other_phase = 1'b0;
-        if (active >= 0 && bus[active].write) vif.ahb_hwdata = bus[active].data;
+        if (active >= 0 && bus[active].write) vif.ahb_hwdata = master_data_clears ? 32'd0 : bus[active].data;
       end
     endtask
 
@@ -2415,6 +2423,32 @@ package dpd_bench_pkg;
       return 1'b0;
     endfunction
 
+    // Take one transfer at F0, the first edge of a clk_fab reset of the minimum length, from a master whose write
+    // data clear in its reset. Then read SAMPLE_INDEX at F + 2, the first access after the reset, which waits for
+    // no acknowledge of an earlier request (interface document, Resets and Wait states).
+    task transfer_at_reset(input logic write, input logic [15:0] address, input logic [31:0] data, input string what);
+      logic [31:0] index;
+      longint release_tick;
+      int waits;
+      fab_step();
+      fab_reset_cycles = 4;
+      master_data_clears = 1'b1;
+      bus.delete();
+      bus_add(write, address, data);
+      bus_run();
+      master_data_clears = 1'b0;
+      if (!bus[0].at_reset) fail($sformatf("bench: %s %h was not taken at F0", what, address));
+      while (!vif.rst_fab_n) fab_step();
+      release_tick = fab_edge;
+      wait_fab(1);
+      core_reset_flag = 1'b1;
+      read_ok(ADDR_SAMPLE_INDEX, index, {what, " at F0, then SAMPLE_INDEX at F + 2"});
+      if (bus[0].issue_fab_edge != release_tick + 2) fail($sformatf("bench: SAMPLE_INDEX after %s was not at F + 2", what));
+      waits = int'(bus[0].done_fab_edge - bus[0].issue_fab_edge) - 1;
+      $display("  %s at F0, then SAMPLE_INDEX at F + 2 with %0d wait states (longest count %0d)", what, waits,
+               4 + fab_periods_in(6));
+    endtask
+
     task test_crossing();
       logic [63:0] old_word;
       logic [63:0] new_word;
@@ -2453,6 +2487,8 @@ package dpd_bench_pkg;
         wait_fab(6);
         crossing_outcome(sram, 1, 20 + offset, old_word, new_word, !bus[1].aborted && !bus[1].error, written,
                          $sformatf("clk_fab reset %0d cycles after the low half", offset));
+        if (bus[1].at_reset && written)
+          fail($sformatf("clk_fab reset %0d cycles after the low half: the high half taken at F0 was written", offset));
         written_count += int'(written);
         outcomes = {outcomes, written ? "N" : "o"};
       end
@@ -2555,6 +2591,7 @@ package dpd_bench_pkg;
           outcomes = {outcomes, "-"};
         end
         if (answered && !status[0]) fail("interrupted swap answered OKAY but is not pending");
+        if (bus[1].at_reset && status[0]) fail("swap command taken at F0 of a clk_fab reset is pending");
         check_swap_status("interrupted swap");
         clear_core_reset("interrupted swap");
         stream(100, DATA_REALISTIC);
@@ -2562,6 +2599,34 @@ package dpd_bench_pkg;
         wait_swap_done();
       end
       $display("[crossing] swap command under a clk_fab reset, A accepted: %s", outcomes);
+
+      // Transfers taken at F0 from a master whose write data clear in its reset have no effect. The reads come
+      // at several phases of the two clocks, since only some leave a request behind that the first access after
+      // the reset would wait for.
+      $display("[crossing] transfers taken at F0 of a clk_fab reset, with the write data cleared in the reset");
+      wait_swap_done();
+      sram = 3;
+      old_word = {$urandom, $urandom};
+      sram_write(sram, 0, 20, old_word, 1'b1, "F0 transfers");
+      write_ok(sram_address(sram, 0, 20, 0), 32'h1122_3344, "F0 transfers, low half");
+      transfer_at_reset(1'b1, sram_address(sram, 0, 20, 1), 32'hAABB_CCDD, "window high half");
+      sram_check(sram, 0, 20, "window high half taken at F0");
+
+      write_activation(random_activation(200), random_activation(200), 1'b1, "F0 transfers");
+      transfer_at_reset(1'b1, ADDR_ACT1 + 16'h8, ~act_register(shadow_act1, 2), "ACT1_OFFSET_LO write");
+      check_activation("activation register write taken at F0");
+
+      for (int phase_step = 0; phase_step < 8; phase_step++) begin
+        transfer_at_reset(1'b0, sram_address(sram, 0, 20, 1), 32'd0, "window read");
+        transfer_at_reset(1'b0, ADDR_SWAP_STATUS, 32'd0, "SWAP_STATUS read");
+        wait_core(random_range(0, 3));
+      end
+
+      clear_core_reset("F0 transfers");
+      write_ok(ADDR_SWAP_TARGET, model_index + 640, "F0 transfers");
+      transfer_at_reset(1'b1, ADDR_SWAP_CMD, {23'd0, 1'b1, 2'd0, 6'd12}, "SWAP_CMD");
+      check_swap_status("SWAP_CMD taken at F0");
+      clear_core_reset("F0 transfers");
     endtask
 
     // Directed reset cases
@@ -2978,7 +3043,8 @@ package dpd_bench_pkg;
     endtask
 
     task run();
-      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
+      if (!$value$plusargs("clk_core_ns=%f", core_period_ns))
+        if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
       core_period_ps = int'(core_period_ns * 1000.0);
       core_sample_ps = core_period_ps - int'(core_period_ns * 500.0) - 20;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2999,6 +3065,7 @@ package dpd_bench_pkg;
       fab_reset_cycles = 3;
       bus_garbage = 1'b1;
       bus_idle_request = 1'b0;
+      master_data_clears = 1'b0;
       vif.other_phase = 1'b0;
       vif.other_ready = 1'b1;
       vif.scan_en = 1'b0;

@@ -54,7 +54,9 @@ module dpd_tb;
 
   initial begin
     pins.clk_core = 1'b0;
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
+    // A run's own clk_core period comes ahead of the configured one
+    if (!$value$plusargs("clk_core_ns=%f", core_period_ns))
+      if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
     core_high_ps = int'(core_period_ns * 500.0);
     core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
     forever begin
