@@ -210,7 +210,8 @@ A clk_fab reset:
 
 * ends any AHB transfer in progress without a response. From edge *F0* + 2, where *F0* is the first edge that
   samples ``rst_fab_n`` low, until edge *F* + 2, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is
-  taken. A transfer taken at *F0* or *F0* + 1 may still reach the core and be done, without a response on the bus;
+  taken. A transfer taken before *F0* may still reach the core and be done, without a response on the bus, and one
+  taken at *F0* or *F0* + 1 has no effect;
 * sets the ``CORE_RESET`` status bit to 1, so that swap commands are refused until software clears it (see
   *Swap*). A core reset that falls inside a clk_fab reset is therefore never missed;
 * clears the low-half holding register's valid state only in the sense that its content becomes undefined;

@@ -216,11 +216,13 @@ module dpd_ahb_slave #(
           ready_out <= 1'b1;
         end
 
+        // Raise no request once the reset pin has been sampled low. The data phase of a transfer taken at that
+        // edge lies inside the reset, where the master drives no defined write data.
         CORE_DATA, CORE_START: begin
           if (core_in_reset_synced) begin
             state <= ERROR_FIRST;
             error_out <= 1'b1;
-          end else if (!acknowledge_synced) begin
+          end else if (!acknowledge_synced && !fab_reset_port) begin
             state <= CORE_WAIT;
             crossing_request <= 1'b1;
           end else begin
