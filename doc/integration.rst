@@ -236,7 +236,7 @@ Both resets are synchronous and active low, and each acts on its own clock domai
      - Minimum low time
      - First edge that accepts a transfer
    * - ``rst_core_n``
-     - 16 clk_core cycles
+     - 16 clk_core cycles and at least two clk_fab cycles
      - *R* + 2 after the first edge *R* that samples it high
    * - ``rst_fab_n``
      - 4 clk_fab cycles

@@ -166,6 +166,9 @@ port. The pair launched on ``dac_*`` at edge *e* appears on ``tap_*`` at edge *e
    * - ``tap_out_i``, ``tap_out_q``
      - ``dac_i``, ``dac_q`` as sent at edge *e* (zero when blanked or guarded)
 
+From edge *R0* + 2 of a core reset the tap is zero (see *Resets*), so the pair launched on the DAC port at
+*R0* + 1 is not shown.
+
 A sample zeroed by blank or by the guard still shows its input on ``tap_in_*`` and zero on ``tap_out_*``, with
 ``tap_valid`` low, so that the capture path does not train on a pair that the PA never saw. In releases 1.0 and
 1.1 ``tap_valid`` was low only for a sample zeroed by blank itself.
@@ -183,7 +186,7 @@ while the reset is low.
      - Minimum low time
      - First edge that accepts a transfer
    * - ``rst_core_n``
-     - 16 clk_core cycles
+     - 16 clk_core cycles and at least two clk_fab cycles
      - *R* + 2, where *R* is the first edge that samples ``rst_core_n`` high
    * - ``rst_fab_n``
      - 4 clk_fab cycles
@@ -191,14 +194,14 @@ while the reset is low.
 
 The reset passes through a port register and one level of replica registers, which is why the first transfer
 is accepted two edges after release. ``cfr_valid`` sampled at *R* or *R* + 1 is ignored, and the first valid
-sample at edge *R* + 2 or later has index 0. The 16-cycle minimum lets the clk_fab side see every core reset
-through its synchronizer (about 3 clk_fab cycles).
+sample at edge *R* + 2 or later has index 0. The two clk_fab cycles let the clk_fab side see every core reset
+through its synchronizer at any ratio of the two clock periods.
 
 A core reset:
 
 * clears every valid bit in the pipeline, so ``dac_valid`` and ``tap_valid`` are low and ``dac_*`` and
   ``tap_*`` are zero from edge *R0* + 2 until the first accepted sample leaves, where *R0* is the first edge that
-  samples ``rst_core_n`` low;
+  samples ``rst_core_n`` low, and the outputs launched at *R0* and *R0* + 1 are those of normal operation;
 * clears the tap delay line, so the first sample after reset sees zero for both earlier samples and their power;
 * cancels a pending swap, makes no bank active, and clears the set-loaded state, so that samples pass through
   unchanged (zero correction) until the first swap after the reset takes effect;
@@ -362,7 +365,9 @@ Register map
      - 0x1
      - [0] ``CORE_RESET``, sticky, set by every core reset and by the clk_fab reset, cleared by writing 1 while
        ``CORE_IN_RESET`` is 0 (setting wins over clearing);
-       [1] ``CORE_IN_RESET``, read-only, the synchronized core reset state
+       [1] ``CORE_IN_RESET``, read-only, the synchronized core reset state.
+       ``CORE_IN_RESET`` rises at the second or third clk_fab edge after clk_core edge *R0* + 2, and
+       ``CORE_RESET`` is set at the next clk_fab edge
    * - 0x0008
      - ``SWAP_TARGET``
      - RW
@@ -457,7 +462,7 @@ The SRAM word address is {bank, set}. A write of the low half is held in a clk_f
 SRAM, and gets OKAY unless one of the error rules above applies. It does not need the core. A write of the high half commits the word {high half, held low half} to the SRAM
 and gets OKAY, unless the bank is refused, in which case nothing is written and it gets ERROR. The held low half
 is the one most recently written, to any address, so software writes the low half and then the high half of
-each word. A read of either half reads the SRAM word and returns that half. Reads are never refused.
+each word. A read of either half reads the SRAM word and returns that half. The bank rules never refuse a read.
 
 Bank rules
 ~~~~~~~~~~
@@ -476,7 +481,7 @@ After a core reset no bank is active. A swap makes its bank the active bank when
    * - High-half write to any other bank
      - OKAY, word written
    * - Read of any word
-     - OKAY
+     - not refused
 
 Swap
 ----
