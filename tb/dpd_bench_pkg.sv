@@ -2455,6 +2455,7 @@ package dpd_bench_pkg;
       logic written;
       logic refused;
       logic answered;
+      logic taken_at_reset;
       int baseline;
       int written_count;
       int okay_count;
@@ -2471,28 +2472,30 @@ package dpd_bench_pkg;
       baseline = int'(bus[1].done_edge - bus[1].issue_edge);
       $display("[crossing] a high-half write takes %0d clk_core cycles", baseline);
 
-      // clk_fab reset, first sampled in each clk_fab cycle from the low half to past the response
+      // clk_fab reset, first sampled at each clk_fab edge from the low half's address phase to past the response
       written_count = 0;
       outcomes = "";
-      for (int offset = 0; offset <= baseline / 2 + 3; offset++) begin
+      for (int offset = 0; offset <= baseline / 2 + 5; offset++) begin
         sram = offset % 10;
         old_word = {$urandom, $urandom};
         sram_write(sram, 1, 20 + offset, old_word, 1'b1, "crossing setup");
         new_word = {$urandom, $urandom};
         crossing_write(sram, 1, 20 + offset, new_word);
-        while (bus[0].issue_edge == 0) fab_step();
         wait_fab(offset);
         fab_reset_cycles = 4;
         background_wait();
+        answered = !bus[1].aborted && !bus[1].error;
+        taken_at_reset = bus[1].at_reset;
         wait_fab(6);
-        crossing_outcome(sram, 1, 20 + offset, old_word, new_word, !bus[1].aborted && !bus[1].error, written,
-                         $sformatf("clk_fab reset %0d cycles after the low half", offset));
-        if (bus[1].at_reset && written)
-          fail($sformatf("clk_fab reset %0d cycles after the low half: the high half taken at F0 was written", offset));
+        crossing_outcome(sram, 1, 20 + offset, old_word, new_word, answered, written,
+                         $sformatf("clk_fab reset %0d edges after the low half", offset));
+        if (taken_at_reset && written)
+          fail($sformatf("clk_fab reset %0d edges after the low half: the high half taken at F0 was written", offset));
         written_count += int'(written);
-        outcomes = {outcomes, written ? "N" : "o"};
+        outcomes = {outcomes, written ? "N" : (taken_at_reset ? "f" : "o")};
       end
-      $display("[crossing] clk_fab reset sweep, o old and N new by cycle: %s", outcomes);
+      $display("[crossing] clk_fab reset sweep, o old and N new by cycle, f old with the high half taken at F0: %s",
+               outcomes);
       if (written_count == 0)
         fail("crossing: no write survived a clk_fab reset, even one sampled after the OKAY");
       clear_core_reset("clk_fab sweep");
@@ -2563,23 +2566,25 @@ package dpd_bench_pkg;
         fail("crossing: no core reset of the pair sweep was seen while the second read waited");
       clear_core_reset("pair sweep");
 
-      // A swap command under a clk_fab reset in each cycle is done entirely or not at all
+      // A swap command under a clk_fab reset first sampled at each edge from the SWAP_TARGET write on is done
+      // entirely or not at all
       load_set(random_set(-30, 30, -5000, 5000), 1, 50);
       outcomes = "";
-      for (int offset = 0; offset <= baseline / 2 + 3; offset++) begin
+      for (int offset = 0; offset <= baseline / 2 + 5; offset++) begin
         logic [31:0] status;
         logic [31:0] target;
         pause_stream();
+        fab_step();
         target = model_index + 40;
         bus.delete();
         bus_add(1'b1, ADDR_SWAP_TARGET, target);
         bus_add(1'b1, ADDR_SWAP_CMD, {23'd0, 1'b1, 2'd0, 6'd50});
         background_run();
-        while (bus[0].issue_edge == 0) fab_step();
         wait_fab(offset);
         fab_reset_cycles = 4;
         background_wait();
         answered = !bus[1].aborted && !bus[1].error;
+        taken_at_reset = bus[1].at_reset;
         wait_fab(6);
         read_ok(ADDR_SWAP_STATUS, status, "SWAP_STATUS after an interrupted command");
         if (status[0]) begin
@@ -2588,17 +2593,18 @@ package dpd_bench_pkg;
           model_result = RESULT_ACCEPTED;
           outcomes = {outcomes, "A"};
         end else begin
-          outcomes = {outcomes, "-"};
+          outcomes = {outcomes, taken_at_reset ? "f" : "-"};
         end
         if (answered && !status[0]) fail("interrupted swap answered OKAY but is not pending");
-        if (bus[1].at_reset && status[0]) fail("swap command taken at F0 of a clk_fab reset is pending");
+        if (taken_at_reset && status[0]) fail("swap command taken at F0 of a clk_fab reset is pending");
         check_swap_status("interrupted swap");
         clear_core_reset("interrupted swap");
         stream(100, DATA_REALISTIC);
         wait_index(target + 4);
         wait_swap_done();
       end
-      $display("[crossing] swap command under a clk_fab reset, A accepted: %s", outcomes);
+      $display("[crossing] swap command under a clk_fab reset, A accepted, f not accepted and taken at F0: %s",
+               outcomes);
 
       // Transfers taken at F0 from a master whose write data clear in its reset have no effect. The reads come
       // at several phases of the two clocks, since only some leave a request behind that the first access after
