@@ -610,7 +610,7 @@ fanout-fault:
 	@echo "fanout-fault: the check failed on the bad netlist, as it must"
 
 # The test command of the README
-test: model-check model-agreement model-agreement-fault bench-guard-fault fanout-fault function function-1228 bench-wait-fault index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
+test: model-check model-agreement model-agreement-fault bench-guard-fault fanout-fault function function-1228 bench-wait-fault bench-f0-fault index-wrap index-wrap-fault ci-flow fanout check-placed-fault vt-share spares-placed
 
 clean:
 	rm -rf $(BUILD) $(START_1_0) $(START_1_0).log $(START_1_1) $(START_1_1).log $(START_1_2) $(START_1_2).log
@@ -861,6 +861,42 @@ bench-wait-fault: $(BENCH_WAIT_FAULT)/cells.v
 		test -z "$$(grep '^  ERROR' $(BENCH_WAIT_FAULT)/$$name.log | grep -vE 'wait states, (the bound is|at phase p = )')"; \
 	done
 	@echo "bench-wait-fault: the runs failed on the early acknowledge at both periods, on the wait states alone, as they must"
+
+# Show the crossing runs failing on an RTL copy whose slave still raises the crossing request after the edge that
+# first samples rst_fab_n low. Both runs pass on the RTL and must fail on the copy at both grades' periods: a
+# transfer taken at F0 has an effect, and at 1.52 ns (seed 21) the first access after the reset also waits one
+# state too long.
+BENCH_F0_FAULT := build/bench_f0_fault
+BENCH_F0_RUNS := --run '+test=crossing +seed=15' --run '+test=crossing +seed=21 +clk_core_ns=1.52'
+.PHONY: bench-f0-fault
+
+bench-f0-fault: $(BENCH_WAIT_FAULT)/cells.v
+	rm -rf $(BENCH_F0_FAULT)
+	mkdir -p $(BENCH_F0_FAULT)/rtl
+	cp rtl/dpd_ahb_slave.sv $(BENCH_F0_FAULT)/rtl/
+	patch -p1 -d $(BENCH_F0_FAULT) --batch --forward --fuzz=0 --no-backup-if-mismatch \
+		-i $(abspath tests/cases/request_at_reset.patch) | tee $(BENCH_F0_FAULT)/patch.log
+	! grep -qE "offset|fuzz" $(BENCH_F0_FAULT)/patch.log
+	! cmp -s rtl/dpd_ahb_slave.sv $(BENCH_F0_FAULT)/rtl/dpd_ahb_slave.sv
+	for design in design.json designs/dpd_1228.json; do \
+		name=$$(basename $$design .json); \
+		python3 scripts/run_bench.py --design $$design --models $(BENCH_WAIT_FAULT)/cells.v sim/fakeram7_128x64.sv \
+			--simulator '$(SIMULATE_BENCH)' $(BENCH_F0_RUNS) --work $(BENCH_F0_FAULT)/runs/$$name.rtl; \
+		rc=0; python3 scripts/run_bench.py --design $$design --models $(BENCH_WAIT_FAULT)/cells.v sim/fakeram7_128x64.sv \
+			--simulator '$(SIMULATE_BENCH)' $(BENCH_F0_RUNS) \
+			--replace rtl/dpd_ahb_slave.sv=$(BENCH_F0_FAULT)/rtl/dpd_ahb_slave.sv \
+			--work $(BENCH_F0_FAULT)/runs/$$name > $(BENCH_F0_FAULT)/$$name.log || rc=$$?; \
+		cat $(BENCH_F0_FAULT)/$$name.log; test $$rc -eq 1; \
+		grep -q "run_bench: FAIL, 2 of 2 runs" $(BENCH_F0_FAULT)/$$name.log; \
+		for message in "the high half taken at F0 was written" "swap command taken at F0 of a clk_fab reset is pending" \
+			"window high half taken at F0: SRAM 3" "activation register write taken at F0" "SWAP_CMD taken at F0: SWAP_STATUS"; do \
+			test $$(grep -c "^  ERROR at .*$$message" $(BENCH_F0_FAULT)/$$name.log) -ge 2 || \
+				{ echo "bench-f0-fault: $$name: '$$message' is not reported by both runs"; exit 1; }; \
+		done; \
+		grep -q "^  ERROR at .*read 0014 (core register read) completed after 8 wait states, the bound is 7..7" \
+			$(BENCH_F0_FAULT)/$$name.log; \
+	done
+	@echo "bench-f0-fault: both crossing runs failed on the request raised after F0 at both periods, as they must"
 
 # Model against RTL: the committed cases as one event file, run by the model and by a testbench of the RTL
 MODEL_AGREEMENT := build/model_agreement

@@ -33,9 +33,13 @@ including gaps, blank and the cycles around each reset.
      - each reset alone and both together, in traffic, at the minimum length, with an access at *R* + 2 and
        *F* + 2, the sticky ``CORE_RESET`` bit
    * - ``test=crossing`` (two seeds)
-     - a clk_fab reset in each clk_fab cycle of an SRAM write and of a swap command, a core reset in each
-       clk_core cycle of the core side of an SRAM write and of two SRAM reads back to back, each followed by a
-       read that must complete
+     - a clk_fab reset first sampled at each clk_fab edge from the first address phase of an SRAM write and of a
+       swap command, a core reset in each clk_core cycle of the core side of an SRAM write and of two SRAM reads
+       back to back, each followed by a read that must complete; then a window high half, an ``ACT1_OFFSET_LO``
+       write, window and ``SWAP_STATUS`` reads at eight phases and a ``SWAP_CMD``, each taken at *F0* from a
+       master whose write data clear in its reset, read back, and followed by ``SAMPLE_INDEX`` at *F* + 2. Seed
+       21 runs clk_core at 1.52 ns (``+clk_core_ns``), where a request left behind by such a transfer would
+       hold up that read
    * - ``test=directed``
      - findings R14 to R16 of the design review, and a core reset with the marked sample in each stage
    * - ``test=ahb``
@@ -48,7 +52,7 @@ including gaps, blank and the cycles around each reset.
 
 Every run holds every transfer to the shortest and longest wait states of its kind that the interface document
 gives (*Wait states*). The testbench computes both bounds for each transfer from the clk_core period of the run
-(``+period_ns``) and the clk_fab period that it drives, which it measures between its own clk_fab edges, so the
+(``+clk_core_ns`` where a run gives it, else ``+period_ns``) and the clk_fab period that it drives, which it measures between its own clk_fab edges, so the
 same runs check both grades. For a core access it counts the clk_fab edges from the one at which the request of
 the previous core access fell (one edge before an OKAY completes, two before an ERROR completes) to the address
 phase, and adds the wait for that acknowledge to fall. An ERROR of a core access counts as refused before the core
@@ -136,6 +140,12 @@ that the core acknowledges every access one clk_core edge early and nothing else
 then on the copy at both periods, where each run must fail with wait-state messages and no other error. At
 889 ps window reads complete after 5 wait states against a bound of 6, and at 813.8 ps activation writes after
 4 against 5. The target takes about 8 seconds and is part of ``make test``.
+
+``make bench-f0-fault`` does the same for the transfers taken at *F0* of a clk_fab reset, with
+``tests/cases/request_at_reset.patch``, which restores the slave of release 2.1: its crossing request still rises
+at *F0* + 1. Both ``test=crossing`` runs must fail at both periods with every message of a transfer taken at
+*F0* having an effect, and seed 21 at 1.52 ns also with a ``SAMPLE_INDEX`` read after 8 wait states against 7.
+It takes about 15 seconds and is part of ``make test``.
 
 A transfer that has no response for 64 clk_fab cycles ends the run with ``BENCH FAIL`` instead of waiting for the
 watchdog.
