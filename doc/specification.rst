@@ -549,9 +549,12 @@ or a failing test, and its run record says which.
      - 4
      - first synthesis, run record r01
 
-Release 2.0 freezes the RTL of commit ``aa90ca2``, which merged release 1.2's release guard into the mainline.
-The RTL is unchanged since then (``rtl/`` is git tree ``4605f25`` at ``aa90ca2`` and at the release), so
-release 2.0 has the function, widths, rounding and 15-cycle latency of release 1.2.
+Release 2.0 freezes the RTL of commit ``aa90ca2``, which merged release 1.2's release guard into the mainline
+(``rtl/`` is git tree ``4605f25``), so release 2.0 has the function, widths, rounding and 15-cycle latency of
+release 1.2. Release 2.2 changes one condition of the AHB slave after a failing test (run record r35): the slave
+raises no crossing request once it has sampled ``rst_fab_n`` low, so that a transfer taken at the first edge of
+a clk_fab reset has no effect (interface document, *Resets*). ``rtl/`` is git tree ``66d575c`` since then, and
+the frozen values above are unchanged.
 
 The retime that run record r26 gives for the grade, which would register the breakpoint comparison and segment
 count in stages 5 and 9 and take about 200 ps out of stages 6 and 10, is not made. The layout closes without
