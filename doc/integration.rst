@@ -3,12 +3,12 @@ Integration notes
 
 ``dpd`` is delivered as a flat hard macro of 144.72 by 97.20 um with its supplies on M9. It takes one CFR sample
 per clk_core cycle on its west edge and sends the predistorted sample out of its east edge 15 cycles later, and
-an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 2.0: one layout that serves two
+an AHB-Lite slave on clk_fab loads and swaps the weight sets. This is release 2.2: one layout that serves two
 speed grades, 1.125 GS/s (clk_core at 889 ps) and 1.2288 GS/s (clk_core at 813.8 ps), with the function of
 release 1.2 and the outline, pins, pin order and M8 and M9 power mesh of release 1.1. It drops into either chip's
-floorplan in place of release 1.2. All figures below come from run record r29 (the sign-off run of this layout at
-both clocks) unless another run is named. Power and IR figures are estimates, because the SRAM has only a
-typical view.
+floorplan in place of releases 1.2, 2.0 and 2.1. All figures below come from run record r36 (the release run of
+this layout at both clocks) unless another run is named. Power and IR figures are estimates, because the SRAM
+has only a typical view.
 
 Speed grades
 ------------
@@ -26,11 +26,11 @@ Everything not in the table is the same in both grades.
      - 889 ps
      - 813.8 ps
    * - Setup slack at SS, functional and shift mode
-     - +78.1 and +135.8 ps
-     - +30.2 and +60.6 ps
+     - +104.7 and +121.2 ps
+     - +29.5 and +46.0 ps
    * - Hold slack at FF
-     - +9.9 ps
-     - +9.9 ps
+     - +9.7 ps
+     - +9.7 ps
    * - West input delay (``cfr_*``, ``rst_core_n``)
      - 356 ps
      - 356 ps
@@ -50,11 +50,11 @@ Everything not in the table is the same in both grades.
      - 5 to 8
      - 5 to 7
    * - Power at TT on the workload, SRAMs included (estimate)
-     - 44.5 mW (SRAMs 31.3 mW)
-     - 48.7 mW (SRAMs 34.4 mW)
+     - 44.4 mW (SRAMs 31.3 mW)
+     - 48.6 mW (SRAMs 34.4 mW)
    * - Static IR drop inside the block (estimate)
-     - 1.41% (9.9 mV)
-     - 1.55% (10.8 mV)
+     - 1.31% (9.2 mV)
+     - 1.43% (10.0 mV)
    * - Timing views
      - ``dpd_ss.lib``, ``dpd_ff.lib``, ``dpd_shift_ss.lib``, ``dpd_shift_ff.lib``
      - ``dpd_1228_ss.lib``, ``dpd_1228_ff.lib``, ``dpd_1228_shift_ss.lib``, ``dpd_1228_shift_ff.lib``
@@ -65,30 +65,47 @@ Everything not in the table is the same in both grades.
 The block keeps its static drop within the 2.0% of the 3% budget that these notes leave it at both clocks, so
 leave at least 1.0% for the grid above it whichever grade you run.
 
-Release 2.0 against release 1.2
--------------------------------
+Release 2.2 against earlier releases
+------------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0 against release 1.2
+     - Against releases 2.0 and 2.1
+     - Against release 1.2
    * - Outline, pins, pin layers and order, M8 and M9 power mesh
      - unchanged (sign-off's frozen check against release 1.1's final layout)
-   * - Function, latency, swaps, AHB-Lite register map, resets, blank and its release guard
      - unchanged
+   * - Function, latency, swaps, AHB-Lite register map, blank and its release guard
+     - unchanged
+     - unchanged
+   * - clk_fab reset
+     - a transfer taken at the first clk_fab edge that samples ``rst_fab_n`` low, or at the edge after it, now
+       has no effect; before, the core could do it with the write data that the master drives in its reset
+     - the same change
+   * - Minimum core reset
+     - 16 clk_core cycles and at least two clk_fab cycles, which matters only where 16 clk_core cycles are
+       shorter than two clk_fab cycles
+     - the same
    * - Cells and their places, M1 to M7
-     - new: the base layers are built anew from the mainline RTL, which holds release 1.2's guard
+     - new: the base layers are built anew from the mended RTL with the same flow and settings
+     - new
    * - Power straps under M8
+     - unchanged
      - M5 and M6 at 2.7 um over the SRAM band, and the logic's last M6 pair 2.24 um inside the north edge
    * - Port timing, clock insertion, power, IR drop
      - the figures below
+     - the figures below
    * - Scan
-     - new chains, see *Test*; the guard register is an ordinary scan flip-flop
+     - the same chain lengths, with other flip-flops on them, see *Test*
+     - new chains; the guard register is an ordinary scan flip-flop
    * - Spare cells
+     - 576, all unused, on the same grid of islands
      - 576, all unused
    * - Model
-     - ``model/dpd_model.py``, which equals release 1.2's patched model
+     - unchanged (``model/dpd_model.py``)
+     - equals release 1.2's patched model
 
 Release 1.2 stays buildable from its commit ``ff08407`` by ``make start-1.2``, which writes its views to
 ``build/release_1.2/build/eco1/views/``.
@@ -187,7 +204,7 @@ Clocks
 
 The clocks are asynchronous, and no port's timing crosses from one to the other. Drive each clock pin with a
 slew near 20 ps: the block was signed off with a ``BUFx4_ASAP7_75t_L`` on every port (about 16 ps at the pin),
-and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (48.2 ps worst).
+and the models were read at 20 ps. Inside the block the clock slew stays under 60 ps at SS (54.1 ps worst).
 
 .. list-table:: Clock insertion delay from the clock pin to the registers, flow's clock report of the release layout
    :header-rows: 1
@@ -199,29 +216,29 @@ and the models were read at 20 ps. Inside the block the clock slew stays under 6
      - Register skew
    * - clk_core
      - SS
-     - 168.3 ps
-     - 159.4 to 194.6 ps
-     - 20.1 ps
+     - 197.5 ps
+     - 187.1 to 219.9 ps
+     - 18.6 ps
    * - clk_core
      - FF
-     - 99.5 ps
-     - 91.4 to 115.1 ps
-     - 15.0 ps
+     - 115.3 ps
+     - 109.1 to 127.1 ps
+     - 10.9 ps
    * - clk_fab
      - SS
-     - 86.4 ps
-     - 80.4 to 91.1 ps
-     - 10.7 ps
+     - 93.6 ps
+     - 92.4 to 95.4 ps
+     - 3.0 ps
    * - clk_fab
      - FF
-     - 51.6 ps
-     - 48.8 to 56.0 ps
-     - 7.2 ps
+     - 55.7 ps
+     - 54.5 to 57.3 ps
+     - 2.7 ps
 
-Sign-off read 19.5 ps of skew between launch and capture registers and 20.2 ps of clock slew at TT. Balance your
+Sign-off read 19.5 ps of skew between launch and capture registers and 19.2 ps of clock slew at TT. Balance your
 clock tree to the mean insertion delay of the corner that you time. Every register on a port path is clocked
-within 10.5 ps of that mean, at both corners, in both modes and at both grades (8.9 ps at most, ``make
-clock-checks``), and sign-off read 10.9 ps of port skew.
+within 10.5 ps of that mean, at both corners, in both modes and at both grades (7.7 ps at most, ``make
+clock-checks``), and sign-off read 10.0 ps of port skew.
 
 Resets
 ------
@@ -253,7 +270,7 @@ port-timing`` reads each grade's models and sets them against that grade's const
 the clock edge at the block's clock pin, so they include the insertion delay above. The models are the same in
 both grades, so only the margins of the clk_core ports differ.
 
-.. list-table:: Worst port timing of the release 2.0 models, in ps
+.. list-table:: Worst port timing of the release 2.2 models, in ps
    :header-rows: 1
 
    * - Ports
@@ -266,54 +283,54 @@ both grades, so only the margins of the clk_core ports differ.
      - Smallest margin, 1.2288 GS/s
    * - ``cfr_*``
      - clk_core
-     - 91.6
-     - 58.7
+     - 30.0
+     - 63.6
      -
      -
-     - 32.8 (hold)
-     - 32.8 (hold)
+     - 37.0 (hold)
+     - 37.0 (hold)
    * - ``dac_blank``
      - clk_core
-     - 36.7
-     - 41.8
+     - -15.8
+     - 65.1
      -
      -
-     - 49.7 (hold)
-     - 49.7 (hold)
+     - 35.5 (hold)
+     - 35.5 (hold)
    * - ``dac_*``
      - clk_core
      -
      -
-     - 314.8
-     - 145.2
-     - 37.7 (hold)
-     - 37.7 (hold)
+     - 323.7
+     - 155.3
+     - 38.7 (hold)
+     - 38.7 (hold)
    * - ``tap_*``
      - clk_core
      -
      -
-     - 357.7
-     - 159.3
-     - 51.8 (hold)
-     - 51.8 (hold)
+     - 364.4
+     - 158.0
+     - 41.4 (hold)
+     - 41.4 (hold)
    * - ``ahb_*`` inputs
      - clk_fab
-     - 525.9
-     - 20.4
+     - 479.4
+     - 19.3
      -
      -
-     - 23.2 (hold)
-     - 23.2 (hold)
+     - 26.6 (hold)
+     - 26.6 (hold)
    * - ``ahb_*`` outputs
      - clk_fab
      -
      -
-     - 464.3
-     - 119.5
-     - 59.9 (hold)
-     - 59.9 (hold)
+     - 493.5
+     - 123.0
+     - 61.1 (hold)
+     - 61.1 (hold)
 
-The smallest setup margins are on ``dac_blank``: 79.0 ps at 1.125 GS/s and 52.8 ps at 1.2288 GS/s. The
+The smallest setup margins are on ``dac_blank``: 114.8 ps at 1.125 GS/s and 88.6 ps at 1.2288 GS/s. The
 clock-to-output arcs carry no derate, so apply your own cell derate to them once. The inputs' setup and hold
 checks already carry the block's 5% derate. ``ahb_htrans[0]`` has no check, because the slave does not read it.
 
@@ -336,15 +353,15 @@ On the testbench workload, run at each grade's clk_core period, the block draws 
      - Leakage
      - Static IR drop, worst rail
    * - 1.125 GS/s
-     - 44.5 mW
+     - 44.4 mW
      - 31.3 mW (3 mW budget each)
-     - 1.32 mW
-     - 1.41% (9.9 mV)
+     - 1.31 mW
+     - 1.31% (9.2 mV)
    * - 1.2288 GS/s
-     - 48.7 mW
+     - 48.6 mW
      - 34.4 mW (3.3 mW budget each)
-     - 1.32 mW
-     - 1.55% (10.8 mV)
+     - 1.31 mW
+     - 1.43% (10.0 mV)
 
 These figures are estimates, because the SRAM has only a typical timing and power view. The drop is read with the
 supplies held ideal at the block's M9 pins, and its worst point is in the north-west logic rows. The block keeps
@@ -378,7 +395,7 @@ Hold ``scan_en`` low in functional mode. In shift mode both clocks run at 100 MH
 The scan flip-flops have only an inverted output, so a chain with an odd number of them inverts. ``make scan``
 traces the chains in the final netlist and shifts a pattern through each. ``scan_en`` reaches 5,483 scan and
 clock-gate test enables through a buffer tree. It is timed in shift against both clocks with a 356 ps input
-delay: at SS it arrives at most 766.8 ps after the clk_core edge at the pin, with at most 98.7 ps of slew (flow's
+delay: at SS it arrives at most 775.4 ps after the clk_core edge at the pin, with at most 103.9 ps of slew (flow's
 shift report). Switch it between the last shift and the capture edge with at least one shift period to settle.
 
 Spare cells
@@ -386,7 +403,7 @@ Spare cells
 
 The base layers hold 576 spare cells for changes in the metal layers alone. They stand in 36 islands of 16 cells,
 on a grid of 9 columns by 4 rows over the logic north of the SRAM band, 15.84 um apart east to west and 12.40 um
-apart north to south. None lies in the SRAM band or its channels. Release 2.0 uses none of them.
+apart north to south. None lies in the SRAM band or its channels. Release 2.2 uses none of them.
 
 Each island holds two ``SDFHx1_ASAP7_75t_R`` flip-flops, an ``ICGx1`` clock gate, two ``INVx2``, a ``BUFx4``, a
 ``FAx1``, an ``XOR2x2``, an ``XNOR2x2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an
