@@ -52,3 +52,5 @@ r31,c760edc,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"release 
 r32,31f100d,final layout,,,,,,,,,0,25746,4463,60.0,"sign-off's DRC under 60 further seeds on the release 2.0 layout (dpd_1228.toml --only drc): with the default draw 133 of 150 windows, 0 judged markers, 12,846 to 17,043 stock markers a run; 15 of the 65 windows of the changed straps undrawn, all over SRAMs; the DRC_SEEDS default of 20 seeds reaches 129 and every reached strap window; seed 26 under dpd.toml draws the same"
 r33,0682a27,testbench,,,,,,,,,,,,,"release 2.1 testbench on the RTL of 2.0: swap spacing of the interface document (60/78 samples at 889 ps, 62/80 at 813.8 ps), exact wait-state counts, Booth digit phase in test=saturation; sweep of 356 runs per period in the simulator and in sign-off's bench all pass; seed 115 fails with release 2.0's testbench; mutants seeds 0-2 at both grades: mutant 1 and the early-acknowledge mutant of seed 1 caught at 813.8 ps, survivors unreachable; coverage 98.9/99.0%"
 r34,0682a27,sign-off,func,SS,clk_core,30.2,0,0,9.9,0,0,25746,4463,60.0,"release 2.1 run from a clean clone: make signoff gives SIGNOFF PASS for dpd (889 ps, +78.1 ps) and dpd_1228 (813.8 ps, +30.2 ps), record passes without --record, every own check at both grades; final DEF 3d222b5a as r31; signoff run --release on both"
+r35,0aec7da,final layout,func,SS,clk_core,20.9,0,0,10.0,0,0,25681,4451,59.9,"AHB slave raises no crossing request after F0 of a clk_fab reset; test=crossing takes transfers at F0 from a master whose write data clear (seed 21 at clk_core 1.52 ns); the slave of release 2.1 fails both crossing runs (5 and 19 errors); make bench-f0-fault; new layout at GRADE=1228 with no setting changed, flow figures at 813.8 ps, 0 router violations; final DEF d165dd76; mutant draws of seeds 1 and 2 at both grades, survivors unreachable"
+r36,f709f02,sign-off,func,SS,clk_core,29.5,0,0,9.7,0,0,25681,4451,59.9,"release 2.2 run from clean clones: make signoff --record at 789b7bf, then make signoff and signoff run --release at f709f02: SIGNOFF PASS for dpd (889 ps, setup +104.7 ps, shift +121.2 ps) and dpd_1228 (813.8 ps, +29.5 ps, shift +46.0 ps), every own check at both grades; final DEF d165dd76 as r35; power 44.4 and 48.6 mW, IR 1.31% and 1.43%, estimates; hold at FF"
