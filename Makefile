@@ -339,7 +339,7 @@ picture-abstract: $(VIEWS)/dpd.lef
 # each, and a seed takes about 6 minutes. This runs outside make signoff.
 
 # With the default draw these 20 seeds reach 129 windows of the release 2.0 layout, among them every window of its
-# new straps that any of 60 seeds reached (run r32)
+# new straps that any of 60 seeds reached (run r32), and 126 windows of the release 2.2 layout (run r36)
 DRC_SEEDS ?= 2 3 4 6 9 14 15 16 17 18 25 26 34 35 37 40 42 49 53 69
 DRC_JOBS ?= 2
 DRC_SEED_RUNS ?= build/drc_seeds

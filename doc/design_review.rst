@@ -225,7 +225,9 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        in which an RTL copy that acknowledges every access one clk_core edge early must fail at both periods on
        the bound alone.
      - passes (runs r25 and r31): 12 of 12 runs at each period, window reads 6 wait states at 889 ps and 5 to 6
-       at 813.8 ps, every kind within its bound; the fault target fails as it must. The testbench is locked.
+       at 813.8 ps, every kind within its bound; the fault target fails as it must. The testbench was locked
+       then. Release 2.2 (r36): 12 of 12 runs at each period, the crossing run of seed 21 at clk_core 1.52 ns
+       among them, every kind within its bound
    * - R23
      - serious
      - The integration notes leave the chip 1.0% of the 3% and so hold the block to 2.0%. The block's 1.995% at
@@ -239,7 +241,8 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        1.1, and ``make ir-map`` for the place of the drop (run records r27 and r28).
      - passes as an estimate on release 2.0's signed-off layout (run r31): 1.55% at 813.8 ps and 1.41% at
        889 ps (48.7 and 44.5 mW), from 2.02% before the change, within the notes' 2.0% at both clocks; M8, V8
-       and M9 unchanged
+       and M9 unchanged. Release 2.2's layout (r36): 1.43% at 813.8 ps and 1.31% at 889 ps (48.6 and 44.4 mW),
+       the worst drop at a clock buffer in the north-west of the logic
    * - R24
      - serious
      - The lock holds release 1.1's ``rtl/`` and ``tb/``, so merging the release 1.2 change order fails the lock
@@ -252,8 +255,9 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        ``make start-1.2``).
      - ``signoff lock`` and ``signoff run`` of both configurations with ``--only lock,design,bench``, in
        ``make test``; ``make start-1.2`` rebuilds release 1.2's final DEF with the SHA-256 of its release run.
-     - passes (run records r24, r25 and r31): the lock holds the testbench and both limits files, and
-       ``make start-1.2`` gave release 1.2's final DEF with the SHA-256 of r23 in r31
+     - passes (run records r24, r25 and r31): the lock held the testbench and both limits files, and
+       ``make start-1.2`` gave release 1.2's final DEF with the SHA-256 of r23 in r31. In release 2.2 the lock
+       holds both limits files and the rows that the testbench's pending list may hold, and that list is empty
    * - R25
      - minor
      - The worst FF hold, +10.0 ps, is a scan link from a neuron result register, and the same registers launch
@@ -269,4 +273,5 @@ the mainline keeps the spare-use checks (``make spare-use``, ``make spare-use-fa
        scan link had +10.1 to +10.5 ps at FF (before hold repair -5.6 ps as LVT, -4.4 ps as SLVT). The grade's
        best trial leaves the flops as synthesized. Release 2.0 (r31): worst hold at FF +9.9 ps in both modes at
        both clocks, a scan link (``u_layer1.breakpoints[15]`` to ``breakpoints[17]``/SI), and +9.8 to +9.9 ps
-       over placement seeds 1 to 3 (r30)
+       over placement seeds 1 to 3 (r30). Release 2.2 (r36): +9.7 ps in both modes at both clocks, a scan link
+       (``u_layer1.g_neuron[0].u_neuron.result[0]`` to ``result[1]``/SI)

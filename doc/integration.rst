@@ -477,9 +477,9 @@ What was not checked
 
 * The SRAM has no layout and only a typical view, so SRAM timing, power and IR drop are estimates, and DRC does
   not see inside it.
-* The sign-off DRC draws 36 of the die's 150 windows a run. Over 61 runs it drew 133 windows of this layout,
-  with no marker outside the stock rule classes, and 17 windows inside the SRAM band were drawn by none, 15 of
-  them with the new M5 and M6 straps over the SRAMs (run record r32).
+* The sign-off DRC draws 36 of the die's 150 windows a run. Over 30 runs it drew 129 windows of this layout,
+  with no marker outside the stock rule classes, and 21 windows in the five southern rows, which hold the SRAM
+  stacks, were drawn by none: 17 of them overlap an SRAM, and 4 lie in the SRAM channels (run record r36).
 * The abstract was tried in a trial top only for signal routing, in release 1.1. Connecting the supplies at a top
   was not tried.
 * The model comparison runs the RTL, not the netlists, and its event format has no resets or reads.

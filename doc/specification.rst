@@ -559,7 +559,8 @@ the frozen values above are unchanged.
 The retime that run record r26 gives for the grade, which would register the breakpoint comparison and segment
 count in stages 5 and 9 and take about 200 ps out of stages 6 and 10, is not made. The layout closes without
 it at both clocks on three placement seeds (run records r29 and r30): functional setup at SS is +28.9 to
-+31.1 ps at 813.8 ps and +78.1 to +106.3 ps at 889 ps, with the worst paths in stages 6 and 10. The retime would
++31.1 ps at 813.8 ps and +78.1 to +106.3 ps at 889 ps, with the worst paths in stages 6 and 10, and release
+2.2's layout gives +29.5 ps and +104.7 ps (run record r36). The retime would
 change both hidden layers' netlists, their equivalence and the gate-level runs for margin that neither grade
 needs, and it stays available if a later layout or a slower SRAM view takes the margin away.
 
@@ -621,7 +622,8 @@ them on, and ``LAUNCH_FLAVOUR``, ``SLVT_CONES``, ``NEURON_REGIONS``, ``FAB_ENABL
 them one by one. Stages 6 and 10 hold the most logic, and run r26 gives the retime that would move the
 breakpoint comparison into stages 5 and 9 if a later layout needs it (see *RTL freeze* for why it is not made).
 
-Release 2.0's layout, closed to the grade, measured at both clocks:
+Release 2.2's layout, closed to the grade, measured at both clocks (release 2.0's layout in run records r29 to
+r31):
 
 .. list-table::
    :header-rows: 1
@@ -631,37 +633,37 @@ Release 2.0's layout, closed to the grade, measured at both clocks:
      - 813.8 ps
      - Run
    * - Setup slack at SS, functional mode
-     - +78.1 ps
-     - +30.2 ps
-     - r29
+     - +104.7 ps
+     - +29.5 ps
+     - r36
    * - Setup slack at SS, shift mode (the ``scan_en`` crossing bound)
-     - +135.8 ps
-     - +60.6 ps
-     - r29
+     - +121.2 ps
+     - +46.0 ps
+     - r36
    * - Hold slack at FF
-     - +9.9 ps
-     - +9.9 ps
-     - r29
-   * - Functional setup at SS over placement seeds 1 to 3
+     - +9.7 ps
+     - +9.7 ps
+     - r36
+   * - Functional setup at SS over placement seeds 1 to 3, release 2.0's layout
      - +78.1 to +106.3 ps
      - +28.9 to +31.1 ps
      - r29, r30
    * - Power at TT on the workload, SRAMs, estimate
-     - 44.5 mW, 31.3 mW
-     - 48.7 mW, 34.4 mW
-     - r29
+     - 44.4 mW, 31.3 mW
+     - 48.6 mW, 34.4 mW
+     - r36
    * - Static IR drop, worst rail, estimate
-     - 1.41%
-     - 1.55%
-     - r29
+     - 1.31%
+     - 1.43%
+     - r36
    * - Latency
      - 15 cycles, 13.335 ns
      - 15 cycles, 12.207 ns
-     - own checks of r31
+     - own checks of r36
    * - Cells placed, utilization, SLVT share
-     - 25,746, 60.0%, 7.9%
+     - 25,681, 59.9%, 5.5%
      - the same layout
-     - r29
+     - r36
 
 Releases
 --------
@@ -695,6 +697,12 @@ Releases
      - the testbench alone: the swap spacing of the interface document, exact wait-state counts and every Booth
        digit at full scale, on the RTL and layout of 2.0
      - ``make gds`` or ``make signoff`` at its commit, which rebuilds the final DEF of 2.0
+   * - 2.2
+     - ``f709f02``
+     - the AHB slave mended for transfers taken at the first clk_fab edge of a reset, with the testbench case
+       that shows it, and a new layout from the mended RTL with the pins, outline and M8, V8 and M9 of 1.1,
+       signed off at both grades
+     - ``make gds`` or ``make signoff`` at its commit
 
 Each target checks out its commit under ``build/`` and runs that commit's own flow, so the released layouts are
 rebuilt exactly (``make start-1.2`` gives the final DEF of release 1.2's release run with the same SHA-256). The
@@ -707,6 +715,10 @@ r31.
 
 Release 2.1 changes only the testbench, on the RTL of release 2.0 and its layout, which ``make signoff`` rebuilds
 with the same final DEF. Its release run is run record r34.
+
+Release 2.2 changes one condition of the AHB slave (run record r35), so the flow runs again from synthesis with
+no setting changed and gives a new layout, with the pins, pin order, outline and M8, V8 and M9 of release 1.1.
+Its release run is run record r36.
 
 Release guard
 ~~~~~~~~~~~~~

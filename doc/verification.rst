@@ -125,6 +125,27 @@ The twelve runs reach every bound but these: at 889 ps, 8 wait states for a read
 for an ERROR by a core reset right behind one, and at both periods 2 for an ERROR by a core reset that is not
 behind a core access. Those bounds stay at the values that the interface document derives.
 
+Since release 2.2 the second ``test=crossing`` run (seed 21) sets clk_core to 1.52 ns with ``+clk_core_ns``,
+where 2 *Tc* > *Tf* and 8 *Tc* < 5 *Tf* still holds, so its counts are not those of the table. In the release
+run r36 it printed, under both configurations:
+
+.. code-block:: text
+
+   wait states: clk_fab register 0..0 (bound 0..0), 195 transfers
+   wait states: ERROR before the core 1..1 (bound 1..1), 11 transfers
+   wait states: core register read 7..7 (bound 7..7), 31 transfers
+   wait states: swap command 7..7 (bound 7..7), 2 transfers
+   wait states: window high-half write 7..7 (bound 7..7), 48 transfers
+   wait states: window read 7..8 (bound 7..8), 69 transfers
+   wait states: ERROR by a core reset 6..8 (bound 2..8), 5 transfers
+   wait states: activation write behind a core access 7..8 (bound 7..9), 8 transfers
+   wait states: core register read behind a core access 8..8 (bound 8..8), 21 transfers
+   wait states: window high-half write behind a core access 8..8 (bound 8..8), 9 transfers
+   wait states: window read behind a core access 8..10 (bound 8..10), 114 transfers
+
+Each of its nineteen ``SAMPLE_INDEX`` reads at *F* + 2 after a transfer taken at *F0* took 7 wait states, the
+longest count, which the slave of release 2.1 exceeded in seven of them (run r35).
+
 A core access that waits for no earlier acknowledge is also held to its exact count. The testbench records the
 time of every rising edge of both clocks, takes the phase *p* from edge *A* + 1 to the next clk_core edge, and
 checks the count that the interface document gives at that phase. Where a clk_core edge lies within 2 ps of
@@ -460,7 +481,8 @@ Seed 0
 Three mutants of the default draw survive. Their numbers move by one between runs: run r16 drew them as 9, 97
 and 109, ``make function`` and the release run r20 as 9, 98 and 110, the run with the wait-state bounds (r25) as
 9, 97 and 109 again, the release run of release 2.0 (r31) as 9, 98 and 110 at both periods, and the draws of
-release 2.1 (r33) as 9, 98 and 110 at 889 ps and 9, 97 and 109 at 813.8 ps. Each behaves exactly like the design
+release 2.1 (r33) as 9, 98 and 110 at 889 ps and 9, 97 and 109 at 813.8 ps, and the release run of release 2.2
+(r36) as 9, 98 and 109 at both periods. Each behaves exactly like the design
 in every state that an input sequence reaches, so no test through the ports can catch it, and each stays listed
 here.
 
@@ -541,7 +563,7 @@ too and 32 survived. In the release run r20 it left mutant 8 undecided, and muta
      - bit 1 of the sum row inverted at the final adder of layer-2 neuron 2
      - cannot be reached. Bits 0 and 1 of the carry row are constant zero, so the register leaves them out, and
        the inversion changes sum bit 1 without a carry. The shift by 7 drops that bit. The prover showed the
-       mutant equivalent in one run and left it undecided in r20.
+       mutant equivalent in one run and left it undecided in r20 and in the draws of release 2.2 (r35).
    * - 2, 32, ``rtl/dpd_input_stage.sv`` (only in the run that proved mutant 8)
      - the flag that the sample two back exists stuck at 1 for the Q tap, so the first two samples after a core
        reset take that tap from the delay line, which is not reset, instead of zero
@@ -604,6 +626,66 @@ window is a valid sample.
 blanked edge, from the assertion and release case. The change's goal reads it as ``bench_guard_cycles`` and asks
 for exactly 1. Release 1.1 gives 0. ``make bench-guard-fault`` runs ``test=blank`` on a copy of the output stage
 without the guard terms, which must fail with ``guard_cycles 0`` and a guard sample that is not zero.
+
+Results of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 mends the AHB slave (run r35) and adds the testbench case of transfers taken at *F0* of a clk_fab
+reset, so the RTL, the testbench and the layout are new. Its figures come from the release run r36 (``make
+signoff SIGNOFF_OPTIONS=--record`` from a clean clone, then ``make signoff`` and ``signoff run CONFIG
+--release`` from another) and from run r35 for the further mutant draws (``signoff run CONFIG --only
+lock,design,bench,mutants,coverage --seed N``), the sweep and ``make bench-f0-fault``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff/dpd.toml``, 889 ps
+     - ``signoff/dpd_1228.toml``, 813.8 ps
+   * - Bench on the RTL
+     - 12 of 12 runs pass, ``test=crossing`` seed 21 at clk_core 1.52 ns among them; 1.0 samples per cycle,
+       latency 15, blank 2 edges, guard 1 sample
+     - the same
+   * - Bench on the synthesized and routed netlists
+     - 24 of 24 pass, from three random starts and from all ones
+     - the same
+   * - Coverage
+     - 98.9% of lines (533 of 539), 99.0% of branches (200 of 202)
+     - the same
+   * - Mutants, seed 0
+     - 29 of 30, 18 of 20; survivors 9, 98 and 109, one mutant of each draw proved equivalent
+     - the same
+   * - Mutants, seed 1
+     - 30 of 30, 19 of 20; survivor 94
+     - 30 of 30, 19 of 20; survivor 93 (the same mutant)
+   * - Mutants, seed 2
+     - 29 of 30, 20 of 20; survivor 8, left undecided by the prover, after mutant 6 was proved equivalent
+     - the same
+   * - Transfers taken at *F0* (``make bench-f0-fault``)
+     - both ``test=crossing`` runs fail on the slave of release 2.1, as they must
+     - the same
+   * - Seed sweep (``make bench-sweep``)
+     - 356 of 356 runs pass in the simulator
+     - the same
+   * - Equivalence and comparison with the RTL
+     - 5,359 registers, 132 outputs and 740 SRAM inputs of the routed netlist proved equal to the synthesized
+       netlist (``equiv``) and those of the synthesized netlist to the RTL (``rtl``), with ``scan_en`` at 0
+     - the same
+   * - Latency (``make latency``)
+     - 15 cycles, 13.335 ns, on the RTL and both netlists
+     - 15 cycles, 12.207 ns
+   * - Clock slew and port registers (``make clock-checks``)
+     - 54.1 ps at SS; port registers within 7.7 ps of the mean; func and shift
+     - the same
+   * - DRC, default draw and further seeds (``make drc-seeds``)
+     - 0 judged markers on 36 windows in the release run, and on 129 of the 150 windows over 30 runs (r36)
+     - the same layout
+
+The own checks of the release run passed at both grades, each failing on its bad inputs: scan shift through 8
+chains of 5,349 flip-flops (736, 736, 737, 736, 737, 736, 737 and 194) with the 72 spare flip-flops off the
+chains, scan capture (770,256 bits over 144 patterns, 0 differ), four-state reset on the RTL and the routed
+netlist, spare cells, register fanout (24 at most), SLVT 5.5%, the spare-use copy and the views of both grades.
+``make bench-sweep-signoff`` was not run for release 2.2.
 
 Results of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
