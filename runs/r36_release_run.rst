@@ -94,7 +94,9 @@ Results
      - latency 15 cycles, 12.207 ns; the rest as at 889 ps
 
 The figures equal those of the sign-off run of run r35 on the same layout. The mutant draws of seeds 1 and 2 at
-both grades, the seed sweep and ``make bench-f0-fault`` are in run r35.
+both grades, the seed sweep and ``make bench-f0-fault`` are in run r35. CI (``.ci/run`` on a clean clone of
+commit 2d0ad86, which holds this record's results in the documents, with an empty HOME) passed in 7 min 3 s,
+beside no other run.
 
 DRC windows
 -----------
